@@ -1,0 +1,556 @@
+=========================
+Godollo-BHS specification
+=========================
+
+Godollo-BHS is the burst acquisition and synchronizer of a DVB-S2X beam-hopping
+terminal demodulator. It finds the 90-symbol physical-layer header of every
+burst in the dwells in which the satellite lights the terminal's beam, and hands
+the demodulator an aligned sample stream and a 64-bit burst descriptor. The
+block is one flat hard macro, ``godollo_bhs``, on IHP SG13G2 with eight
+single-port SRAMs, timed at 160 MHz at the slow corner (1.08 V, 125 C).
+
+The ports, the register map and every ordering rule that software or the
+demodulator can see are given in the interface specification. This document
+gives the function, the arithmetic, the pipeline, the memories, clocks, resets,
+modes and the physical plan. The reference model in ``model/`` implements this
+document bit for bit, and the testbench compares the design with it.
+
+Data flow
+=========
+
+Samples arrive on the west edge, two complex samples per cycle (10-bit I and Q,
+two samples per symbol) with ``in_valid`` and no backpressure. Sample 0 of a
+cycle is sample phase 0 and sample 1 is phase 1, so each phase is a stream of
+one symbol per cycle. The front end scales both samples by the beam's gain. The
+detection branch rounds them to 8 bits and forms the differential products at
+lags 1 to ``LANES`` within each phase. Each product is rounded and saturated to
+5-bit I and Q. A carrier offset turns every product of one lag by the same
+angle, so detection needs no derotation. The output branch keeps 12 bits,
+derotates by the beam's carrier and feeds the output stream and the header
+capture.
+
+Each correlator lane takes one lag and correlates its products against the
+differential header pattern, in both phases, at full precision. The peak
+detector adds |I|+|Q| over the lanes for each phase, compares the larger sum with
+the beam's threshold and issues a descriptor at each peak. The sample stream
+leaves on the east edge a fixed six cycles after it entered, so the first sample
+after a header leaves in the cycle in which its descriptor is produced.
+
+The dwell predictor counts core cycles from the superframe tick, reads the
+active hop plan bank and opens a window a guard interval before each predicted
+illumination. The beam-state unit prefetches the next beam's record into
+shadow registers and copies it into the working registers at the hop event.
+After a detection whose header was captured, the retention loop measures the
+header, forms estimates of carrier, timing and gain, and moves the stored
+values toward them for the beam's next dwell. The AXI4-Lite slave gives
+software the control registers and access to every memory.
+
+Units
+-----
+
+========================  ======================  =============================================================
+Unit                      Module                  Contents
+========================  ======================  =============================================================
+Front end                 ``bhs_front_end``       input register, gain, lag delay lines, carrier NCO and
+                                                  derotator, capture writer, output stream delay
+Correlator bank           ``bhs_correlator``      ``LANES`` instances of ``bhs_correlator_lane``, the pattern
+                                                  generator ``bhs_header_pattern``
+Peak detector             ``bhs_peak_detector``   lane magnitudes and sum, threshold, peak test, descriptor
+                                                  FIFO
+Dwell predictor           ``bhs_dwell_predictor`` superframe counter, hop plan banks and reader, window and
+                                                  hop event, dwell enable
+Beam-state unit           ``bhs_beam_state``      beam state, history and capture memories, prefetch and
+                                                  shadow registers, working registers, retention loop,
+                                                  arbitration
+AXI4-Lite slave           ``bhs_axi_slave``       AXI handshakes, transfer into the core domain, interrupt
+Core registers            ``bhs_core_registers``  control and status registers, staging register, software
+                                                  memory requests, all in the core domain
+Wrappers                  ``bhs_sram_256x64``,    kit macros and cells. BIST pins are tied off, ``A_DLY`` is
+                          ``bhs_sram_256x48``,    tied high and every macro is disabled while ``scan_en`` is
+                          ``bhs_sram_256x32``,    high.
+                          ``bhs_clock_gate``,
+                          ``bhs_sync``,
+                          ``bhs_reset_sync``
+========================  ======================  =============================================================
+
+The lane count is the parameter ``LANES`` in ``bhs_pkg``. The architecture
+accepts 1 to 4. It was set at the first synthesis to the value whose cell count
+comes nearest 105,000 while the flop count stays within the scan budget of
+17,600 (see `Size and area`_).
+
+Arithmetic
+==========
+
+All values are two's complement unless called unsigned. Two helper functions
+are used throughout.
+
+``rnd(v, s)``
+   Division by 2\ :sup:`s` rounded to nearest with ties away from zero:
+   sign(v) * floor((abs(v) + 2\ :sup:`s-1`) / 2\ :sup:`s`).
+
+``sat(v, b)``
+   Saturation to a b-bit signed range, [-2\ :sup:`b-1`, 2\ :sup:`b-1` - 1].
+
+Gain
+----
+
+The working gain G is a 12-bit unsigned value that stands for G/1024. For an
+input component x (10 bits) of a cycle that is open and has ``in_valid`` high,
+the two branches take
+
+=================  ===============================  =========
+Branch             Value                            Width
+=================  ===============================  =========
+detection          d = sat(rnd(x * G, 12), 8)       8 bits
+output             o = sat(rnd(x * G, 10), 12)      12 bits
+=================  ===============================  =========
+
+A cycle that is not open, or whose ``in_valid`` is low, gives x = 0 on both
+branches.
+
+Differential products
+---------------------
+
+For lag k and phase p, with z the current detection symbol and w the same
+phase's symbol k cycles earlier, the product is P = z * conj(w)::
+
+   Re P = zI*wI + zQ*wQ
+   Im P = zQ*wI - zI*wQ
+
+and each component becomes sat(rnd(v, 10), 5), in [-16, 15].
+
+Header pattern
+--------------
+
+The header bits h[0..89] are the 26 start-of-frame bits 0x18D2E82, most
+significant bit first (h[0] is bit 25), followed by the beam's 64-bit signaling
+code from its record, most significant bit first (h[26 + i] is code bit 63 - i).
+Symbol n of the header is the pi/2-BPSK point (1 - 2h[n]) * j\ :sup:`n mod 2` *
+(1 + j) / sqrt(2), so the expected differential symbol at lag k is
+(1 - 2(h[n] xor h[n-k])) times j\ :sup:`q`, with q = 0 for even k, q = -1 for odd
+k and even n, and q = 1 for odd k and odd n.
+
+Correlation
+-----------
+
+Let x\ :sub:`k,p`\ [c] be the product of lag k and phase p formed from the
+symbols of input cycles c and c - k. For a window ending at input cycle t, the
+correlation of lane k is
+
+   C\ :sub:`k,p`\ [t] = sum over n = k .. 89 of x\ :sub:`k,p`\ [t - 89 + n] * conj(e\ :sub:`k,n`)
+
+where conj(e\ :sub:`k,n`) rotates by j\ :sup:`-q` and negates when h[n] xor h[n-k]
+is 1. Every term is an exact integer in [-16, 16], and the sum is kept at full
+precision, 12-bit I and Q. Each term takes the signs of the dwell that contains
+the cycle of its newer symbol, t - 89 + n, or of the last dwell before that
+cycle if none contains it. The lanes load their signs as the dwell's first
+product enters them, and each retimed segment loads its own one cycle later
+than the segment before it, so a product meets the same signs in every
+segment.
+
+Metric and peak
+---------------
+
+For each phase the metric is M\ :sub:`p`\ [t] = sum over the lanes of
+abs(Re C) + abs(Im C), unsigned 15 bits. The cycle's metric is
+m[t] = max(M\ :sub:`0`, M\ :sub:`1`), and its phase is 1 when M\ :sub:`1` > M\ :sub:`0`,
+else 0.
+
+Window end t is a detection when all of these hold:
+
+- t and the 89 cycles before it lie in one dwell's window, so t - h >= 89 for
+  the dwell's hop event h, and t is an open cycle of that dwell;
+- m[t] >= the dwell's threshold;
+- m[t] > m[t-1];
+- m[t] >= m[t+1].
+
+A plateau therefore gives one detection, at its first cycle. m[t+1] is formed
+as above whether or not cycle t+1 is open.
+
+Output branch and carrier
+-------------------------
+
+The working carrier f is a 16-bit value, the phase step per sample in units of
+2\ :sup:`-16` of a turn. In dwell cycle n (n = 0 at the hop event) the phase of
+sample 0 is (2f * n) mod 2\ :sup:`16` and that of sample 1 is (2f * n + f) mod
+2\ :sup:`16`. The table index is the phase's top 8 bits. The tables hold
+COS[i] = round(2047 * cos(2 pi i / 256)) and SIN[i] = round(2047 * sin(2 pi i / 256)),
+rounded to nearest with ties away from zero, and are generated into
+``rtl/bhs_carrier_table.sv`` by ``model/carrier_table.py``. The derotated sample
+is::
+
+   yI = sat(rnd(oI*COS + oQ*SIN, 11), 12)
+   yQ = sat(rnd(oQ*COS - oI*SIN, 11), 12)
+
+``out_data`` carries y for every open cycle with ``in_valid`` high, six cycles
+later. The header capture stores the same y for every open cycle (zero where
+``in_valid`` is low).
+
+Latency budget
+==============
+
+Both bounds are counted in core cycles at the ports. Cycle t is the cycle in
+which the last header sample is on ``in_data``, and each row is the cycle in
+which a register's output is valid.
+
+======  ===============  =================================================================
+Cycle   Register         Work before it
+======  ===============  =================================================================
+t+1     input            sample captured
+t+2     gain             gain multiply, round, saturate (both branches)
+t+3     product          complex differential product, round, saturate, at the lane's output
+                         segment
+t+4     correlation      last tap add
+t+5     metric           abs(I)+abs(Q) of each lane and phase, sum over lanes
+t+6     compare          threshold compare, comparison with the previous metric
+t+7     descriptor       peak decided against the next metric, ``desc_valid`` and
+                         ``desc_data`` loaded when the FIFO is empty, ``out_sof`` set
+======  ===============  =================================================================
+
+The header latency is therefore 7 of the 9 cycles allowed when the descriptor
+FIFO is empty. The derotator is not on this path. The output branch runs in the
+same six cycles from input to ``out_data``.
+
+The hop bound is counted in input time. Gain and carrier switch at the hop
+event, so the first sample of a dwell already carries the new beam's values and
+the hop latency is 0 of the 5 cycles allowed. The testbench maps the first
+``out_data`` sample of a dwell back six cycles to its ``in_data`` cycle.
+
+Dwell predictor
+===============
+
+Superframe count and tick
+-------------------------
+
+The superframe count is 0 in the cycle in which ``sf_tick`` is high and rises by
+one in every later cycle (24 bits, held at its top value). ``SF_LENGTH`` gives the
+expected superframe length in cycles. When it is not zero and the count reaches
+``SF_LENGTH`` in a cycle without a tick, that cycle acts as a tick (a flywheel
+tick) and ``TICK_MISSING`` is flagged. A tick that arrives while the count is
+below ``SF_LENGTH`` flags ``TICK_EARLY``. A late tick therefore shows as a missing
+tick followed by an early one. The flywheel runs only after the first real tick
+since reset.
+
+A tick in cycle c acts on the predictor from cycle c + 2, where the count is 2.
+Up to then the predictor follows the superframe before the tick, so a window
+due at count 0 or 1 of a superframe whose tick came unexpectedly opens at count
+2. The flywheel tick follows the same rule.
+
+Hop plan entries
+----------------
+
+Each bank holds up to 256 entries of 64 bits, listed in the interface
+specification: ``start`` (24 bits, cycles from the tick), ``length`` (20 bits),
+``beam`` (8 bits) and ``last``. For an entry with stored timing tau of its beam
+(read at the prefetch), the predicted illumination is [start + tau,
+start + tau + length), and the window is [start + tau - G, start + tau + length)
+with the guard G from ``GUARD``.
+
+The hop event h of a dwell is the first cycle at which all hold:
+
+- the entry is ready, 8 cycles after the predictor began fetching it;
+- the previous window has closed (a touching dwell opens in the cycle after the
+  previous one's last cycle);
+- the count has reached start + tau - G (at once if that is negative).
+
+The window then stays open until the end of the predicted illumination, so its
+last cycle is the one before count start + tau + length. An open window always
+continues to its end, across a tick too. The dwell cycle n counts from 0 at h.
+
+The predictor begins fetching the next entry in cycle F, the cycle after each
+hop event. It reads the plan in cycle F, asks for the beam's record, which the
+beam-state unit reads in cycle F + 3 or, when a retention pass uses that cycle,
+in F + 4, and the entry is ready in cycle F + 8.
+After the entry with ``last`` set (or after entry 255) it fetches entry 0 of the
+bank that will be active in the next superframe, and times that entry against
+``SF_LENGTH``. It opens when the count reaches ``SF_LENGTH`` + start + tau - G, so
+a dwell lit soon after the tick still gets its whole guard, opening before the
+tick. With ``SF_LENGTH`` zero it waits for the tick.
+
+An entry is skipped, flagged as ``PLAN_ERROR`` and counted when its length is
+below 96 cycles, its start is below that of the entry before it in the same
+superframe, or its window would close before it could open. A skipped entry
+uses its 8 fetch cycles, and the next entry is then fetched.
+
+At a tick (real or flywheel):
+
+- an entry of the next superframe that has not opened becomes an entry of the
+  new superframe, timed from the new count;
+- an entry of the old superframe that has not opened is dropped (this happens
+  only at an early tick), and entry 0 of the active bank is fetched from the
+  cycle in which the tick acts;
+- a pending bank swap takes effect. The swap belongs to the superframe whose
+  entry 0 was fetched with it: a swap requested before that fetch is used for
+  it, and a later one waits for the following tick.
+
+With ``ENABLE`` low no entry is fetched and no window opens, and an entry that
+has been fetched but has not opened is dropped. A window that is open when
+``ENABLE`` falls runs to its end. After ``ENABLE`` rises, the predictor starts at
+entry 0 of the active bank when the next tick acts. The plan's order rule
+compares an entry's start with that of the entry at the index before it, skipped
+or not.
+
+Dwell enable
+------------
+
+The dwell enable is high while any window is open and for 8 cycles after the
+last open cycle, and opens the root clock gates of the front end, the lanes and
+the peak detector. The descriptor FIFO and output registers have their own gate,
+open while the dwell enable is high or the FIFO holds a descriptor.
+
+Beam-state unit
+===============
+
+Beam record
+-----------
+
+===========  ============  ==========================================================
+Bits         Field         Meaning
+===========  ============  ==========================================================
+63:0         code          the beam's last decoded signaling code, supplied by software
+79:64        carrier       f, phase step per sample, 2\ :sup:`-16` turn
+95:80        timing        tau, offset of the burst from the plan, cycles
+107:96       gain          G, unsigned, G/1024
+122:108      threshold     detection threshold on m[t], unsigned
+127:123      reserved      stored and read back
+===========  ============  ==========================================================
+
+Bits 63:0 are in beam state macro 0 and bits 127:64 in macro 1, at the beam
+index. The estimate history record is 64 bits at the beam index, bits 31:0 in
+history macro 0 and 63:32 in macro 1: the last carrier estimate (15:0), timing
+estimate (31:16), gain estimate (43:32), zero (47:44) and the pass count
+(63:48), which wraps.
+
+Prefetch, hop and forwarding
+----------------------------
+
+The predictor hands each fetched entry's beam to the beam-state unit, which
+reads its record into the shadow registers. At the hop event the working
+registers take the shadow's carrier, gain, timing, threshold and code. Carrier
+and gain are in force from the dwell's first sample. Threshold and code reach
+the peak detector and the lanes with the dwell's first sample.
+
+A write-back of the retention loop to the same beam that lands after the
+prefetch's read and no later than the hop event's cycle is forwarded into the
+shadow, so the dwell uses the refined carrier and gain. Timing is never
+forwarded, because the window was already placed with the prefetched value. A
+write-back that lands after the hop event is used from the beam's next dwell.
+
+Header capture
+--------------
+
+The capture writer stores the output branch's y of every open cycle at address
+n mod 256 of its current half. At a detection, decided in cycle t+7, the writer
+moves to the other half from that cycle on, if that half is free. The half that
+held the header is then frozen, together with the beam, the working carrier,
+timing and gain, the detection's dwell cycle and phase, and the offset of the
+predicted illumination from the hop event, and a retention pass starts. If the
+other half is still in use by a pass, the header is not captured, the
+descriptor says so, ``CAPTURE_MISSED`` is flagged and counted, and no pass runs.
+
+Retention loop
+--------------
+
+A pass works on the frozen copy, never on the working registers, so a pass that
+ends after the next hop refines the right beam. A half frozen by a detection
+decided in cycle t + 6 is free again from cycle t + 107. For the header samples
+y\ :sub:`n` (n = 0..89, the detection's phase, dwell cycles n\ :sub:`det` - 89 + n):
+
+Gain
+   A = sum of abs(yI) + abs(yQ), a = (A * 91) >> 13, T = 2\ :sup:`TS` (``LOOP_CONFIG``).
+   G\ :sub:`est` = min(4095, max(0, G\ :sub:`w` + ((G\ :sub:`w` * (T - a)) >>> TS))).
+
+Carrier
+   u\ :sub:`n` = (1 - 2h[n]) * y\ :sub:`n` * (1 - j) for even n and
+   (1 - 2h[n]) * y\ :sub:`n` * (-1 - j) for odd n, which removes the
+   modulation. I = sum over n = 1..89 of Im(u\ :sub:`n` * conj(u\ :sub:`n-1`)).
+   f\ :sub:`est` = sat(f\ :sub:`w` + (I >>> max(0, 2TS - 6)), 16).
+
+Timing
+   tau\ :sub:`est` = sat(tau\ :sub:`w` + n\ :sub:`det` - (offset + 89), 16), where offset
+   is the predicted illumination's distance from the hop event, so the residual
+   is measured from the corrected prediction.
+
+``>>>`` is an arithmetic shift to the right (rounding toward minus infinity).
+The pass reads the beam's stored record and its history in cycle t + 102 and
+its write lands in cycle t + 106. Each stored value S moves toward its estimate
+E by S + ((E - S) >>> k), with k per field from ``LOOP_CONFIG``. Only the carrier,
+timing and gain fields are written, with the macros' bit masks. The history
+record takes the three estimates and the pass count plus one. Because every
+pass starts from the stored value, several headers in one dwell average rather
+than add. With ``LOOP_ENABLE`` low a pass writes nothing.
+
+A software commit to the same beam that writes the carrier, timing or gain field
+and is performed after the pass's read and before its write drops the
+write-back (software wins), which is counted and flagged as ``WRITEBACK_DROPPED``.
+A commit that writes only code, threshold or reserved bits drops nothing.
+
+Arbitration
+-----------
+
+=========================  =================================================
+Memory                     Priority, first to last
+=========================  =================================================
+beam state, history        retention pass read and write, prefetch, software
+hop plan                   predictor fetch (active bank), software
+header capture             capture writer, retention pass read, software
+=========================  =================================================
+
+A software access waits until its memory is free. A capture half is written in
+every open cycle, so software reads of the current half complete in a dark
+interval.
+
+Clocks, resets and modes
+========================
+
+=============  ================  ========  ========  ===================================
+Clock          Port              func      shift     Domain
+=============  ================  ========  ========  ===================================
+``core_clk``   ``clk``           6.25 ns   50 ns     everything but the AXI slave
+``axi_clk``    ``s_axi_aclk``    12.5 ns   50 ns     AXI slave
+=============  ================  ========  ========  ===================================
+
+The chip divides ``axi_clk`` from ``core_clk``. Its rising edges reach the pins
+aligned with every second rising edge of ``core_clk``, so both clocks are created
+on their ports with a common origin and paths between them are timed as
+synchronous, with no synchronizer. The two trees are balanced to the same
+insertion delay. A transfer between the domains is a request toggle held until
+an acknowledge toggle returns, so it never depends on which core edge an AXI
+edge meets. ``axi_clk`` is gated while the bus is idle, no transfer is pending
+and ``irq`` already shows the core's interrupt state.
+
+Resets
+------
+
+Each domain has its own reset, ``rst_n`` for the core and ``s_axi_aresetn`` for the
+AXI slave, asynchronous on assertion and released through ``bhs_reset_sync`` in
+its own domain. Both clocks must run during a reset. Each reset must be held
+low for at least 16 ``core_clk`` cycles (8 ``axi_clk`` cycles), which covers two
+AXI cycles, the synchronizers of both domains and the transfer registers.
+
+The registers of a transfer between the domains (request and acknowledge
+toggles, pending flags, held address and data) never take an asynchronous reset
+from the other domain. Each domain sees the other's reset through a
+synchronizer and clears its transfer registers on a clock edge, so a running
+domain is never disturbed between edges, and a memory write at the SRAM pins
+always completes whole.
+
+``rst_n`` alone
+   The whole core domain is reset: control registers (so the block is dark until
+   software sets ``ENABLE`` again), predictor, beam-state unit, pipelines and
+   FIFO. SRAM contents are kept. The AXI slave answers every access it has
+   accepted and not answered with one ``SLVERR`` response (read data 0) and accepts
+   no new access until the core's release has reached it. A response that is
+   already valid is held until it is taken.
+
+``s_axi_aresetn`` alone
+   The AXI slave is reset. An access that has already reached the core registers
+   completes there, one that has not is abandoned, and none is replayed or
+   answered after the reset. The datapath runs on unchanged.
+
+While either domain is in reset and until both releases have been seen,
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. During a core
+reset ``out_valid``, ``out_sof``, ``desc_valid`` and ``irq`` are low. Every
+register of the design has a reset, so no control output is unknown after
+reset.
+
+Modes
+-----
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are low. In ``shift`` mode both are
+high, both clocks run at 20 MHz from the tester, every clock gate is open
+through its test enable, every reset synchronizer is bypassed so that the reset
+pins drive the registers directly, and every SRAM is disabled.
+
+Scan
+----
+
+Full scan in 16 chains of at most 1,100 flops, stitched by placement after the
+first global placement. No chain mixes clock domains, so no lockup latch is
+needed, and the AXI domain's flops form chains of their own. No chain ends on
+the first stage of a synchronizer.
+
+Size and area
+=============
+
+Lane k holds 90 - k taps in each phase, with partial sums growing from 6 to 12
+bits, so a lane holds about 3,500 flops and a quarter of the cells. The first
+synthesis fixes ``LANES``. Its figures are kept in the run records.
+
+The starting utilization counts the synthesized cells, with every flop at its
+scan flop's area, and the eight SRAMs, over the core. At 62% and a 3:2 core
+this gives the outline. Clock tree, repair and hold buffers add 10 to 15 points,
+so the density is watched at global route.
+
+Physical plan
+=============
+
+Memories
+--------
+
+=================  ====================================  ================  ===================================
+Memory             Macro                                 Size (um)         Use
+=================  ====================================  ================  ===================================
+beam state 0, 1    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.48 x 118.78   128 bits a beam, one address
+hop plan 0, 1      ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.48 x 118.78   active bank read, the other written
+header capture     ``RM_IHPSG13_1P_256x48_c2_bm_bist``   596.48 x 118.78   ping-pong halves of the capture
+0, 1
+history 0, 1       ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   64 bits a beam
+=================  ====================================  ================  ===================================
+
+The eight macros take 0.614 mm2. At the slow corner a read gives data 5.15 to
+5.40 ns after the clock, so read data goes straight into a register beside the
+macro with no logic in between, and every SRAM is clocked 0.5 to 1.0 ns ahead
+of the register sinks. Address and data need up to 1.05 ns of hold at the slow
+corner, which the early clock and delay cells on the input pins provide.
+
+Floorplan
+---------
+
+The floorplan follows the west to east sample flow in a middle band, with the
+memories in rows at the north and south. No macro is rotated, because each
+macro's power pins run vertically on Metal4 and are crossed by horizontal
+Metal5 stripes.
+
+==========================  ==================================================================
+Place                       Contents
+==========================  ==================================================================
+north edge row, R0          hop plan 0 and 1 from the west end, next to the dwell predictor.
+                            The AXI pins lie on the north edge east of them.
+south edge row, MX          header capture 0 and 1 at the west end, history 0 and 1 east of
+                            them. The scan pins lie on the south edge east of the row.
+south second row, R0        beam state 0 and 1, centred, facing the edge row across a channel
+                            of about 130 um that holds the beam-state unit and the memory
+                            registers
+middle band, west           front end, beside the sample pins
+middle band, centre         correlator lanes, the clock root and the root gates at the centre
+middle band, east           peak detector, descriptor FIFO and output registers, beside the
+                            east pins
+==========================  ==================================================================
+
+Clock structure and power
+-------------------------
+
+``core_clk`` enters on the west edge and runs to the root at the centre of the
+correlator. The root clock gates (``bhs_clock_gate`` on ``sg13g2_slgcp_1``) sit
+there, one for the front end, one for each lane and one for the peak detector,
+with the dwell enable register beside them on the shallowest branch, because
+the enable must reach the gated branch's registers in one cycle. The descriptor
+FIFO and output registers have their own gate. The SRAMs, the dwell predictor
+and the beam-state unit hang on ungated branches. Synthesis infers further gates
+for register banks with an enable. ``axi_clk`` has its own tree, balanced to the
+core tree.
+
+The block grid has Metal1 rails, horizontal Metal5 stripes and vertical
+TopMetal1 stripes, which are also the block's power pins. TopMetal2 is left to
+the chip. Metal5 stripes cross every SRAM to reach its ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins. Static IR drop must stay within 2% on each rail. Signals use
+Metal1 to Metal5.
+
+Power in a dark interval
+------------------------
+
+Standard-cell power in a dark interval must be at most 15% of the power in a
+sustained dwell. Both figures come from the testbench's workload run, which
+marks a sustained dwell and a dark interval with FIGURE lines of their start and
+end times.

@@ -1,0 +1,48 @@
+include = "signoff/godollo_bhs.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/godollo_bhs.v"
+def = "build/final/godollo_bhs.def"
+gds = "build/final/godollo_bhs.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "the slave ignores protection and byte strobes: every access is a whole word, as the interface specification says"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its domain's reset synchronizer"
