@@ -78,7 +78,7 @@ A descriptor is offered with ``desc_valid`` and taken in a cycle in which
 ``desc_valid`` is high and ``desc_ready`` low. Descriptors leave in the order of
 their detections, each exactly once. A FIFO holds up to four, including the one
 offered. A detection that finds four held is dropped and flagged as
-``FIFO_OVERFLOW``. With the FIFO empty, ``desc_valid`` rises in cycle t + 7.
+``FIFO_OVERFLOW``, even when one of them is taken in the same cycle. With the FIFO empty, ``desc_valid`` rises in cycle t + 7.
 
 ========  =========  ==============================================================
 Bits      Field      Meaning
@@ -230,7 +230,7 @@ header capture halves            The writer writes its current half in every ope
                                  half can be read at once.
 descriptor FIFO                  Descriptors leave in detection order. A push and a pop in the
                                  same cycle both take place. A detection finding four held is
-                                 dropped.
+                                 dropped, even if one is taken in that cycle.
 transfers between the clocks     One access at a time, a request toggle held until the
                                  acknowledge returns. A write and a read in the same cycle: the
                                  write first.

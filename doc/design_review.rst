@@ -1,0 +1,100 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and who reported only faults they could show with a
+failing case. The plan was then fixed, and the specification carries each fix.
+A second reading of the plan and the requirements gave six more cases, entered
+below as SR-1 to SR-6. The last column names the testbench run (``+test=NAME``)
+or the sign-off check that covers each case.
+
+Faults shown
+============
+
+=====  ==========================================================  ========  ==================================================  ==========================================
+ID     Failing case                                                Severity  Fix                                                 Covered by
+=====  ==========================================================  ========  ==================================================  ==========================================
+DR-1   The latency count started at the input register and         serious   Cycles count from the port. The derotator is off    every model-driven run measures
+       included the derotator. Two 12x12 products in one stage               the detection path, products are formed from        ``header_latency_cycles`` and fails above
+       needed about 6 ns, and ``desc_valid`` came 10 to 11 cycles            8-bit samples at the lane's output segment, and     9, on RTL and netlists; placed timing of
+       after the last header sample.                                         the descriptor loads on the edge that decides the   the gain and product stages
+                                                                             peak: 7 of 9 cycles.
+DR-2   The hop bound was measured at ``out_data``, 6 to 8 cycles   serious   The hop figure is counted in input time. The        every model-driven run measures
+       behind ``in_data``, so it could never be 5 or less.                   interface states the fixed delay of 6 cycles, and   ``hop_latency_cycles`` at every hop and
+                                                                             the testbench maps the output back by it.           fails above 5
+DR-3   Beam A lit until cycle E and beam B from E+1: the enable    serious   Every dwell has its own hop event, the later of     ``hops`` (gaps 0, 1, G and G + 8, same and
+       stayed high, so B had no hop, or A's last samples got B's             its guard opening and the previous window's end.    different beams)
+       gain.                                                                 A beam index and a dwell parity travel with the
+                                                                             samples, and detection waits for a full header
+                                                                             window of the new dwell.
+DR-4   A descriptor held by ``desc_ready`` low past the dwell's    serious   The FIFO and output registers have their own        ``desc_hold``
+       end: the peak detector's gate closed with the FIFO full               gate, open while the dwell enable is high or the
+       and the same descriptor was taken on every edge.                      FIFO holds a descriptor.
+DR-5   Software waits for ``irq`` with the bus idle, so the AXI    serious   The AXI gate stays open while a transfer is         ``irq_idle``
+       clock is gated and ``irq`` never rises.                               pending or ``irq`` differs from the core's
+                                                                             interrupt.
+DR-6   A reset of one domain alone replayed or invented a          serious   Transfer registers are cleared on clock edges       ``reset_core``, ``reset_axi``,
+       transfer, and the AXI enable bit restarted the datapath               while either domain is in reset. Datapath control   ``reset_sweep``, ``reset_random``
+       after a core reset.                                                   lives in the core domain. Ready stays low until
+                                                                             both releases. Each reset lasts at least 16 core
+                                                                             cycles.
+DR-7   Software wrote half a beam record while the retention       serious   Records are written through a 128-bit staging       ``loop`` (commit at the pass's read, both
+       loop wrote all of it, and a prefetch between the words                register and committed in one write. A commit       outcomes checked), ``registers``
+       loaded half a record.                                                 after the pass's read wins, and the write-back is
+                                                                             dropped and counted.
+DR-8   SRAM input hold is up to 1.05 ns at the slow corner, and a  minor     The SRAM clock leads by 0.5 to 1.0 ns, chosen at    hold at both corners in the first whole
+       0.5 ns clock lead left -0.4 ns on every address and data              clock tree synthesis, and about 1,600 hold delay    sign-off run
+       pin.                                                                  cells are budgeted beside the macros.
+DR-9   The same beam in two dwells closer than the write-back      minor     A write-back that lands between the prefetch's      ``hops`` (same beam back to back after a
+       used the unrefined state.                                             read and the hop event is forwarded into the        detection)
+                                                                             shadow registers.
+=====  ==========================================================  ========  ==================================================  ==========================================
+
+Suspected, not shown
+====================
+
+=====  ==========================================================  ==================================================  ==========================================
+ID     Suspicion                                                   Rule in the specification                           Covered by
+=====  ==========================================================  ==================================================  ==========================================
+DR-10  Several headers in one dwell each add their correction, so  Each pass forms an absolute estimate and moves the  ``hops`` (several headers in one dwell),
+       the loop over-corrects.                                     stored value toward it by a power-of-two fraction.  reference model
+DR-11  A second detection during a pass swaps the writer onto the  A half freezes only if the other is free, and a     ``hops`` (two detections closer than a
+       frozen half.                                                detection that cannot be captured says so in its    pass)
+                                                                   descriptor.
+DR-12  Correlator sums without reset make ``desc_valid`` unknown   Every register is reset.                            four-state simulation after reset
+       at the first dwell.
+DR-13  A dwell near the tick, or an early, late or missing tick,   The tick acts two cycles after it, the flywheel     ``ticks``
+       leaves the wrong beam in the shadow registers.              stands in for a missing tick, and each case has
+                                                                   its stated outcome.
+DR-14  A small AXI tree leaves 2 to 3 ns of skew against the core  The two trees are balanced to the same insertion    setup and hold of crossing paths in the
+       tree.                                                       delay.                                              first whole sign-off run
+=====  ==========================================================  ==================================================  ==========================================
+
+Second reading
+==============
+
+=====  ==========================================================  ========  ==================================================  ==========================================
+ID     Failing case                                                Severity  Fix                                                 Covered by
+=====  ==========================================================  ========  ==================================================  ==========================================
+SR-1   A pass that ends after a touching hop formed beam A's       serious   The beam, the working carrier, timing and gain and  ``hops`` (detection just before a touching
+       estimates from beam B's working values.                               the predicted illumination are frozen with the      dwell of another beam)
+                                                                             capture half, and a pass uses only that copy.
+SR-2   A core reset alone left an accepted AXI access without a    serious   The AXI side answers each interrupted access once   ``reset_core``, ``reset_sweep``
+       response.                                                             with SLVERR and holds a valid response until it is
+                                                                             taken.
+SR-3   An asynchronous reset of one domain changed transfer        serious   Transfer registers take no asynchronous reset.      ``reset_sweep``, and the crossings check of
+       registers that the running domain samples between edges.              Each domain clears its own on a clock edge when it  sign-off on the final netlist
+                                                                             sees either reset through a synchronizer.
+SR-4   Software updating a beam's signaling code overwrote the     serious   Beam commits write only the fields in              ``loop`` (code-only commit during a pass
+       retention loop's carrier, timing and gain, or dropped its             ``BEAM_MASK``, through the macros' bit masks, and   drops nothing), ``registers``
+       write-back.                                                           only a commit of carrier, timing or gain drops a
+                                                                             write-back.
+SR-5   The stored timing was never applied, so the timing          serious   The window is placed with the stored timing, and    ``loop`` (bursts 8 cycles late converge)
+       estimate grew every dwell instead of settling.                        the residual is measured from that corrected
+                                                                             prediction.
+SR-6   A dwell lit less than a guard plus 8 cycles after the tick  serious   The first entry of the next superframe is fetched   ``ticks``
+       was skipped in every superframe.                                      after the last entry and timed against
+                                                                             ``SF_LENGTH``, so its window opens before the tick,
+                                                                             and an open window continues across a tick.
+=====  ==========================================================  ========  ==================================================  ==========================================
