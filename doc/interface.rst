@@ -135,7 +135,7 @@ Address    Name                  Access  Reset        Fields
 0x0020     BEAM_MASK             RW      0x1F         fields a beam commit writes: 0 code,
                                                       1 carrier, 2 timing, 3 gain,
                                                       4 threshold and reserved
-0x0024     DETECTION_COUNT       RO      0            15:0, wraps
+0x0024     DETECTION_COUNT       RO      0            15:0, detections, dropped ones too, wraps
 0x0028     DROP_COUNT            RO      0            15:0, write-backs dropped, wraps
 0x002C     PLAN_ERROR_COUNT      RO      0            15:0, entries skipped, wraps
 0x0030     CAPTURE_MISS_COUNT    RO      0            15:0, wraps
@@ -189,7 +189,7 @@ is idle.
 =====  ====================  =================================================
 Bit    Name                  Set when
 =====  ====================  =================================================
-0      DETECTION             a descriptor enters the FIFO
+0      DETECTION             a detection is made, a dropped one too
 1      SUPERFRAME            a tick (real or flywheel) is taken
 2      PLAN_ERROR            an entry is skipped
 3      TICK_MISSING          a flywheel tick is taken

@@ -340,8 +340,9 @@ Header capture
 --------------
 
 The capture writer stores the output branch's y of every open cycle at address
-n mod 256 of its current half. At a detection, decided in cycle t+7, the writer
-moves to the other half from that cycle on, if that half is free. The half that
+n mod 256 of its current half. The sample of input cycle c is written in cycle
+c + 6. When the peak test finds a detection in cycle t + 6, the writer moves to
+the other half from the sample of input cycle t + 1 on, if that half is free. The half that
 held the header is then frozen, together with the beam, the working carrier,
 timing and gain, the detection's dwell cycle and phase, and the offset of the
 predicted illumination from the hop event, and a retention pass starts. If the

@@ -284,7 +284,7 @@ module bhs_peak_detector
 
   assign out_sof = out_sof_q;
 
-  assign event_detection     = push;
+  assign event_detection     = detect_now;
   assign event_fifo_overflow = detect_now & ~push;
 
 endmodule

@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+"""Regenerates every folder of tests/cases from the reference model."""
+
+import dataclasses
+import math
+import os
+import pathlib
+import sys
+
+# the arrays are small, and an idle BLAS thread pool only burns CPU
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np
+
+import bhs_model as bhs
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+GUARD = 64
+FIRST_TICK = 16
+NOISE = 10.0
+HEADER_MARGIN = 1.25
+NOISE_MARGIN = 0.8
+
+
+@dataclasses.dataclass
+class Beam:
+    index: int
+    code: int
+    amplitude: float
+    carrier: int
+    stored_carrier: int
+    gain: int
+    skew: float = 0.0
+    timing: int = 0
+    stored_timing: int = 0
+    threshold: int = 0
+
+    def expected_peak(self):
+        component = self.amplitude / math.sqrt(2) * self.gain / 4096
+        product = min(15, round(2 * component * component / 1024))
+        return product * sum(bhs.HEADER_SYMBOLS - lag for lag in range(1, bhs.LANES + 1))
+
+    def record(self):
+        threshold = self.threshold or int(0.45 * self.expected_peak())
+        return bhs.beam_record(self.code, self.stored_carrier, self.stored_timing, self.gain, threshold)
+
+
+def make_beam(rng, index, amplitude, carrier, gain, stored_carrier=None, skew=None, timing=0, stored_timing=0,
+              threshold=0):
+    code = int(rng.integers(0, 1 << 62)) << 2 | int(rng.integers(0, 4))
+    if stored_carrier is None:
+        stored_carrier = carrier + int(rng.integers(-40, 41))
+    if skew is None:
+        skew = float(rng.choice([0.0, 0.0, 0.1, 0.2]))
+    return Beam(index=index, code=code, amplitude=amplitude, carrier=carrier, stored_carrier=stored_carrier,
+                gain=gain, skew=skew, timing=timing, stored_timing=stored_timing, threshold=threshold)
+
+
+class Stimulus:
+    def __init__(self, cycles, rng):
+        self.cycles = cycles
+        self.rng = rng
+        self.baseband = np.zeros((cycles + 1, 2), dtype=complex)
+        self.valid = np.ones(cycles, dtype=bool)
+        self.tick = np.zeros(cycles, dtype=bool)
+        self.headers = []
+        self.quantized = None
+
+    def burst(self, beam, first, stop, header=True, modulation="qpsk"):
+        length = stop - first
+        if self.quantized is not None:
+            raise RuntimeError("burst added after the samples were drawn")
+        if length <= 0:
+            return
+        if modulation == "qpsk":
+            data = (self.rng.choice([-1, 1], length) + 1j * self.rng.choice([-1, 1], length)) / math.sqrt(2)
+        else:
+            bits = self.rng.integers(0, 2, length)
+            rotation = np.where(np.arange(length) % 2 == 0, 1, 1j)
+            data = (1 - 2 * bits) * rotation * (1 + 1j) / math.sqrt(2)
+        symbols = data
+        if header:
+            symbols = np.concatenate([bhs.header_symbols(beam.code), data])[:length]
+            if length >= bhs.HEADER_SYMBOLS:
+                self.headers.append((first + bhs.HEADER_SYMBOLS - 1, beam.index))
+        following = np.concatenate([symbols[1:], [0]])
+        phase = self.rng.uniform(0, 2 * math.pi)
+        cycles = np.arange(first, stop)
+        for sample in range(2):
+            value = symbols if sample == 0 else (1 - beam.skew) * symbols + beam.skew * following
+            angle = 2 * math.pi * beam.carrier * (2 * cycles + sample) / 65536 + phase
+            self.baseband[first:stop, sample] += beam.amplitude * value * np.exp(1j * angle)
+
+    def illuminate(self, beam, first, stop, header_offsets, modulation="qpsk"):
+        """Back-to-back bursts over [first, stop), a header at each offset from first."""
+        first = max(first, 0)
+        starts = sorted(first + offset for offset in header_offsets)
+        if not starts or starts[0] > first:
+            self.burst(beam, first, starts[0] if starts else stop, header=False, modulation=modulation)
+        for number, start in enumerate(starts):
+            end = starts[number + 1] if number + 1 < len(starts) else stop
+            self.burst(beam, start, min(end, stop), modulation=modulation)
+
+    def quiet(self, first, stop):
+        self.valid[first:stop] = False
+
+    def samples(self):
+        if self.quantized is None:
+            noise = self.rng.normal(0, NOISE, (self.cycles, 4))
+            field = self.baseband[:self.cycles]
+            values = np.stack([field[:, 0].real, field[:, 0].imag, field[:, 1].real, field[:, 1].imag], axis=1)
+            self.quantized = np.clip(np.round(values + noise), -512, 511).astype(np.int64)
+        return self.quantized
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    cycles: int
+    config: list
+    stimulus: Stimulus
+    ready_low: tuple = (0, 0)
+    writes: list = dataclasses.field(default_factory=list)
+    marks: tuple = (0, 0, 0, 0)
+    checks: list = dataclasses.field(default_factory=list)
+    delay_sets: list = dataclasses.field(default_factory=list)
+    drop_run: int = -1
+
+
+def base_config(beams, plan, sf_length=0, loop_config=0x19222):
+    config = []
+    for beam in beams.values():
+        config += bhs.beam_writes(beam.index, beam.record())
+        history = bhs.history_record(beam.stored_carrier, beam.stored_timing, beam.gain, 0)
+        config += bhs.history_writes(beam.index, history)
+    for index, entry in enumerate(plan):
+        config += bhs.plan_writes(1, index, entry)
+    config += [
+        (bhs.ADDRESS_GUARD, GUARD),
+        (bhs.ADDRESS_SF_LENGTH, sf_length),
+        (bhs.ADDRESS_LOOP_CONFIG, loop_config),
+        (bhs.ADDRESS_IRQ_ENABLE, bhs.IRQ_BITS),
+        (bhs.ADDRESS_CTRL, 0x3),
+    ]
+    return config
+
+
+def register_checks():
+    return [bhs.ADDRESS_ID, bhs.ADDRESS_CTRL, bhs.ADDRESS_STATUS, bhs.ADDRESS_IRQ_STATUS,
+            bhs.ADDRESS_IRQ_ENABLE, bhs.ADDRESS_GUARD, bhs.ADDRESS_SF_LENGTH, bhs.ADDRESS_LOOP_CONFIG,
+            bhs.ADDRESS_BEAM_MASK, bhs.ADDRESS_DETECTION_COUNT, bhs.ADDRESS_DROP_COUNT,
+            bhs.ADDRESS_PLAN_ERROR_COUNT, bhs.ADDRESS_CAPTURE_MISS_COUNT]
+
+
+def beam_checks(beam, words=(0, 1, 2, 3), history=True):
+    addresses = [bhs.BEAM_WINDOW + 16 * beam + 4 * word for word in words]
+    if history:
+        addresses += [bhs.HISTORY_WINDOW + 8 * beam, bhs.HISTORY_WINDOW + 8 * beam + 4]
+    return addresses
+
+
+def capture_checks(result, count=6):
+    """A few words of the last captured header, which stays in its half."""
+    last = [d for d in result.detections if d.captured][-1]
+    later = [d for d in result.detections if d.cycle > last.cycle]
+    if any(d.captured for d in later):
+        return []
+    dwell_cycle = last.cycle - result.dwells[last.dwell].hop
+    base = bhs.CAPTURE_WINDOW[last.half]
+    entries = [(dwell_cycle - 89 + int(n)) % 256 for n in np.linspace(0, 89, count)]
+    return [base + 8 * entry + 4 * word for entry in entries for word in (0, 1)]
+
+
+def preliminary_windows(config, cycles, tick, stimulus=None, writes=()):
+    """Windows of a run without bursts, or of the stimulus with in_valid high throughout."""
+    valid = np.ones(cycles, dtype=bool)
+    samples = np.zeros((cycles, 4), dtype=np.int64) if stimulus is None else stimulus.samples()
+    result = bhs.simulate(config, tick, valid, samples, writes=writes)
+    return [(d.hop, d.end, d.beam, d.offset) for d in result.dwells]
+
+
+# cases
+
+def workload_case():
+    rng = np.random.default_rng(11)
+    cycles = 7360
+    beams = {
+        3: make_beam(rng, 3, 360.0, 350, 1030),
+        5: make_beam(rng, 5, 250.0, -900, 1480),
+    }
+    plan = [bhs.plan_entry(120, 3400, 3), bhs.plan_entry(6800, 480, 5, last=True)]
+    config = base_config(beams, plan)
+    stimulus = Stimulus(cycles, rng)
+    stimulus.tick[FIRST_TICK] = True
+    windows = preliminary_windows(config, cycles, stimulus.tick)
+    (hop, end, _, offset), (short_hop, short_end, _, short_offset) = windows
+    lit = hop + offset
+    stimulus.illuminate(beams[3], lit, end, [0, 540, 1080, 1620, 2160, 2700])
+    stimulus.illuminate(beams[5], short_hop + short_offset, short_end, [0], modulation="bpsk")
+    dark = (end + 100, end + 3100)
+    return Case(name="workload", cycles=cycles, config=config, stimulus=stimulus,
+                marks=(hop, end, dark[0], dark[1]),
+                checks=register_checks() + beam_checks(3) + beam_checks(5))
+
+
+def hops_case():
+    rng = np.random.default_rng(22)
+    beams = {
+        1: make_beam(rng, 1, 360.0, 200, 1020),
+        2: make_beam(rng, 2, 300.0, -600, 1250),
+        3: make_beam(rng, 3, 720.0, 1100, 520),
+        4: make_beam(rng, 4, 330.0, -150, 1000, stored_carrier=-400),
+        5: make_beam(rng, 5, 280.0, 700, 1300),
+        6: make_beam(rng, 6, 390.0, -1200, 950, stored_carrier=-1000),
+        7: make_beam(rng, 7, 350.0, 50, 1060),
+        8: make_beam(rng, 8, 400.0, 400, 820, stored_carrier=300),
+        9: make_beam(rng, 9, 140.0, -2400, 2600),
+        10: make_beam(rng, 10, 310.0, 900, 1200, stored_carrier=700),
+        11: make_beam(rng, 11, 370.0, -300, 1000),
+        12: make_beam(rng, 12, 330.0, -800, 1120),
+        13: make_beam(rng, 13, 360.0, 1600, 1030),
+        14: make_beam(rng, 14, 300.0, 450, 1150, stored_carrier=250),
+        15: make_beam(rng, 15, 350.0, -50, 1000, stored_carrier=-250),
+    }
+
+    # beam, gap from the previous window (negative overlaps it), illumination length, header offsets
+    dwells = [
+        (1, None, 260, [0]),
+        (2, 0, 260, [0]),
+        (2, 1, 260, [0]),
+        (3, GUARD, 260, [0]),
+        (3, GUARD + 8, 260, [0]),
+        (4, 1, 260, [0]),
+        (4, 0, 260, [0]),
+        (5, GUARD + 8, 260, [0]),
+        (5, GUARD, 260, [0]),
+        (6, -20, 260, [0]),
+        (7, -(GUARD + 10), 300, [0, 200]),
+        (8, GUARD, 300, [210]),
+        (9, 0, 260, [0]),
+        (8, GUARD, 260, [0]),
+        (10, 1, 300, [210]),
+        (10, 0, 150, [0]),
+        (10, GUARD, 260, [0]),
+        (12, GUARD, 260, [150]),
+        (13, 81, 260, [0]),
+        (12, GUARD, 260, [0]),
+        (14, GUARD, 300, [105]),
+        (14, 0, 260, [0]),
+        (15, GUARD, 300, [106]),
+        (15, 0, 260, [0]),
+        (11, GUARD, 1100, [0, 95, 400, 700]),
+    ]
+    plan = []
+    lit = []
+    end = None
+    for number, (beam, gap, length, _) in enumerate(dwells):
+        opening = 40 if gap is None else end + gap
+        start = opening + GUARD - beams[beam].stored_timing
+        end = start + beams[beam].stored_timing + length
+        plan.append(bhs.plan_entry(start, length, beam, last=number == len(dwells) - 1))
+        lit.append(FIRST_TICK + start + beams[beam].timing)
+    cycles = FIRST_TICK + end + 120
+    config = base_config(beams, plan)
+    stimulus = Stimulus(cycles, rng)
+    stimulus.tick[FIRST_TICK] = True
+    for first, (beam, _, length, offsets) in zip(lit, dwells):
+        stop = first + length - (10 if beam == 6 else 0)
+        stimulus.illuminate(beams[beam], first, stop, offsets, modulation="bpsk" if beam % 3 == 0 else "qpsk")
+    windows = preliminary_windows(config, cycles, stimulus.tick, stimulus)
+    for (_, end, _, _), (hop, _, _, _) in zip(windows, windows[1:]):
+        if hop - end >= GUARD:
+            stimulus.quiet(end + 8, hop - 8)
+    stimulus.quiet(windows[-1][1] + 20, cycles)
+    return Case(name="hops", cycles=cycles, config=config, stimulus=stimulus,
+                checks=register_checks() + sum((beam_checks(b) for b in beams), []))
+
+
+def ticks_case():
+    rng = np.random.default_rng(33)
+    cycles = 9300
+    length = 1700
+    beams = {
+        1: make_beam(rng, 1, 340.0, 250, 1080),
+        2: make_beam(rng, 2, 300.0, -500, 1240),
+        3: make_beam(rng, 3, 320.0, 0, 1100),
+        4: make_beam(rng, 4, 320.0, 0, 1100),
+        5: make_beam(rng, 5, 380.0, 800, 960),
+        6: make_beam(rng, 6, 290.0, -1000, 1270),
+        7: make_beam(rng, 7, 360.0, 600, 1010),
+    }
+    plan = [
+        bhs.plan_entry(68, 300, 1),
+        bhs.plan_entry(600, 300, 2),
+        bhs.plan_entry(1000, 90, 3),
+        bhs.plan_entry(900, 300, 4),
+        bhs.plan_entry(1200, 300, 5, last=True),
+    ]
+    swapped = [bhs.plan_entry(20, 300, 6), bhs.plan_entry(100, 150, 7), bhs.plan_entry(700, 300, 7, last=True)]
+    config = base_config(beams, plan, sf_length=length)
+    stimulus = Stimulus(cycles, rng)
+
+    # on time, early, missing, then late by 40 cycles
+    ticks = [FIRST_TICK, FIRST_TICK + length, FIRST_TICK + length + 1100]
+    flywheel = ticks[-1] + length
+    late = flywheel + length + 40
+    ticks += [late, late + length]
+    stimulus.tick[ticks] = True
+
+    # second plan into the idle bank, then the swap request
+    writes = []
+    cycle = late + 100
+    for index, entry in enumerate(swapped):
+        for address, data in bhs.plan_writes(0, index, entry):
+            writes.append((cycle, address, data))
+            cycle += 50
+    writes.append((cycle, bhs.ADDRESS_CTRL, 0x3))
+    writes.append((ticks[-1] + 300, bhs.ADDRESS_SF_LENGTH, 0))
+
+    for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick, writes=writes):
+        if offset >= 0 and end - (hop + offset) >= 200:
+            stimulus.illuminate(beams[beam], hop + offset, end, [0])
+    return Case(name="ticks", cycles=cycles, config=config, stimulus=stimulus, writes=writes,
+                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 5, 6, 7)), [])
+                + [bhs.PLAN_WINDOW[0] + 4 * w for w in range(6)]
+                + [bhs.PLAN_WINDOW[1] + 8 * 2 + 4 * w for w in range(2)])
+
+
+def desc_hold_case():
+    rng = np.random.default_rng(44)
+    cycles = 3800
+    beams = {
+        1: make_beam(rng, 1, 350.0, -450, 1060),
+        2: make_beam(rng, 2, 300.0, 1300, 1230),
+    }
+    plan = [bhs.plan_entry(120, 1500, 1), bhs.plan_entry(3250, 400, 2, last=True)]
+    config = base_config(beams, plan)
+    stimulus = Stimulus(cycles, rng)
+    stimulus.tick[FIRST_TICK] = True
+    windows = preliminary_windows(config, cycles, stimulus.tick)
+    (hop, end, _, offset), (second_hop, second_end, _, second_offset) = windows
+    lit = hop + offset
+    stimulus.illuminate(beams[1], lit, end, [0, 300, 600, 800, 920, 1040, 1160, 1280])
+    stimulus.illuminate(beams[2], second_hop + second_offset, second_end, [0])
+    stimulus.quiet(end + 30, second_hop - 30)
+    ready_low = (lit + 700, end + 1400)
+    return Case(name="desc_hold", cycles=cycles, config=config, stimulus=stimulus, ready_low=ready_low,
+                checks=register_checks() + beam_checks(1) + beam_checks(2))
+
+
+def loop_case():
+    rng = np.random.default_rng(55)
+    superframes = 6
+    length = 1750
+    cycles = FIRST_TICK + superframes * length + 200
+    beams = {
+        1: make_beam(rng, 1, 250.0, 600, 1024, stored_carrier=0, timing=8, stored_timing=0, threshold=800),
+        2: make_beam(rng, 2, 330.0, -700, 1100, threshold=1250),
+        3: make_beam(rng, 3, 300.0, 1500, 1210, threshold=1250),
+    }
+    plan = [bhs.plan_entry(200, 300, 1), bhs.plan_entry(700, 300, 2), bhs.plan_entry(1200, 300, 3, last=True)]
+    config = base_config(beams, plan, sf_length=length, loop_config=0x19111)
+    stimulus = Stimulus(cycles, rng)
+    starts = [FIRST_TICK + number * length for number in range(superframes)]
+    stimulus.tick[starts] = True
+    for start in starts:
+        for entry in plan:
+            fields = bhs.plan_fields(entry)
+            beam = beams[fields["beam"]]
+            lit = start + fields["start"] + beam.timing
+            stimulus.illuminate(beam, lit, lit + fields["length"], [0])
+
+    last = starts[-1]
+    header_y = last + 700 + 89
+    header_z = last + 1200 + 89
+    code = int(rng.integers(0, 1 << 62)) << 2 | 1
+    commit = bhs.beam_record(0, 1234, -3, 2000, 0)
+    commit_cycle = header_z + 82
+    writes = [
+        (last + 100, bhs.ADDRESS_SF_LENGTH, 0),
+        (last + 200, bhs.ADDRESS_BEAM_MASK, 0x1),
+        (last + 300, bhs.BEAM_WINDOW + 16 * 2, code & 0xFFFFFFFF),
+        (last + 350, bhs.BEAM_WINDOW + 16 * 2 + 4, code >> 32),
+        (header_y + 80, bhs.BEAM_WINDOW + 16 * 2 + 12, 0x5A5A5A5A),
+        (last + 950, bhs.ADDRESS_BEAM_MASK, 0xE),
+        (last + 1000, bhs.BEAM_WINDOW + 16 * 3 + 8, (commit >> 64) & 0xFFFFFFFF),
+        (commit_cycle, bhs.BEAM_WINDOW + 16 * 3 + 12, (commit >> 96) & 0xFFFFFFFF),
+    ]
+    base = [2] * len(writes)
+    delay_sets = [base, [40] * len(writes)]
+    for delay in (18, 20, 22, 24, 26):
+        delay_sets.append(base[:-1] + [delay])
+    delay_sets.append(base[:4] + [24] + base[5:])
+    return Case(name="loop", cycles=cycles, config=config, stimulus=stimulus, writes=writes,
+                delay_sets=delay_sets, drop_run=4,
+                checks=register_checks() + beam_checks(1) + beam_checks(2) + beam_checks(3))
+
+
+# checks on the generated run
+
+def header_margins(case, result):
+    stimulus = case.stimulus
+    lines = []
+    failed = False
+    detected = {d.cycle: d for d in result.detections}
+    for number, dwell in enumerate(result.dwells):
+        if dwell.end - dwell.hop <= 89:
+            continue
+        window = np.arange(dwell.hop + 89, dwell.end)
+        headers = [t for t, beam in stimulus.headers if dwell.hop + 89 <= t < dwell.end]
+        other = np.setdiff1d(window, headers)
+        noise_peak = int(result.metric[other].max()) if other.size else 0
+        header_low = min((int(result.metric[t]) for t in headers), default=0)
+        for t in headers:
+            if t not in detected:
+                raise SystemExit(f"{case.name}: header ending at {t} was not detected")
+        if noise_peak > NOISE_MARGIN * dwell.threshold:
+            print(f"{case.name}: dwell {number} noise metric {noise_peak} near threshold {dwell.threshold}")
+            failed = True
+        if headers and header_low < HEADER_MARGIN * dwell.threshold:
+            print(f"{case.name}: dwell {number} header metric {header_low} near threshold {dwell.threshold}")
+            failed = True
+        lines.append((number, dwell.beam, dwell.threshold, noise_peak, header_low, len(headers)))
+    for detection in result.detections:
+        if all(t != detection.cycle for t, _ in stimulus.headers):
+            raise SystemExit(f"{case.name}: detection at {detection.cycle} without a header")
+    if failed:
+        raise SystemExit(f"{case.name}: thresholds leave too little margin")
+    return lines
+
+
+def hex_lines(words, digits):
+    lines = [f"{int(word):0{digits}x}" for word in words] or ["0" * digits]
+    return "\n".join(lines) + "\n"
+
+
+def generate(case):
+    stimulus = case.stimulus
+    samples = stimulus.samples()
+    count = len(case.writes)
+    delay_sets = case.delay_sets or [[2] * count, [40] * count, [(2, 40)[i % 2] for i in range(count)]]
+    results = []
+    for delays in delay_sets:
+        result = bhs.simulate(case.config, stimulus.tick, stimulus.valid, samples, case.ready_low,
+                              case.writes, delays)
+        results.append(result)
+    reference = results[0]
+    for dwell in reference.dwells:
+        if not stimulus.valid[dwell.hop:min(dwell.end, case.cycles)].all():
+            raise SystemExit(f"{case.name}: in_valid low inside the window at {dwell.hop}")
+    for result in results[1:]:
+        same = (np.array_equal(result.out, reference.out) and result.descriptors == reference.descriptors
+                and result.hops == reference.hops)
+        if not same:
+            raise SystemExit(f"{case.name}: stream depends on when a runtime write lands")
+
+    checks = list(case.checks) + capture_checks(reference)
+    expected = []
+    for address in checks:
+        values = [result.model.read(address) for result in results]
+        distinct = sorted(set(values))
+        if len(distinct) > 2:
+            raise SystemExit(f"{case.name}: check {address:#06x} has more than two outcomes")
+        first = values[case.drop_run] if case.drop_run >= 0 else distinct[0]
+        second = distinct[0] if distinct[-1] == first else distinct[-1]
+        expected.append((address, first, second))
+    if case.drop_run < 0 and any(a != b for _, a, b in expected):
+        raise SystemExit(f"{case.name}: final state depends on when a runtime write lands")
+
+    margins = header_margins(case, reference)
+
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    hops = [h for h in reference.hops if h < case.cycles]
+    marks = list(case.marks)
+    params = [case.cycles, len(case.config), len(reference.descriptors), len(hops), len(case.writes),
+              len(expected), case.ready_low[0], case.ready_low[1]] + marks + [0, 0, 0, 0]
+    stim = bhs.pack_stimulus(stimulus.tick, stimulus.valid, samples)
+    files = {
+        "params.hex": hex_lines(params, 8),
+        "config.hex": hex_lines([address << 32 | data for address, data in case.config], 12),
+        "stim.hex": hex_lines(stim, 11),
+        "out.hex": hex_lines(reference.out, 15),
+        "desc.hex": hex_lines([word for word, _ in reference.descriptors], 16),
+        "desc_t.hex": hex_lines([t for _, t in reference.descriptors], 8),
+        "hops.hex": hex_lines(hops, 8),
+        "writes.hex": hex_lines([cycle << 48 | address << 32 | data for cycle, address, data in case.writes], 18),
+        "checks.hex": hex_lines([address << 80 | a << 48 | b << 16 for address, a, b in expected], 24),
+    }
+    for name, text in files.items():
+        (folder / name).write_text(text)
+    return reference, expected, margins
+
+
+def summary(case, result, expected, margins):
+    detections = result.detections
+    captured = sum(d.captured for d in detections)
+    dropped = sum(not d.queued for d in detections)
+    print(f"{case.name}: {case.cycles} cycles, {len(result.hops)} hops, {len(detections)} detections "
+          f"({captured} captured, {dropped} dropped by the FIFO), {len(result.descriptors)} descriptors, "
+          f"{len(result.passes)} passes, {len(result.model.forwards)} forwarded write-backs, "
+          f"{len(result.model.plan_errors)} plan errors, {len(expected)} checks "
+          f"({sum(a != b for _, a, b in expected)} with two outcomes)")
+    for number, beam, threshold, noise_peak, header_low, headers in margins:
+        if headers:
+            print(f"  dwell {number:2d} beam {beam:2d}: threshold {threshold:5d}, noise peak {noise_peak:5d}, "
+                  f"lowest header {header_low:5d} ({headers} headers)")
+
+
+BUILDERS = {
+    "workload": workload_case,
+    "hops": hops_case,
+    "ticks": ticks_case,
+    "desc_hold": desc_hold_case,
+    "loop": loop_case,
+}
+
+
+def main():
+    bhs.self_test()
+    for name in sys.argv[1:] or BUILDERS:
+        case = BUILDERS[name]()
+        result, expected, margins = generate(case)
+        summary(case, result, expected, margins)
+
+
+if __name__ == "__main__":
+    main()
