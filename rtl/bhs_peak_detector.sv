@@ -114,12 +114,15 @@ module bhs_peak_detector
     for (int phase = 0; phase < 2; phase++) begin
       metric_sum[phase] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        logic signed [11:0] part_i;
-        logic signed [11:0] part_q;
-        part_i = correlation[lane*48 + phase*24 +: 12];
-        part_q = correlation[lane*48 + phase*24 + 12 +: 12];
-        metric_sum[phase] = metric_sum[phase] + 15'(part_i < 0 ? -13'(part_i) : 13'(part_i));
-        metric_sum[phase] = metric_sum[phase] + 15'(part_q < 0 ? -13'(part_q) : 13'(part_q));
+        logic signed [12:0] part_i;
+        logic signed [12:0] part_q;
+        logic [12:0]        magnitude_i;
+        logic [12:0]        magnitude_q;
+        part_i = 13'(signed'(correlation[lane*48 + phase*24 +: 12]));
+        part_q = 13'(signed'(correlation[lane*48 + phase*24 + 12 +: 12]));
+        magnitude_i = part_i[12] ? 13'(-part_i) : 13'(part_i);
+        magnitude_q = part_q[12] ? 13'(-part_q) : 13'(part_q);
+        metric_sum[phase] = metric_sum[phase] + {2'b00, magnitude_i} + {2'b00, magnitude_q};
       end
     end
   end
