@@ -15,6 +15,7 @@
     "rtl/bhs_correlator.sv",
     "rtl/bhs_peak_detector.sv",
     "rtl/bhs_dwell_predictor.sv",
+    "rtl/bhs_beam_state_retention.sv",
     "rtl/bhs_beam_state.sv",
     "rtl/bhs_core_registers.sv",
     "rtl/bhs_axi_slave.sv",
@@ -22,18 +23,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25},
-    {"port": "s_axi_aclk", "period_ns": 12.5, "target_ns": 12.5}
+    {
+      "port": "clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_godollo_bhs",
-    "files": ["tb/tb_godollo_bhs.sv"],
+    "files": [
+      "tb/tb_godollo_bhs.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bhs_model.py",
@@ -43,7 +68,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
