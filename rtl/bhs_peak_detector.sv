@@ -224,6 +224,7 @@ module bhs_peak_detector
   logic        load_from_buffer;
   logic        load_direct;
   logic        enqueue;
+  logic [63:0] buffer_head;
 
   assign held             = {2'b00, desc_valid_q} + {1'b0, buffer_count_q};
   assign push             = detect_now & (held != 3'd4);
@@ -233,6 +234,15 @@ module bhs_peak_detector
   assign load_direct      = output_free & (buffer_count_q == 2'd0) & push;
   assign enqueue          = push & ~load_direct;
 
+  // the read pointer never reaches 3
+  always_comb begin
+    case (buffer_read_q)
+      2'd1:    buffer_head = buffer_q[1];
+      2'd2:    buffer_head = buffer_q[2];
+      default: buffer_head = buffer_q[0];
+    endcase
+  end
+
   always_ff @(posedge clk_output or negedge rst_n) begin
     if (!rst_n) begin
       desc_valid_q <= 1'b0;
@@ -240,7 +250,7 @@ module bhs_peak_detector
     end else if (output_free) begin
       desc_valid_q <= load_from_buffer | load_direct;
       if (load_from_buffer) begin
-        desc_data_q <= buffer_q[buffer_read_q];
+        desc_data_q <= buffer_head;
       end else if (load_direct) begin
         desc_data_q <= descriptor;
       end else begin
