@@ -242,5 +242,6 @@ Reset lengths
 =============
 
 Each reset must be held low for at least 16 ``clk`` cycles, with both clocks
-running. The first access may be presented in the first ``s_axi_aclk`` cycle after
+running. The core's registers are reset from the 13th cycle after ``rst_n``
+falls, and the AXI port is closed before then. The first access may be presented in the first ``s_axi_aclk`` cycle after
 both resets have ended, and it is held until ``awready`` or ``arready`` rises.

@@ -424,10 +424,21 @@ Resets
 ------
 
 Each domain has its own reset, ``rst_n`` for the core and ``s_axi_aresetn`` for the
-AXI slave, asynchronous on assertion and released through ``bhs_reset_sync`` in
-its own domain. Both clocks must run during a reset. Each reset must be held
-low for at least 16 ``core_clk`` cycles (8 ``axi_clk`` cycles), which covers two
-AXI cycles, the synchronizers of both domains and the transfer registers.
+AXI slave, each taken through ``bhs_reset_sync`` in its own domain. Both clocks
+must run during a reset. Each reset must be held low for at least 16
+``core_clk`` cycles (8 ``axi_clk`` cycles), which covers two AXI cycles, the
+synchronizers of both domains and the transfer registers.
+
+``s_axi_aresetn`` resets the AXI slave asynchronously and is released after two
+``axi_clk`` cycles. ``rst_n`` is synchronized on assertion too, so that the AXI
+side can close its port before the logic behind it goes into reset. When
+``rst_n`` falls in cycle c, the core requests its reset in cycle c + 2, and its
+registers are reset from cycle c + 13 until two cycles after ``rst_n`` rises.
+Between the request and the reset the core starts no new access, and the AXI
+side, which sees the request through its synchronizer within six cycles,
+lowers its ready signals and ``irq`` and answers the open access. The flops of
+the reset sequence have no reset of their own, and are the only ones without
+one.
 
 The registers of a transfer between the domains (request and acknowledge
 toggles, pending flags, held address and data) never take an asynchronous reset
@@ -439,10 +450,11 @@ always completes whole.
 ``rst_n`` alone
    The whole core domain is reset: control registers (so the block is dark until
    software sets ``ENABLE`` again), predictor, beam-state unit, pipelines and
-   FIFO. SRAM contents are kept. The AXI slave answers every access it has
-   accepted and not answered with one ``SLVERR`` response (read data 0) and accepts
-   no new access until the core's release has reached it. A response that is
-   already valid is held until it is taken.
+   FIFO. SRAM contents are kept. An access that the core finishes before it
+   sees the request is answered normally. Every other access that the AXI slave
+   has accepted and not answered gets one ``SLVERR`` response (read data 0), and
+   the slave accepts no new access until the core's release has reached it. A
+   response that is already valid is held until it is taken.
 
 ``s_axi_aresetn`` alone
    The AXI slave is reset. An access that has already reached the core registers
@@ -450,10 +462,10 @@ always completes whole.
    answered after the reset. The datapath runs on unchanged.
 
 While either domain is in reset and until both releases have been seen,
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. During a core
-reset ``out_valid``, ``out_sof``, ``desc_valid`` and ``irq`` are low. Every
-register of the design has a reset, so no control output is unknown after
-reset.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. While the core's
+registers are reset, ``out_valid``, ``out_sof``, ``desc_valid`` and ``irq`` are low.
+Every other register of the design has a reset, so no control output is
+unknown after reset.
 
 Modes
 -----

@@ -1,6 +1,7 @@
 module bhs_axi_slave (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        core_up,
   input  logic        axi_clk,
   input  logic        axi_clk_gated,
   input  logic        axi_rst_n,
@@ -41,7 +42,7 @@ module bhs_axi_slave (
   bhs_sync u_core_reset_view (
     .clk      (axi_clk),
     .rst_n    (axi_rst_n),
-    .data_in  (core_rst_n),
+    .data_in  (core_up),
     .data_out (core_running)
   );
 
@@ -173,7 +174,7 @@ module bhs_axi_slave (
     if (!axi_rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= core_irq;
+      irq <= core_irq & core_running;
     end
   end
 
@@ -186,7 +187,7 @@ module bhs_axi_slave (
                           | s_axi_bvalid
                           | s_axi_rvalid
                           | request_pending
-                          | (irq ^ core_irq)
+                          | (irq ^ (core_irq & core_running))
                           | ~core_running;
 
   // core side
@@ -199,7 +200,7 @@ module bhs_axi_slave (
   // request also needs request_pending, which the same clear drops.
   assign core_transfer_clear = ~core_rst_n | ~axi_running;
   assign request_seen        = request_pending & (request_toggle ^ acknowledge_toggle);
-  assign access_start        = request_seen & ~register_request & axi_running;
+  assign access_start        = request_seen & ~register_request & axi_running & core_up;
 
   // The copy for the core registers is core state only and keeps its
   // asynchronous reset. An AXI reset must not disturb an access that has

@@ -15,4 +15,7 @@ package bhs_pkg;
 
   localparam int MIN_DWELL_CYCLES = 96;
 
+  // cycles from the core's reset request to its registers' reset
+  localparam int CORE_RESET_ENTRY_DELAY = 10;
+
 endpackage

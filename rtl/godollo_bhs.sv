@@ -48,20 +48,26 @@ module godollo_bhs
 
   // resets
   logic core_rst_n;
+  logic core_up;
   logic axi_rst_n;
 
-  bhs_reset_sync u_core_reset_sync (
+  // the core enters reset only after the AXI side has closed its port
+  bhs_reset_sync #(
+    .ENTRY_DELAY (CORE_RESET_ENTRY_DELAY)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .request_n (core_up)
   );
 
   bhs_reset_sync u_axi_reset_sync (
     .clk       (s_axi_aclk),
     .rst_n_in  (s_axi_aresetn),
     .scan_mode (scan_mode),
-    .rst_n_out (axi_rst_n)
+    .rst_n_out (axi_rst_n),
+    .request_n ()
   );
 
   // root clock gates
@@ -394,6 +400,7 @@ module godollo_bhs
   bhs_axi_slave u_axi_slave (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .core_up             (core_up),
     .axi_clk             (s_axi_aclk),
     .axi_clk_gated       (clk_axi),
     .axi_rst_n           (axi_rst_n),
