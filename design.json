@@ -49,6 +49,7 @@
   "bench": {
     "top": "tb_godollo_bhs",
     "files": [
+      "tb/bhs_bench_pkg.sv",
       "tb/tb_godollo_bhs.sv"
     ],
     "inc": [],
@@ -57,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hops",
+      "+test=ticks",
+      "+test=desc_hold",
+      "+test=loop",
+      "+test=registers",
+      "+test=irq_idle",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_sweep",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
