@@ -345,7 +345,12 @@ module bhs_core_registers (
     if (!rst_n) begin
       staging <= '0;
     end else if (staging_store || (register_store && register_index[4])) begin
-      staging[32 * staging_word +: 32] <= register_write_data;
+      // one constant select a word keeps every write inside the register
+      for (int word = 0; word < 4; word++) begin
+        if (staging_word == 2'(word)) begin
+          staging[32 * word +: 32] <= register_write_data;
+        end
+      end
     end
   end
 
