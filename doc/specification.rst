@@ -290,6 +290,40 @@ entry 0 of the active bank when the next tick acts. The plan's order rule
 compares an entry's start with that of the entry at the index before it, skipped
 or not.
 
+Predictor details
+-----------------
+
+The rules above leave these points, which the design and the reference model
+both follow.
+
+- After reset the count holds its top value until the first tick, so the
+  first tick is never early and arms the flywheel.
+- A tick in cycle c is early when the count of cycle c - 1, plus one, is below
+  ``SF_LENGTH``. The flywheel acts in a cycle without a tick in which that sum
+  has reached ``SF_LENGTH``, so lowering ``SF_LENGTH`` below the count acts at
+  once. A real tick in the same cycle wins.
+- The tick, missing-tick, early-tick and swap events are raised in the cycle in
+  which the tick acts. A plan error is raised in the cycle in which the entry is
+  skipped.
+- The plan is read in cycle F, the prefetch is asked for in F + 2, and
+  ``GUARD`` and ``SF_LENGTH`` are taken for the entry in F + 2.
+- Length and order are checked in F + 8. An entry whose window would close
+  before it opens is skipped in the first cycle from F + 8 in which it has not
+  opened and the count has reached its end, even while the previous window is
+  still open. After a hop or a skip in cycle r, the next entry is fetched from
+  r + 1.
+- Entries fetched after the last entry and before the tick belong to the next
+  superframe. If that list also ends before the tick, the predictor waits and
+  fetches entry 0 again when the tick acts.
+- A swap requested up to cycle F - 1 goes with the next superframe's entry 0
+  read in F. Without such a fetch (after an early tick, while idle or with
+  ``ENABLE`` low), a pending swap takes effect at the tick. Repeated requests
+  merge. ``ENABLE`` does not affect the count, ticks or swaps.
+- The order rule allows equal starts. ``hop_offset``, the distance of the
+  predicted illumination from the hop event, saturates to 16 bits.
+- After reset the active bank is 0, so software fills bank 1 and starts the
+  block with ``CTRL`` = 3 (``ENABLE`` and ``SWAP``).
+
 Dwell enable
 ------------
 
@@ -380,6 +414,10 @@ timing and gain fields are written, with the macros' bit masks. The history
 record takes the three estimates and the pass count plus one. Because every
 pass starts from the stored value, several headers in one dwell average rather
 than add. With ``LOOP_ENABLE`` low a pass writes nothing.
+
+``LOOP_CONFIG`` is taken when the header is frozen and used for the whole pass.
+A software commit to the history of the pass's beam made between the pass's
+read and its write is overwritten by the pass.
 
 A software commit to the same beam that writes the carrier, timing or gain field
 and is performed after the pass's read and before its write drops the

@@ -340,6 +340,7 @@ class RetentionPass:
     carrier: int
     timing: int
     gain: int
+    loop_config: int = 0
     dropped: bool = False
     read_done: bool = False
     written: bool = False
@@ -663,9 +664,7 @@ class Model:
                 return None
             if fetch.invalid:
                 self._plan_error(fetch, cycle)
-                self._schedule_next(fetch, cycle)
-                continue
-            if cycle < self.previous_end:
+                self._schedule_next(fetch, cycle + 1)
                 return None
             if fetch.next_superframe and self.sf_length == 0:
                 return None
@@ -673,8 +672,10 @@ class Model:
             illumination = base + fetch.start + fetch.shadow["timing"]
             if self.predictor_count >= illumination + fetch.length:
                 self._plan_error(fetch, cycle)
-                self._schedule_next(fetch, cycle)
-                continue
+                self._schedule_next(fetch, cycle + 1)
+                return None
+            if cycle < self.previous_end:
+                return None
             if self.predictor_count < illumination - self.guard:
                 return None
             return self._hop(fetch, cycle, illumination)
@@ -702,7 +703,7 @@ class Model:
     def _pass_read(self, retention, cycle):
         record = beam_fields(self.beam_memory.read(retention.beam))
         history = self.history_memory.read(retention.beam)
-        config = self.loop_config
+        config = retention.loop_config
         shift_carrier = config & 0xF
         shift_timing = (config >> 4) & 0xF
         shift_gain = (config >> 8) & 0xF
@@ -832,7 +833,7 @@ class Model:
             retention = RetentionPass(beam=dwell.beam, half=half, detection=last,
                                       dwell_cycle=last - dwell.hop, phase=phase, offset=dwell.offset,
                                       code=dwell.code, carrier=dwell.carrier, timing=dwell.timing,
-                                      gain=dwell.gain)
+                                      gain=dwell.gain, loop_config=self.loop_config)
             self.passes.append(retention)
             self.pass_events.setdefault(last + PASS_READ_DELAY, []).append(("read", retention))
             self.pass_events.setdefault(last + PASS_WRITE_DELAY, []).append(("write", retention))
