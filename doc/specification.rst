@@ -81,7 +81,7 @@ comes nearest 105,000 while the flop count stays within the scan budget of
 Arithmetic
 ==========
 
-All values are two's complement unless called unsigned. Two helper functions
+All values are two's complement unless called unsigned. Two functions
 are used throughout.
 
 ``rnd(v, s)``

@@ -1,0 +1,74 @@
+source flow/libraries.tcl
+read_db $env(IN_DB)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set halo $env(MACRO_HALO)
+
+# the memories by kind of macro, in index order
+proc macros {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    if {[llength $found] != 2} {
+        error "expected two $master instances matching $pattern, found [llength $found]"
+    }
+    return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
+}
+set plan [macros RM_IHPSG13_1P_256x64_c2_bm_bist *u_plan_ram_*]
+set state [macros RM_IHPSG13_1P_256x64_c2_bm_bist *u_state_ram_*]
+set capture [macros RM_IHPSG13_1P_256x48_c2_bm_bist *u_capture_ram_*]
+set history [macros RM_IHPSG13_1P_256x32_c2_bm_bist *u_history_ram_*]
+
+# a row of macros from x, a halo apart, on the manufacturing grid
+proc place_row {insts x y orientation} {
+    global dbu halo
+    foreach inst $insts {
+        $inst setOrient $orientation
+        $inst setLocation [expr {round($x * 200) * $dbu / 200}] [expr {round($y * 200) * $dbu / 200}]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $halo}]
+    }
+}
+proc width {inst} {
+    global dbu
+    return [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+}
+proc height {inst} {
+    global dbu
+    return [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+}
+
+# north edge: hop plan from the west end, pins facing south
+place_row $plan $core_lx [expr {$core_uy - [height [lindex $plan 0]]}] R0
+
+# south edge: header capture, then history, mirrored so that the pins face north
+place_row [concat $capture $history] $core_lx $core_ly MX
+
+# beam state centred above the south row, pins facing south across the channel
+set row_width [expr {[width [lindex $state 0]] + [width [lindex $state 1]] + $halo}]
+set state_y [expr {$core_ly + [height [lindex $capture 0]] + $env(CHANNEL_WIDTH)}]
+place_row $state [expr {($core_lx + $core_ux - $row_width) / 2}] $state_y R0
+
+# keep-outs: no rows under the macros or in their halo, and a placement blockage over both
+cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach inst [concat $plan $state $capture $history] {
+    set box [$inst getBBox]
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - $margin, [$core xMin])}] \
+        [expr {max([$box yMin] - $margin, [$core yMin])}] [expr {min([$box xMax] + $margin, [$core xMax])}] \
+        [expr {min([$box yMax] + $margin, [$core yMax])}]
+    puts [format "macros: %-45s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+write_db $env(OUT_DB)
