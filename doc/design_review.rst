@@ -86,7 +86,7 @@ SR-2   A core reset alone left an accepted AXI access without a    serious   The
 SR-3   An asynchronous reset of one domain changed transfer        serious   Transfer registers take no asynchronous reset.      ``reset_sweep``, and the crossings check of
        registers that the running domain samples between edges.              Each domain clears its own on a clock edge when it  sign-off on the final netlist
                                                                              sees either reset through a synchronizer.
-SR-4   Software updating a beam's signaling code overwrote the     serious   Beam commits write only the fields in              ``loop`` (code-only commit during a pass
+SR-4   Software updating a beam's signaling code overwrote the     serious   Beam commits write only the fields in               ``loop`` (code-only commit during a pass
        retention loop's carrier, timing and gain, or dropped its             ``BEAM_MASK``, through the macros' bit masks, and   drops nothing), ``registers``
        write-back.                                                           only a commit of carrier, timing or gain drops a
                                                                              write-back.
@@ -95,6 +95,7 @@ SR-5   The stored timing was never applied, so the timing          serious   The
                                                                              prediction.
 SR-6   A dwell lit less than a guard plus 8 cycles after the tick  serious   The first entry of the next superframe is fetched   ``ticks``
        was skipped in every superframe.                                      after the last entry and timed against
-                                                                             ``SF_LENGTH``, so its window opens before the tick,
-                                                                             and an open window continues across a tick.
+                                                                             ``SF_LENGTH``, so its window opens before the
+                                                                             tick, and an open window continues across a
+                                                                             tick.
 =====  ==========================================================  ========  ==================================================  ==========================================

@@ -9,39 +9,39 @@ it are in the specification.
 Ports
 =====
 
-=====================  =====  =====  ==========  ============================================
-Port                   Dir    Bits   Clock       Function
-=====================  =====  =====  ==========  ============================================
-``clk``                in     1                  core clock, 160 MHz
-``rst_n``              in     1                  core reset, active low
-``in_valid``           in     1      core_clk    ``in_data`` holds two samples
-``in_data``            in     40     core_clk    two complex samples, see `Sample formats`_
-``sf_tick``            in     1      core_clk    superframe tick from the timing unit
-``out_valid``          out    1      core_clk    ``out_data`` holds two corrected samples
-``out_data``           out    48     core_clk    two corrected samples
-``out_sof``            out    1      core_clk    the sample pair is the first after a header
-``out_beam``           out    8      core_clk    beam of the dwell that the samples belong to
-``desc_valid``         out    1      core_clk    a descriptor is offered
-``desc_data``          out    64     core_clk    burst descriptor
-``desc_ready``         in     1      core_clk    the demodulator takes the descriptor
-``s_axi_aclk``         in     1                  AXI clock, 80 MHz, divided from ``clk``
-``s_axi_aresetn``      in     1                  AXI reset, active low
-``s_axi_aw*``          in/out        axi_clk     write address: ``awvalid``, ``awready``,
-                                                 ``awaddr[15:0]``, ``awprot[2:0]``
-``s_axi_w*``           in/out        axi_clk     write data: ``wvalid``, ``wready``,
-                                                 ``wdata[31:0]``, ``wstrb[3:0]``
-``s_axi_b*``           in/out        axi_clk     write response: ``bvalid``, ``bready``,
-                                                 ``bresp[1:0]``
-``s_axi_ar*``          in/out        axi_clk     read address: ``arvalid``, ``arready``,
-                                                 ``araddr[15:0]``, ``arprot[2:0]``
-``s_axi_r*``           in/out        axi_clk     read data: ``rvalid``, ``rready``,
-                                                 ``rdata[31:0]``, ``rresp[1:0]``
-``irq``                out    1      axi_clk     interrupt, active high, level
-``scan_mode``          in     1                  test mode
-``scan_en``            in     1                  scan shift enable
-``scan_in``            in     16                 scan chain inputs
-``scan_out``           out    16                 scan chain outputs
-=====================  =====  =====  ==========  ============================================
+=====================  ======  =====  ==========  ============================================
+Port                   Dir     Bits   Clock       Function
+=====================  ======  =====  ==========  ============================================
+``clk``                in      1                  core clock, 160 MHz
+``rst_n``              in      1                  core reset, active low
+``in_valid``           in      1      core_clk    ``in_data`` holds two samples
+``in_data``            in      40     core_clk    two complex samples, see `Sample formats`_
+``sf_tick``            in      1      core_clk    superframe tick from the timing unit
+``out_valid``          out     1      core_clk    ``out_data`` holds two corrected samples
+``out_data``           out     48     core_clk    two corrected samples
+``out_sof``            out     1      core_clk    the sample pair is the first after a header
+``out_beam``           out     8      core_clk    beam of the dwell that the samples belong to
+``desc_valid``         out     1      core_clk    a descriptor is offered
+``desc_data``          out     64     core_clk    burst descriptor
+``desc_ready``         in      1      core_clk    the demodulator takes the descriptor
+``s_axi_aclk``         in      1                  AXI clock, 80 MHz, divided from ``clk``
+``s_axi_aresetn``      in      1                  AXI reset, active low
+``s_axi_aw*``          in/out         axi_clk     write address: ``awvalid``, ``awready``,
+                                                  ``awaddr[15:0]``, ``awprot[2:0]``
+``s_axi_w*``           in/out         axi_clk     write data: ``wvalid``, ``wready``,
+                                                  ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``           in/out         axi_clk     write response: ``bvalid``, ``bready``,
+                                                  ``bresp[1:0]``
+``s_axi_ar*``          in/out         axi_clk     read address: ``arvalid``, ``arready``,
+                                                  ``araddr[15:0]``, ``arprot[2:0]``
+``s_axi_r*``           in/out         axi_clk     read data: ``rvalid``, ``rready``,
+                                                  ``rdata[31:0]``, ``rresp[1:0]``
+``irq``                out     1      axi_clk     interrupt, active high, level
+``scan_mode``          in      1                  test mode
+``scan_en``            in      1                  scan shift enable
+``scan_in``            in      16                 scan chain inputs
+``scan_out``           out     16                 scan chain outputs
+=====================  ======  =====  ==========  ============================================
 
 In functional operation ``scan_mode`` and ``scan_en`` are held low. ``awprot`` and
 ``arprot`` are ignored.

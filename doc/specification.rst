@@ -31,7 +31,7 @@ capture.
 
 Each correlator lane takes one lag and correlates its products against the
 differential header pattern, in both phases, at full precision. The peak
-detector adds |I|+|Q| over the lanes for each phase, compares the larger sum with
+detector adds abs(I) + abs(Q) over the lanes for each phase, compares the larger sum with
 the beam's threshold and issues a descriptor at each peak. The sample stream
 leaves on the east edge a fixed six cycles after it entered, so the first sample
 after a header leaves in the cycle in which its descriptor is produced.
@@ -48,30 +48,30 @@ software the control registers and access to every memory.
 Units
 -----
 
-========================  ======================  =============================================================
-Unit                      Module                  Contents
-========================  ======================  =============================================================
-Front end                 ``bhs_front_end``       input register, gain, lag delay lines, carrier NCO and
-                                                  derotator, capture writer, output stream delay
-Correlator bank           ``bhs_correlator``      ``LANES`` instances of ``bhs_correlator_lane``, the pattern
-                                                  generator ``bhs_header_pattern``
-Peak detector             ``bhs_peak_detector``   lane magnitudes and sum, threshold, peak test, descriptor
-                                                  FIFO
-Dwell predictor           ``bhs_dwell_predictor`` superframe counter, hop plan banks and reader, window and
-                                                  hop event, dwell enable
-Beam-state unit           ``bhs_beam_state``      beam state, history and capture memories, prefetch and
-                                                  shadow registers, working registers, retention loop,
-                                                  arbitration
-AXI4-Lite slave           ``bhs_axi_slave``       AXI handshakes, transfer into the core domain, interrupt
-Core registers            ``bhs_core_registers``  control and status registers, staging register, software
-                                                  memory requests, all in the core domain
-Wrappers                  ``bhs_sram_256x64``,    kit macros and cells. BIST pins are tied off, ``A_DLY`` is
-                          ``bhs_sram_256x48``,    tied high and every macro is disabled while ``scan_en`` is
-                          ``bhs_sram_256x32``,    high.
+========================  ========================  =============================================================
+Unit                      Module                    Contents
+========================  ========================  =============================================================
+Front end                 ``bhs_front_end``         input register, gain, lag delay lines, carrier NCO and
+                                                    derotator, capture writer, output stream delay
+Correlator bank           ``bhs_correlator``        ``LANES`` instances of ``bhs_correlator_lane``, the pattern
+                                                    generator ``bhs_header_pattern``
+Peak detector             ``bhs_peak_detector``     lane magnitudes and sum, threshold, peak test, descriptor
+                                                    FIFO
+Dwell predictor           ``bhs_dwell_predictor``   superframe counter, hop plan banks and reader, window and
+                                                    hop event, dwell enable
+Beam-state unit           ``bhs_beam_state``        beam state, history and capture memories, prefetch and
+                                                    shadow registers, working registers, retention loop,
+                                                    arbitration
+AXI4-Lite slave           ``bhs_axi_slave``         AXI handshakes, transfer into the core domain, interrupt
+Core registers            ``bhs_core_registers``    control and status registers, staging register, software
+                                                    memory requests, all in the core domain
+Wrappers                  ``bhs_sram_256x64``,      kit macros and cells. BIST pins are tied off, ``A_DLY`` is
+                          ``bhs_sram_256x48``,      tied high and every macro is disabled while ``scan_en`` is
+                          ``bhs_sram_256x32``,      high.
                           ``bhs_clock_gate``,
                           ``bhs_sync``,
                           ``bhs_reset_sync``
-========================  ======================  =============================================================
+========================  ========================  =============================================================
 
 The lane count is the parameter ``LANES`` in ``bhs_pkg``. The architecture
 accepts 1 to 4. It was set at the first synthesis to the value whose cell count
