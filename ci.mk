@@ -1,0 +1,30 @@
+# targets that CI and make signoff call beside the flow's own
+
+.PHONY: vectors vectors-check ci-flow early-signoff route-gate
+
+# the reference model's vectors, regenerated in place
+vectors:
+	python3 model/make_cases.py
+
+# a clean checkout must regenerate exactly the committed vectors
+vectors-check: vectors
+	@git diff --quiet -- tests/cases || { git diff --stat -- tests/cases; echo "vectors differ from the model"; exit 1; }
+	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
+	  { git status --short -- tests/cases; echo "vectors differ from the model"; exit 1; }
+	@echo "vectors: 1 passed, 0 failed"
+
+# the flow at full size as far as CI takes it
+ci-flow: $(if $(wildcard flow/detail_route.tcl),route,place)
+
+# constraints and taps held on the placed design before routing
+early-signoff: $(BUILD)/detail_place/detail_place.odb
+	signoff run signoff/godollo_bhs.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# a router violation or negative slack fails unless signoff/pending lists it
+route-gate:
+	python3 scripts/route_gate.py --pending signoff/pending $(ROUTE_REPORTS)
+
+# every CI step in order, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

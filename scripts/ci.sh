@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# the CI steps, each logged under build/ci, ending with a pass/fail count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s; last lines:"
+    tail -25 "$log/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# the reference model's vectors must be the committed ones
+step vectors make vectors-check
+
+# function checks run beside the flow
+( signoff run signoff/godollo_bhs.toml --only lock,design,bench,coverage,mutants --out build/signoff_function \
+    > "$log/signoff_function.log" 2>&1; echo $? > "$log/signoff_function.rc" ) &
+function_job=$!
+
+step flow make ci-flow
+step floorplan_targets make check-floorplan
+step floorplan_refuses_bad make check-floorplan-bad
+step early_signoff make early-signoff
+step route_gate make route-gate
+step equivalence make eqcheck
+step reset_xcheck_rtl make reset-xcheck-rtl
+step reset_xcheck_netlist make reset-xcheck-netlist
+step scan_shift make scan-shift
+step scan_shift_refuses_bad make scan-shift-bad
+
+wait "$function_job"
+echo "== signoff_function"
+tail -12 "$log/signoff_function.log" | sed 's/^/   | /'
+if [ "$(cat "$log/signoff_function.rc" 2>/dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("signoff_function")
+fi
+
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
