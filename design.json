@@ -63,6 +63,7 @@
       "+test=ticks",
       "+test=desc_hold",
       "+test=loop",
+      "+test=writeback",
       "+test=registers",
       "+test=irq_idle",
       "+test=reset_core",

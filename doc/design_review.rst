@@ -39,7 +39,7 @@ DR-6   A reset of one domain alone replayed or invented a          serious   Tra
        after a core reset.                                                   lives in the core domain. Ready stays low until
                                                                              both releases. Each reset lasts at least 16 core
                                                                              cycles.
-DR-7   Software wrote half a beam record while the retention       serious   Records are written through a 128-bit staging       ``loop`` (commit at the pass's read, both
+DR-7   Software wrote half a beam record while the retention       serious   Records are written through a 128-bit staging       ``writeback``, ``loop`` (commits around
        loop wrote all of it, and a prefetch between the words                register and committed in one write. A commit       outcomes checked), ``registers``
        loaded half a record.                                                 after the pass's read wins, and the write-back is
                                                                              dropped and counted.

@@ -244,7 +244,7 @@ Reset lengths
 Each reset must be held low for at least 16 ``clk`` cycles, with both clocks
 running. The core's registers are reset from the 13th cycle after ``rst_n``
 falls, and the AXI port is closed before then. After ``s_axi_aresetn`` rises,
-with the core running, the slave accepts no access at the first four rising
+with the core running, the slave accepts no access at the first five rising
 edges of ``s_axi_aclk``, because the release passes its own reset synchronizer
 and then the synchronizer that shows it the core's state. The first access may be presented in the first ``s_axi_aclk`` cycle after
 both resets have ended, and it is held until ``awready`` or ``arready`` rises.

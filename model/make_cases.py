@@ -127,6 +127,7 @@ class Case:
     checks: list = dataclasses.field(default_factory=list)
     delay_sets: list = dataclasses.field(default_factory=list)
     drop_run: int = -1
+    least_drops: int = 0
 
 
 def base_config(beams, plan, sf_length=0, loop_config=0x19222):
@@ -207,6 +208,10 @@ def workload_case():
 
 def hops_case():
     rng = np.random.default_rng(22)
+
+    # stored timing, with the bursts where it puts them
+    timing = {1: 12, 2: -25, 3: 40, 4: -40, 5: 7, 6: -3, 7: 33, 8: -17, 9: 21, 10: -36, 11: -3000, 12: 28, 13: -9,
+              14: 15, 15: -31}
     beams = {
         1: make_beam(rng, 1, 360.0, 200, 1020),
         2: make_beam(rng, 2, 300.0, -600, 1250),
@@ -224,6 +229,8 @@ def hops_case():
         14: make_beam(rng, 14, 300.0, 450, 1150, stored_carrier=250),
         15: make_beam(rng, 15, 350.0, -50, 1000, stored_carrier=-250),
     }
+    for index, beam in beams.items():
+        beam.timing = beam.stored_timing = timing[index]
 
     # beam, gap from the previous window (negative overlaps it), illumination length, header offsets
     dwells = [
@@ -239,7 +246,7 @@ def hops_case():
         (6, -20, 260, [0]),
         (7, -(GUARD + 10), 300, [0, 200]),
         (8, GUARD, 300, [210]),
-        (9, 0, 260, [0]),
+        (9, -12, 260, [0]),
         (8, GUARD, 260, [0]),
         (10, 1, 300, [210]),
         (10, 0, 150, [0]),
@@ -280,8 +287,8 @@ def hops_case():
 
 def ticks_case():
     rng = np.random.default_rng(33)
-    cycles = 9300
     length = 1700
+    timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700}
     beams = {
         1: make_beam(rng, 1, 340.0, 250, 1080),
         2: make_beam(rng, 2, 300.0, -500, 1240),
@@ -290,7 +297,14 @@ def ticks_case():
         5: make_beam(rng, 5, 380.0, 800, 960),
         6: make_beam(rng, 6, 290.0, -1000, 1270),
         7: make_beam(rng, 7, 360.0, 600, 1010),
+        8: make_beam(rng, 8, 330.0, 300, 1090),
+        9: make_beam(rng, 9, 350.0, -700, 1020),
+        10: make_beam(rng, 10, 310.0, 1200, 1150),
+        11: make_beam(rng, 11, 340.0, -250, 1060),
+        12: make_beam(rng, 12, 300.0, 500, 1200),
     }
+    for index, beam in beams.items():
+        beam.timing = beam.stored_timing = timing[index]
     plan = [
         bhs.plan_entry(68, 300, 1),
         bhs.plan_entry(600, 300, 2),
@@ -298,16 +312,29 @@ def ticks_case():
         bhs.plan_entry(900, 300, 4),
         bhs.plan_entry(1200, 300, 5, last=True),
     ]
-    swapped = [bhs.plan_entry(20, 300, 6), bhs.plan_entry(100, 150, 7), bhs.plan_entry(700, 300, 7, last=True)]
+
+    # The second plan runs one long superframe, with SF_LENGTH at 0, which holds a window past count 8192 and
+    # one past count 32768.
+    swapped = [
+        bhs.plan_entry(20, 300, 6),
+        bhs.plan_entry(100, 150, 7),
+        bhs.plan_entry(700, 300, 7),
+        bhs.plan_entry(5000, 664, 8),
+        bhs.plan_entry(33000, 400, 9, last=True),
+    ]
+
+    # The third is swapped in by the tick that ends the long superframe, and its entry 0 opens in the cycle in
+    # which that tick acts. Its later ticks come 3, 4 and 5 cycles after the hop of its last entry, while entry 0
+    # of the next superframe is fetched, and the last one comes the cycle before the hop of entry 0, so that it
+    # acts when entry 1 would be fetched.
+    third = [bhs.plan_entry(30, 600, 10), bhs.plan_entry(3900, 300, 11), bhs.plan_entry(4100, 250, 12, last=True)]
     config = base_config(beams, plan, sf_length=length)
-    stimulus = Stimulus(cycles, rng)
 
     # on time, early, missing, then late by 40 cycles
     ticks = [FIRST_TICK, FIRST_TICK + length, FIRST_TICK + length + 1100]
     flywheel = ticks[-1] + length
     late = flywheel + length + 40
     ticks += [late, late + length]
-    stimulus.tick[ticks] = True
 
     # second plan into the idle bank, then the swap request
     writes = []
@@ -319,13 +346,40 @@ def ticks_case():
     writes.append((cycle, bhs.ADDRESS_CTRL, 0x3))
     writes.append((ticks[-1] + 300, bhs.ADDRESS_SF_LENGTH, 0))
 
-    for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick, writes=writes):
+    # third plan into bank 1 during the long superframe
+    cycle = ticks[-1] + 2000
+    for index, entry in enumerate(third):
+        for address, data in bhs.plan_writes(1, index, entry):
+            writes.append((cycle, address, data))
+            cycle += 50
+    writes.append((cycle, bhs.ADDRESS_CTRL, 0x3))
+    ticks.append(ticks[-1] + 33600)
+    writes.append((ticks[-1] + 100, bhs.ADDRESS_SF_LENGTH, length))
+
+    # flywheel and predictor stopped a while after the last tick
+    def stream_end(tail):
+        cycles = ticks[-1] + tail + 200
+        tick = np.zeros(cycles, dtype=bool)
+        tick[ticks] = True
+        ending = [(ticks[-1] + tail - 80, bhs.ADDRESS_SF_LENGTH, 0), (ticks[-1] + tail, bhs.ADDRESS_CTRL, 0)]
+        return cycles, tick, writes + ending
+
+    for beam_after, distance in ((12, 3), (12, 4), (12, 5), (10, -1)):
+        cycles, tick, all_writes = stream_end(1800)
+        windows = preliminary_windows(config, cycles, tick, writes=all_writes)
+        hop = min(hop for hop, _, beam, _ in windows if beam == beam_after and hop > ticks[-1])
+        ticks.append(hop + distance)
+
+    cycles, tick, all_writes = stream_end(680)
+    stimulus = Stimulus(cycles, rng)
+    stimulus.tick[:] = tick
+    for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick, writes=all_writes):
         if offset >= 0 and end - (hop + offset) >= 200:
             stimulus.illuminate(beams[beam], hop + offset, end, [0])
-    return Case(name="ticks", cycles=cycles, config=config, stimulus=stimulus, writes=writes,
-                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 5, 6, 7)), [])
-                + [bhs.PLAN_WINDOW[0] + 4 * w for w in range(6)]
-                + [bhs.PLAN_WINDOW[1] + 8 * 2 + 4 * w for w in range(2)])
+    return Case(name="ticks", cycles=cycles, config=config, stimulus=stimulus, writes=all_writes,
+                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 5, 6, 7, 8, 9, 10, 11, 12)), [])
+                + [bhs.PLAN_WINDOW[0] + 4 * w for w in range(10)]
+                + [bhs.PLAN_WINDOW[1] + 4 * w for w in range(6)])
 
 
 def desc_hold_case():
@@ -357,8 +411,8 @@ def loop_case():
     cycles = FIRST_TICK + superframes * length + 200
     beams = {
         1: make_beam(rng, 1, 250.0, 600, 1024, stored_carrier=0, timing=8, stored_timing=0, threshold=800),
-        2: make_beam(rng, 2, 330.0, -700, 1100, threshold=1250),
-        3: make_beam(rng, 3, 300.0, 1500, 1210, threshold=1250),
+        2: make_beam(rng, 2, 330.0, -700, 1100, timing=-15, stored_timing=-15, threshold=1250),
+        3: make_beam(rng, 3, 300.0, 1500, 1210, timing=22, stored_timing=22, threshold=1250),
     }
     plan = [bhs.plan_entry(200, 300, 1), bhs.plan_entry(700, 300, 2), bhs.plan_entry(1200, 300, 3, last=True)]
     config = base_config(beams, plan, sf_length=length, loop_config=0x19111)
@@ -373,29 +427,75 @@ def loop_case():
             stimulus.illuminate(beam, lit, lit + fields["length"], [0])
 
     last = starts[-1]
-    header_y = last + 700 + 89
-    header_z = last + 1200 + 89
+    header_y = last + 700 + beams[2].timing + 89
+    header_z = last + 1200 + beams[3].timing + 89
     code = int(rng.integers(0, 1 << 62)) << 2 | 1
     commit = bhs.beam_record(0, 1234, -3, 2000, 0)
-    commit_cycle = header_z + 82
+
+    # The design performs a commit about nine cycles after the write starts, so both commits that race a pass
+    # start 94 cycles after its header and land in the pass's read-to-write interval.
+    commit_cycle = header_z + 94
     writes = [
         (last + 100, bhs.ADDRESS_SF_LENGTH, 0),
         (last + 200, bhs.ADDRESS_BEAM_MASK, 0x1),
         (last + 300, bhs.BEAM_WINDOW + 16 * 2, code & 0xFFFFFFFF),
         (last + 350, bhs.BEAM_WINDOW + 16 * 2 + 4, code >> 32),
-        (header_y + 80, bhs.BEAM_WINDOW + 16 * 2 + 12, 0x5A5A5A5A),
+        (header_y + 94, bhs.BEAM_WINDOW + 16 * 2 + 12, 0x5A5A5A5A),
         (last + 950, bhs.ADDRESS_BEAM_MASK, 0xE),
         (last + 1000, bhs.BEAM_WINDOW + 16 * 3 + 8, (commit >> 64) & 0xFFFFFFFF),
         (commit_cycle, bhs.BEAM_WINDOW + 16 * 3 + 12, (commit >> 96) & 0xFFFFFFFF),
     ]
     base = [2] * len(writes)
     delay_sets = [base, [40] * len(writes)]
-    for delay in (18, 20, 22, 24, 26):
+    for delay in (5, 7, 9, 11, 13):
         delay_sets.append(base[:-1] + [delay])
-    delay_sets.append(base[:4] + [24] + base[5:])
+    for delay in (9, 11):
+        delay_sets.append(base[:4] + [delay] + base[5:])
     return Case(name="loop", cycles=cycles, config=config, stimulus=stimulus, writes=writes,
                 delay_sets=delay_sets, drop_run=4,
                 checks=register_checks() + beam_checks(1) + beam_checks(2) + beam_checks(3))
+
+
+def writeback_case():
+    rng = np.random.default_rng(66)
+
+    # beams 1 to 8 race a commit against their pass, 9 to 12 drive the arithmetic into saturation
+    timing = {1: 17, 2: -33, 3: 5, 4: -12, 5: 38, 6: -26, 7: 0, 8: 29, 9: -8, 10: 14, 11: -21, 12: 9}
+    beams = {index: make_beam(rng, index, 330.0, int(rng.integers(-1500, 1500)), 1080) for index in range(1, 9)}
+    beams[9] = make_beam(rng, 9, 500.0, 400, 2400, threshold=2200)
+    beams[10] = make_beam(rng, 10, 80.0, -600, 4000)
+    beams[11] = make_beam(rng, 11, 350.0, 32817, 1000, stored_carrier=32760)
+    beams[12] = make_beam(rng, 12, 350.0, -32817, 1000, stored_carrier=-32760)
+    for index, beam in beams.items():
+        beam.timing = beam.stored_timing = timing[index]
+    order = [9, 10, 11, 12, 1, 2, 3, 4, 5, 6, 7, 8]
+    plan = [bhs.plan_entry(200 + 420 * number, 300, beam, last=number == len(order) - 1)
+            for number, beam in enumerate(order)]
+    config = base_config(beams, plan)
+    cycles = FIRST_TICK + 200 + 420 * len(order) + 300
+    stimulus = Stimulus(cycles, rng)
+    stimulus.tick[FIRST_TICK] = True
+    for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick):
+        stimulus.illuminate(beams[beam], hop + offset, end, [0], modulation="bpsk" if beam == 9 else "qpsk")
+
+    # A commit of carrier, timing and gain wins over a pass when the design performs it in t + 103 to t + 105,
+    # t being the last header cycle, or asks for the port at t + 102, which the pass read takes. The commits start
+    # 80 to 101 cycles after t, three cycles apart, so one or two write-backs drop for any commit latency from 1
+    # to 22 cycles, also when the latency varies by a cycle from one write to the next.
+    headers = {beam: last for last, beam in stimulus.headers}
+    writes = [(100, bhs.ADDRESS_BEAM_MASK, 0xE)]
+    for number, beam in enumerate(range(1, 9)):
+        commit = bhs.beam_record(0, -3 * beam, 100 + beam, 900 + beam, 0)
+        start = headers[beam] + 80 + 3 * number
+        writes.append((start - 60, bhs.BEAM_WINDOW + 16 * beam + 8, (commit >> 64) & 0xFFFFFFFF))
+        writes.append((start, bhs.BEAM_WINDOW + 16 * beam + 12, (commit >> 96) & 0xFFFFFFFF))
+    count = len(writes)
+    delay_sets = [[delay] * count for delay in range(2, 25)]
+    for shift in (0, 1):
+        delay_sets += [[delay + (number // 2 + shift) % 2 for number in range(count)] for delay in range(2, 23)]
+    return Case(name="writeback", cycles=cycles, config=config, stimulus=stimulus, writes=writes,
+                delay_sets=delay_sets, drop_run=7, least_drops=1,
+                checks=register_checks() + sum((beam_checks(b) for b in beams), []))
 
 
 # checks on the generated run
@@ -447,6 +547,10 @@ def generate(case):
                               case.writes, delays)
         results.append(result)
     reference = results[0]
+    for result in results:
+        if result.model.drop_count < case.least_drops:
+            raise SystemExit(f"{case.name}: {result.model.drop_count} write-backs dropped, "
+                             f"at least {case.least_drops} expected")
     for dwell in reference.dwells:
         if not stimulus.valid[dwell.hop:min(dwell.end, case.cycles)].all():
             raise SystemExit(f"{case.name}: in_valid low inside the window at {dwell.hop}")
@@ -503,6 +607,18 @@ def summary(case, result, expected, margins):
           f"{len(result.passes)} passes, {len(result.model.forwards)} forwarded write-backs, "
           f"{len(result.model.plan_errors)} plan errors, {len(expected)} checks "
           f"({sum(a != b for _, a, b in expected)} with two outcomes)")
+    fetches = sorted({hop + 1 for hop in result.hops} | {cycle + 1 for cycle, _, _ in result.model.plan_errors})
+    acts = sorted(result.model.tick_acts)
+    for act in acts:
+        started = [first for first in fetches if first <= act]
+        if started and act - started[-1] < bhs.FETCH_CYCLES:
+            print(f"  tick acting in cycle {act}, at F + {act - started[-1]} of the fetch from cycle {started[-1]}")
+    for dwell in result.dwells:
+        if dwell.hop in result.model.tick_acts:
+            print(f"  window of beam {dwell.beam} opened in cycle {dwell.hop}, in which a tick acts")
+        since = [act for act in acts if act <= dwell.hop]
+        if since and dwell.end - since[-1] + bhs.TICK_ACT_DELAY > 8192:
+            print(f"  window of beam {dwell.beam} ends at count {dwell.end - since[-1] + bhs.TICK_ACT_DELAY}")
     for number, beam, threshold, noise_peak, header_low, headers in margins:
         if headers:
             print(f"  dwell {number:2d} beam {beam:2d}: threshold {threshold:5d}, noise peak {noise_peak:5d}, "
@@ -515,6 +631,7 @@ BUILDERS = {
     "ticks": ticks_case,
     "desc_hold": desc_hold_case,
     "loop": loop_case,
+    "writeback": writeback_case,
 }
 
 

@@ -17,6 +17,8 @@ module tb_godollo_bhs;
   localparam int HEADER_BOUND    = 9;
   localparam int HOP_BOUND       = 5;
   localparam int IRQ_BOUND       = 40;
+  // AXI edges after the release of s_axi_aresetn at which no access may be accepted
+  localparam int AXI_CLOSED_EDGES = 5;
   localparam int AXI_TIMEOUT     = 4000;
   localparam real SAMPLE_LEAD_NS = 0.1;
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -191,6 +193,10 @@ module tb_godollo_bhs;
   int          write_presents;
   int          read_presents;
   int          axi_reset_count;
+  int          axi_release_edge;
+  bit          axi_release_checked;
+  int          axi_release_accepts;
+  longint      core_release_cycle;
   bit          previous_bvalid;
   bit          previous_bready;
   logic [1:0]  previous_bresp;
@@ -372,6 +378,10 @@ module tb_godollo_bhs;
     write_presents = 0;
     read_presents = 0;
     axi_reset_count = 0;
+    axi_release_edge = -1;
+    axi_release_checked = 1'b0;
+    axi_release_accepts = 0;
+    core_release_cycle = 0;
     write_channel_busy = 1'b0;
     read_channel_busy = 1'b0;
     write_requests = 0;
@@ -511,6 +521,7 @@ module tb_godollo_bhs;
   function automatic void check_axi();
     bit write_address;
     bit write_data;
+    bit accepted;
     access_t access;
 
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
@@ -574,6 +585,19 @@ module tb_godollo_bhs;
       read_accepts++;
     end
 
+    // the slave stays closed for the first edges after its own reset ends
+    accepted = (write_address && write_data) || (s_axi_arvalid && s_axi_arready === 1'b1);
+    if (axi_release_edge >= 0) begin
+      axi_release_edge++;
+      if (accepted && axi_release_edge <= AXI_CLOSED_EDGES)
+        failure($sformatf("access accepted at AXI edge %0d after s_axi_aresetn rose, the first %0d are closed",
+                          axi_release_edge, AXI_CLOSED_EDGES));
+      if (accepted) begin
+        axi_release_accepts++;
+        axi_release_edge = -1;
+      end
+    end
+
     // responses
     if (s_axi_bvalid === 1'b1) begin
       if (write_queue.size() == 0)
@@ -621,11 +645,26 @@ module tb_godollo_bhs;
   // the master is in reset with the slave
   always @(negedge s_axi_aresetn) begin
     axi_reset_count++;
+    axi_release_edge = -1;
+    axi_release_checked = rst_n === 1'b1 && core_reset_age == 0 && core_cycle > core_release_cycle + 64;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
+  end
+
+  // Edges are counted only where the core runs throughout the AXI reset, with its own last release well
+  // behind, because a core reset keeps the port closed for longer.
+  always @(posedge s_axi_aresetn) begin
+    if (axi_release_checked && rst_n === 1'b1 && core_reset_age == 0)
+      axi_release_edge = 0;
+    axi_release_checked = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    core_release_cycle = core_cycle;
+    axi_release_checked = 1'b0;
   end
 
   // AXI master
@@ -1218,6 +1257,17 @@ module tb_godollo_bhs;
     $display("FIGURE dark_end_ns %0.3f", cycle0_time_ns + params[11] * period_ns);
   endtask
 
+  // the commits of the writeback case race their passes so that at least one write-back is dropped
+  task automatic check_dropped();
+    logic [31:0] value;
+    read_value(ADDR_DROP_COUNT, value, "DROP_COUNT after the racing commits");
+    if (value[15:0] == 16'd0)
+      failure("no write-back dropped by the commits that race their passes");
+    read_value(ADDR_IRQ_STATUS, value, "IRQ_STATUS after the racing commits");
+    if (value[5] !== 1'b1)
+      mismatch("IRQ_STATUS WRITEBACK_DROPPED after the racing commits", 1, value[5]);
+  endtask
+
   task automatic run_model(string name);
     load_case(name);
     reset_both(RESET_CYCLES + 4);
@@ -1228,6 +1278,8 @@ module tb_godollo_bhs;
     report_figures();
     if (name == "workload")
       report_workload();
+    if (name == "writeback")
+      check_dropped();
   endtask
 
   // registers run
@@ -1722,6 +1774,8 @@ module tb_godollo_bhs;
     drain();
     final_reads();
     report_figures();
+    if (axi_release_accepts == 0)
+      failure("no access was accepted in the edges counted after an AXI reset");
   endtask
 
   // each reset at each cycle of an access
@@ -1847,6 +1901,8 @@ module tb_godollo_bhs;
           iteration++;
         end
     phase = "";
+    if (axi_release_accepts == 0)
+      failure("no access was accepted in the edges counted after an AXI reset");
   endtask
 
   initial begin
@@ -1869,7 +1925,7 @@ module tb_godollo_bhs;
     // clock gate would never see their reset.
     core_cycles(4);
     case (test_name)
-      "workload", "hops", "ticks", "desc_hold", "loop":
+      "workload", "hops", "ticks", "desc_hold", "loop", "writeback":
         run_model(test_name);
       "registers":
         run_registers();
