@@ -67,3 +67,8 @@ eqcheck-synth: $(NETLIST)
 # a netlist given by hand that does not exist is reported by the check, not by make
 eqcheck: $(NETLIST) $(filter $(LAYOUT_NETLIST),$(LAST_NETLIST)) $(wildcard $(LAST_NETLIST))
 	@$(call equivalence,eqcheck,last,$(LAST_NETLIST),$(LAST_REMOVED_PORTS),$(LAST_CONSTANTS))
+
+# tool-neutral names for the rest of the project
+.PHONY: equivalence equivalence-synth
+equivalence: eqcheck
+equivalence-synth: eqcheck-synth
