@@ -29,7 +29,7 @@ Clock trees, routing, GDS and the first whole sign-off run are the next work.
 | Size | about 105,000 cells | 92,116 cells, 15,264 flops, `LANES` = 3 | R01, 6c71013 |
 | Outline | 3:2 at 62% starting utilization | core 2404.32 x 1602.72 um at 61.7% | R01, 6c71013 |
 | Scan | 16 chains of at most 1,100 | 15 chains of 1,012 core flops, 1 of 94 AXI flops | R02, 6c71013 |
-| Coverage | 90% lines and branches | 97.9% lines, 97.7% branches | sign-off coverage |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches | sign-off coverage, 4d017e6 |
 | Static IR drop, idle power, hold | see the specification | not measured yet | |
 
 ## Using the repository
@@ -58,8 +58,10 @@ NumPy. `build/` holds everything that is built.
 ## Open items
 
 - Clock tree, routing, ECO, GDS and the first whole sign-off run.
-- Mutants: 24 of 30 caught over all modules (26 needed), 15 of 20 in control
-  logic. The survivors and their tests are listed in `signoff/pending`.
+- Mutants pass: 27 of 30 caught over all modules and 19 of 20 in control logic.
+  The survivors keep an output clock gate open, repeat a forwarded value that
+  the prefetch reads anyway, or load lane signs early only in windows where
+  detection is suppressed. None is proved equivalent.
 - The locked limits plan 210,000 cells where the requirements plan about
   105,000; the size check therefore binds nothing. This is listed in
   `signoff/pending`.
