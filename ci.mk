@@ -1,6 +1,6 @@
 # targets that CI and make signoff call beside the flow's own
 
-.PHONY: vectors vectors-check ci-flow early-signoff route-gate
+.PHONY: vectors vectors-check ci-flow early-signoff route-gate route-gate-bad
 
 # the reference model's vectors, regenerated in place
 vectors:
@@ -28,3 +28,12 @@ route-gate:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+ROUTE_REPORTS := --drc $(BUILD)/detail_route/route_drc.rpt $(BUILD)/detail_route/timing_func.log $(BUILD)/detail_route/timing_shift.log
+
+# the gate must refuse a router short and a hold miss that nothing lists
+route-gate-bad:
+	@if python3 scripts/route_gate.py --pending tests/cases/route_gate/pending \
+	  --drc tests/cases/route_gate/route_drc.rpt tests/cases/route_gate/timing.log; then \
+	  echo "route gate passed a bad layout"; exit 1; fi
+	@echo "route_gate_bad: 1 passed, 0 failed"

@@ -39,6 +39,7 @@ step floorplan_targets make check-floorplan
 step floorplan_refuses_bad make check-floorplan-bad
 step early_signoff make early-signoff
 step route_gate make route-gate
+step route_gate_refuses_bad make route-gate-bad
 step equivalence make equivalence
 step reset_xcheck_rtl make reset-xcheck-rtl
 step reset_xcheck_netlist make reset-xcheck-netlist
