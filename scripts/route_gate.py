@@ -28,8 +28,8 @@ def main():
     listed = []
     checked = 0
 
-    # timing: STAGE MODE CORNER setup X setup_tns X hold X hold_tns X ns
-    pattern = re.compile(r"^timing:\s+(\S+)\s+(\S+)\s+(\S+)\s+setup\s+(\S+)\s+setup_tns\s+\S+\s+hold\s+(\S+)")
+    # timing: STAGE MODE CORNER setup X tns X hold X tns X ns
+    pattern = re.compile(r"^timing:\s+(\S+)\s+(\S+)\s+(\S+)\s+setup\s+(\S+)\s+\S+\s+\S+\s+hold\s+(\S+)")
     for name in arguments.logs:
         path = pathlib.Path(name)
         if not path.is_file():
