@@ -15,7 +15,7 @@ PICTURE := doc/figures/placed.png
 
 OPENROAD ?= openroad
 
-.PHONY: all synth place reports picture check-floorplan check-floorplan-bad versions clean FORCE
+.PHONY: all synth place reports picture route signoff-run check-floorplan check-floorplan-bad versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -57,40 +57,113 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TRACK_PITCH_X TRACK_PITCH_Y SCAN_TWINS))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/floorplan.odb,,SCAN_TWINS CLOCK_GATE_CELL))
-$(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO CHANNEL_WIDTH))
+$(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO CHANNEL_WIDTH BEAM_STATE_GAP GAP_CORRIDOR))
 $(eval $(call layout_stage,pins,$(BUILD)/macros/macros.odb,,MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
 $(eval $(call layout_stage,grid,$(BUILD)/pins/pins.odb,,))
-$(eval $(call layout_stage,global_place,$(BUILD)/grid/grid.odb,$(FUNC_SDC),PLACE_DENSITY PLACE_SEED ROUTING_LAYERS))
+$(eval $(call layout_stage,global_place,$(BUILD)/grid/grid.odb,$(FUNC_SDC) flow/parasitics.tcl $(ESTIMATE_HOOK), \
+  PLACE_DENSITY PLACE_SEED ROUTING_LAYERS EXTRACTION_RULES VIA_RESISTANCE))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.odb,,SCAN_CHAINS SCAN_CHAIN_LIMIT SCAN_AXI_CHAIN))
-$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,$(FUNC_SDC),ROUTING_LAYERS PLACE_SEED))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,$(FUNC_SDC) flow/parasitics.tcl \
+  $(ESTIMATE_HOOK),ROUTING_LAYERS PLACE_SEED EXTRACTION_RULES VIA_RESISTANCE))
 
-# timing after placement, slow corner, each mode in its own session
-$(STAMPS)/timing_%: FORCE | $(BUILD)/detail_place/detail_place.odb
-	@$(call stamp,$(BUILD)/detail_place/detail_place.odb constraints/$*.sdc flow/report_timing.tcl \
-	  flow/libraries.tcl,$(LIBRARY_SETTINGS))
+# later stages time both corners, with both Liberty sets, and estimate wires as extraction will
+CORNER_SETTINGS := FAST_LIB_FILES FAST_MACRO_LIB_FILES EXTRACTION_RULES VIA_RESISTANCE
+LATE_INPUTS := flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK) $(FUNC_SDC)
 
-$(BUILD)/detail_place/timing_%.txt: $(STAMPS)/timing_%
-	@echo "[timing $*]"
-	@IN_DB=$(BUILD)/detail_place/detail_place.odb SDC=constraints/$*.sdc MODE=$* OUT_DIR=$(@D) \
-	  $(call layout,flow/report_timing.tcl,$(@D)/timing_$*.log)
-	@grep '^timing:' $(@D)/timing_$*.log
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
+  $(CORNER_SETTINGS) ROUTING_LAYERS CTS_CLUSTER_SIZE CTS_BUFFERS CTS_OPTIONS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFER \
+  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY SLEW_MARGIN CAP_MARGIN))
 
-reports: $(BUILD)/detail_place/timing_func.txt $(BUILD)/detail_place/timing_shift.txt
+# timing of a stage, each mode in its own session: $(call stage_timing,STAGE,PARASITICS)
+MODES := func shift
 
-# the router draws no pictures, so the open viewer renders the placed DEF
-$(STAMPS)/picture: FORCE | $(BUILD)/detail_place/detail_place.odb
-	@$(call stamp,$(PLACED_DEF) flow/picture.tcl flow/libraries.tcl,$(LIBRARY_SETTINGS))
+define stage_timing
+$(STAMPS)/timing_$(1)_%: FORCE | $(BUILD)/$(1)/$(1).odb
+	@$$(call stamp,$(BUILD)/$(1)/$(1).odb constraints/$$*.sdc flow/report_timing.tcl flow/libraries.tcl \
+	  flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS))
 
-$(PICTURE): $(STAMPS)/picture
-	@mkdir -p $(@D)
-	@echo "[picture]"
-	@DEF=$(PLACED_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash \
-	  -threads $(PNR_THREADS) -log $(BUILD)/detail_place/picture.log flow/picture.tcl > /dev/null 2>&1 || \
-	  { tail -20 $(BUILD)/detail_place/picture.log; exit 1; }
+$(BUILD)/$(1)/timing_%.txt: $(STAMPS)/timing_$(1)_%
+	@echo "[timing $(1) $$*]"
+	@IN_DB=$(BUILD)/$(1)/$(1).odb SDC=constraints/$$*.sdc MODE=$$* STAGE=$(1) PARASITICS=$(2) OUT_DIR=$$(@D) \
+	  $$(call layout,flow/report_timing.tcl,$$(@D)/timing_$$*.log)
+	@grep -h '^timing:\|^clock:' $$(@D)/timing_$$*.log
+
+.PHONY: timing_$(1)
+timing_$(1): $(foreach mode,$(MODES),$(BUILD)/$(1)/timing_$(mode).txt)
+endef
+
+$(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb,$(LATE_INPUTS), \
+  $(CORNER_SETTINGS) ROUTING_LAYERS ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER ANTENNA_CELL))
+
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb,$(LATE_INPUTS), \
+  $(CORNER_SETTINGS) FILL_CELLS BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER))
+
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
+  $(CORNER_SETTINGS) FILL_CELLS BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY \
+  SLEW_MARGIN CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE))
+
+$(eval $(call layout_stage,final,$(BUILD)/eco/eco.odb,flow/corners.tcl,$(CORNER_SETTINGS)))
+
+$(eval $(call stage_timing,detail_place,placement))
+$(eval $(call stage_timing,cts,tree))
+$(eval $(call stage_timing,global_route,global_route))
+$(eval $(call stage_timing,detail_route,extracted))
+$(eval $(call stage_timing,eco,extracted))
+
+reports: timing_detail_place
+
+# pictures: the router draws none, so the open viewer renders a stage's DEF.
+# $(call picture,NAME,DEF,OUTPUT,WIDTH,HIDDEN_LAYERS,HEAT_MAP)
+define picture
+$(STAMPS)/picture_$(1): FORCE | $(patsubst %/,%,$(dir $(2)))/$(notdir $(patsubst %/,%,$(dir $(2)))).odb
+	@$$(call stamp,$(2) flow/picture.tcl flow/libraries.tcl,$(LIBRARY_SETTINGS) FILL_CELLS)
+
+$(3): $(STAMPS)/picture_$(1)
+	@mkdir -p $$(@D)
+	@echo "[picture $(1)]"
+	@DEF=$(2) PICTURE=$$@ PICTURE_WIDTH=$(4) HIDDEN_LAYERS="$(5)" HEAT_MAP="$(6)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(dir $(2))picture_$(1).log flow/picture.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(dir $(2))picture_$(1).log; exit 1; }
+endef
+
+GLOBAL_ROUTE_DEF := $(BUILD)/global_route/$(TOP).def
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+CONGESTION_PICTURE := $(BUILD)/global_route/congestion.png
+LAYOUT_PICTURE := doc/figures/layout.png
+
+$(eval $(call picture,placed,$(PLACED_DEF),$(PICTURE),800,,))
+# congestion as the wires' bounding boxes spread it, since the viewer cannot read the router's global routes
+$(eval $(call picture,congestion,$(GLOBAL_ROUTE_DEF),$(CONGESTION_PICTURE),800,,Estimated Congestion (RUDY)))
+# the final layout with its vertical wires; the horizontal layers would cover everything
+$(eval $(call picture,layout,$(FINAL_DEF),$(LAYOUT_PICTURE),600,Metal3 Metal5,))
 
 picture: $(PICTURE)
 
 place: $(BUILD)/detail_place/detail_place.odb reports picture check-floorplan
+
+# what CI runs: the flow through detailed routing, with timing after each stage
+route: place timing_cts timing_global_route $(CONGESTION_PICTURE) timing_detail_route
+
+# stream: the kit's layouts of cells and memories in place of their abstracts
+GDS := $(BUILD)/final/$(TOP).gds
+
+$(STAMPS)/gds: FORCE | $(BUILD)/final/final.odb
+	@$(call stamp,$(FINAL_DEF) flow/merge_gds.py,TECH_LEF SC_LEF MACRO_LEFS SC_GDS MACRO_GDS LAYER_MAP)
+
+$(GDS): $(STAMPS)/gds
+	@echo "[gds]"
+	@python3 flow/merge_gds.py --def $(FINAL_DEF) --map $(LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(SC_GDS) $(MACRO_GDS) --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep '^gds:' $(@D)/gds.log
+
+# the ECO stage, the final DEF, netlist and parasitics, the GDS and the layout picture
+final: timing_eco $(GDS) $(LAYOUT_PICTURE)
+
+# the whole sign-off of the final layout; about 30 GB and up to an hour, so never two at once
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff-run: final
+	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT)
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/detail_place/detail_place.odb
@@ -112,6 +185,7 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/macros \
-	  $(BUILD)/pins $(BUILD)/grid $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/detail_place
+	  $(BUILD)/pins $(BUILD)/grid $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/detail_place \
+	  $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final
 
 include tools/checks.mk

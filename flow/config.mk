@@ -36,7 +36,9 @@ export TRACK_PITCH_Y := 0.42
 
 # macros
 export MACRO_HALO := 20
-export CHANNEL_WIDTH := 130
+export CHANNEL_WIDTH := 140
+export BEAM_STATE_GAP := 300
+export GAP_CORRIDOR := 50
 
 # pins
 export PIN_LAYER_HORIZONTAL := Metal3
@@ -52,3 +54,45 @@ export PLACE_DENSITY := 0.70
 export PLACE_SEED := 1
 export ROUTING_LAYERS := Metal2-Metal5
 export PNR_THREADS := 8
+
+# corners: fast Liberty of cells and memories for hold
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export FAST_MACRO_LIB_FILES := $(foreach m,$(MACROS),$(call macro_view,lib,$(m),_fast_1p32V_m55C.lib))
+export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# the kit's resistance of one cut of each via, in ohms
+export VIA_RESISTANCE := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE := 8
+# buffers alone, so that every branch keeps the clock's polarity
+export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# memories are clocked this far (ns) ahead of the registers' mean arrival, within the 0.5 to 1.0 ns planned
+export MEMORY_CLOCK_LEAD := 0.75
+export MEMORY_CLOCK_BUFFER := sg13g2_buf_8
+export AXI_DELAY_BUFFER := sg13g2_buf_2
+# the ECO balances axi_clk again on extracted wires where its mean is further than this (ns) from core_clk's
+export AXI_BALANCE_TOLERANCE := 0.05
+# repairs from the tree on keep slack and limits in hand for the sign-off's slow corner, whose wires are
+# about 11% slower than the extraction that the flow uses; a weak cell on a long wire loses most
+export SETUP_MARGIN := 0.1
+export HOLD_MARGIN := 0.05
+export HOLD_MARGIN_MEMORY := 0.1
+export SLEW_MARGIN := 40
+export CAP_MARGIN := 20
+
+# global route: room kept free on each layer, most on Metal2 where the cells' pins are reached
+export ADJUST_METAL2 := 0.65
+export ADJUST_METAL3 := 0.5
+export ADJUST_UPPER := 0.15
+export ANTENNA_CELL := sg13g2_antennanp
+
+# detailed route
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export BOTTOM_ROUTING_LAYER := Metal2
+export TOP_ROUTING_LAYER := Metal5
+
+# final: layouts of the cells and memories for the stream
+export SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS := $(foreach m,$(MACROS),$(call macro_view,gds,$(m),.gds))
+export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map

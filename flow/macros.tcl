@@ -28,14 +28,15 @@ set state [macros RM_IHPSG13_1P_256x64_c2_bm_bist *u_state_ram_*]
 set capture [macros RM_IHPSG13_1P_256x48_c2_bm_bist *u_capture_ram_*]
 set history [macros RM_IHPSG13_1P_256x32_c2_bm_bist *u_history_ram_*]
 
-# a row of macros from x, a halo apart, on the manufacturing grid
-proc place_row {insts x y orientation} {
+# a row of macros from x, a halo or the given gap apart, on the manufacturing grid
+proc place_row {insts x y orientation {gap ""}} {
     global dbu halo
+    if {$gap eq ""} { set gap $halo }
     foreach inst $insts {
         $inst setOrient $orientation
         $inst setLocation [expr {round($x * 200) * $dbu / 200}] [expr {round($y * 200) * $dbu / 200}]
         $inst setPlacementStatus FIRM
-        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $halo}]
+        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $gap}]
     }
 }
 proc width {inst} {
@@ -53,13 +54,28 @@ place_row $plan $core_lx [expr {$core_uy - [height [lindex $plan 0]]}] R0
 # south edge: header capture, then history, mirrored so that the pins face north
 place_row [concat $capture $history] $core_lx $core_ly MX
 
-# beam state centred above the south row, pins facing south across the channel
-set row_width [expr {[width [lindex $state 0]] + [width [lindex $state 1]] + $halo}]
+# beam state centred above the south row, pins facing south across the channel. The memories block every
+# layer that runs north, so the gap between them is the channel's way to the middle band between its ends.
+set gap $env(BEAM_STATE_GAP)
+set row_width [expr {[width [lindex $state 0]] + [width [lindex $state 1]] + $gap}]
 set state_y [expr {$core_ly + [height [lindex $capture 0]] + $env(CHANNEL_WIDTH)}]
-place_row $state [expr {($core_lx + $core_ux - $row_width) / 2}] $state_y R0
+place_row $state [expr {($core_lx + $core_ux - $row_width) / 2}] $state_y R0 $gap
 
-# keep-outs: no rows under the macros or in their halo, and a placement blockage over both
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# the wires between the channel and the memories' far side run along the memories' sides in the gap, so a
+# strip beside each halo there is kept free of cells
+set corridor [expr {round($env(GAP_CORRIDOR) * $dbu)}]
+set margin [expr {round($halo * $dbu)}]
+set west [[lindex $state 0] getBBox]
+set east [[lindex $state 1] getBBox]
+foreach left [list [expr {[$west xMax] + $margin}] [expr {[$east xMin] - $margin - $corridor}]] {
+    odb::dbBlockage_create $block $left [expr {[$west yMin] - $margin}] [expr {$left + $corridor}] \
+        [expr {[$west yMax] + $margin}]
+}
+
+# keep-outs: no rows under the macros or in their halo, and a placement blockage over both. Rows stop one
+# site short of the halo, so that no cell abuts it.
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+cut_rows -halo_width_x [expr {$halo + $site_width}] -halo_width_y $halo
 foreach inst [concat $plan $state $capture $history] {
     set box [$inst getBBox]
     set margin [expr {round($halo * $dbu)}]
