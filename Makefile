@@ -189,3 +189,7 @@ clean:
 	  $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final
 
 include tools/checks.mk
+
+include tools/eqcheck.mk
+include tools/power.mk
+include ci.mk

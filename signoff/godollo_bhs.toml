@@ -1,6 +1,8 @@
 include = "signoff/godollo_bhs.limits.toml"
 design = "design.json"
 patience = 4
+# axi_clk is divided from core_clk by the chip and reaches the pins on every second core edge
+related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "build/synth/godollo_bhs.v"
@@ -41,8 +43,16 @@ what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
 reason = "the slave ignores protection and byte strobes: every access is a whole word, as the interface specification says"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its domain's reset synchronizer"
+
+[decks]
+extra_rules = false
