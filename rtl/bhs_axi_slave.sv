@@ -38,12 +38,23 @@ module bhs_axi_slave (
   // each side's view of the other side's reset
   logic core_running;
   logic axi_running;
+  logic axi_up;
 
+  // The AXI reset asserts asynchronously, so the transfer registers, which
+  // the core samples, are cleared only from synchronized views of it. These
+  // two synchronizers therefore take no reset from it.
   bhs_sync u_core_reset_view (
     .clk      (axi_clk),
-    .rst_n    (axi_rst_n),
+    .rst_n    (1'b1),
     .data_in  (core_up),
     .data_out (core_running)
+  );
+
+  bhs_sync u_axi_reset_seen (
+    .clk      (axi_clk),
+    .rst_n    (1'b1),
+    .data_in  (axi_rst_n),
+    .data_out (axi_up)
   );
 
   bhs_sync u_axi_reset_view (
@@ -107,7 +118,7 @@ module bhs_axi_slave (
   assign respond_error  = answer_arrived ? answer_error : 1'b1;
 
   // the other domain samples these, so no asynchronous reset
-  assign axi_transfer_clear = ~axi_rst_n | ~core_running;
+  assign axi_transfer_clear = ~axi_up | ~core_running;
 
   // ready for one cycle, a write first
   always_ff @(posedge axi_clk_gated or negedge axi_rst_n) begin
@@ -115,8 +126,8 @@ module bhs_axi_slave (
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
-      write_ready <= bus_idle & core_running & s_axi_awvalid & s_axi_wvalid;
-      read_ready  <= bus_idle & core_running & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+      write_ready <= bus_idle & axi_up & core_running & s_axi_awvalid & s_axi_wvalid;
+      read_ready  <= bus_idle & axi_up & core_running & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
     end
   end
 
@@ -188,7 +199,8 @@ module bhs_axi_slave (
                           | s_axi_rvalid
                           | request_pending
                           | (irq ^ (core_irq & core_running))
-                          | ~core_running;
+                          | ~core_running
+                          | ~axi_up;
 
   // core side
   logic core_transfer_clear;
