@@ -533,6 +533,15 @@ scan flop's area, and the eight SRAMs, over the core. At 62% and a 3:2 core
 this gives the outline. Clock tree, repair and hold buffers add 10 to 15 points,
 so the density is watched at global route.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d2beefd. Its synthesis gives 92,116 cells and
+15,264 flops, 1.765 mm2 of cells with every flop at its scan flop's area, and
+0.613 mm2 of SRAM. At 62% and 3:2 this fixes the core at 2404.32 x 1602.72 um
+(61.7%) and the die at 2444.64 x 1648.08 um. A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit.
+
 Physical plan
 =============
 
