@@ -37,3 +37,13 @@ route-gate-bad:
 	  --drc tests/cases/route_gate/route_drc.rpt tests/cases/route_gate/timing.log; then \
 	  echo "route gate passed a bad layout"; exit 1; fi
 	@echo "route_gate_bad: 1 passed, 0 failed"
+
+# the whole sign-off and the project's own checks on the final layout
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+.PHONY: signoff own-checks
+signoff: signoff-run own-checks
+
+own-checks: final
+	$(MAKE) check-floorplan route-gate equivalence idle-power idle-power-bad
+	$(MAKE) reset-xcheck-rtl reset-xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift scan-shift-bad SCAN_DESIGN=$(FINAL_NETLIST)
