@@ -190,6 +190,6 @@ clean:
 
 include tools/checks.mk
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/power.mk
 include ci.mk
