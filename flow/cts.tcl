@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
 }
 
 # memory tree: its own root at the memories' centre, fed from the tap at which its arrival comes nearest
-# to the lead before the registers. The tree's delay is measured and the tap chosen again.
+# to the planned early offset before the registers. The tree's delay is measured and the tap chosen again.
 set registers_mean [mean_clock_arrival core_clk slow]
 set target [expr {$registers_mean - $env(MEMORY_CLOCK_LEAD)}]
 set memory_pins [lmap memory $memories {$memory findITerm A_CLK}]
