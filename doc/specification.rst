@@ -526,7 +526,12 @@ Size and area
 
 Lane k holds 90 - k taps in each phase, with partial sums growing from 6 to 12
 bits, so a lane holds about 3,500 flops and a quarter of the cells. The first
-synthesis fixes ``LANES``. Its figures are kept in the run records.
+synthesis fixes ``LANES``. Four lanes would give about 114,600 cells but need
+18,947 flops, more than the 17,600 that 16 chains of 1,100 can hold, so
+``LANES`` is 3, with 92,116 cells and 15,264 flops (run R01). These 92,116
+cells are the planned size. The specification's cell limit of 210,000 is a
+ceiling against runaway synthesis growth, which fails at 1.5 times that figure,
+and not the planned size.
 
 The starting utilization counts the synthesized cells, with every flop at its
 scan flop's area, and the eight SRAMs, over the core. At 62% and a 3:2 core

@@ -77,3 +77,7 @@ max = 9
 [[goal]]
 figure = "bench_max_hop_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 4029000
