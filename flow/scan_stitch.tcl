@@ -78,12 +78,31 @@ proc u_order {flops} {
     return [lmap flop [concat $up $down] {lindex $flop 0}]
 }
 
+# a flop loaded straight from a memory's read data, through buffers at most
+proc loads_memory {flop} {
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[[$driver getMaster] isBlock]} { return 1 }
+        set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        if {[llength $inputs] != 1} { return 0 }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
 # a chain must not end on a synchronizer's first stage, whose output would then leave the block without
-# its second stage
+# its second stage, nor on a flop that loads memory read data, whose scan output would then be unknown after
+# a reset until the memory is written
 proc fix_end {chain} {
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i > 0} {incr i -1} {
-        if {![string match *stage_1* [[lindex $chain $i] getName]]} break
+        set flop [lindex $chain $i]
+        if {![string match *stage_1* [$flop getName]] && ![loads_memory $flop]} break
     }
     if {$i == $last} { return $chain }
     set end [lindex $chain $i]
