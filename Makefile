@@ -72,7 +72,7 @@ LATE_INPUTS := flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK) $(FUNC_SDC)
 
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
   $(CORNER_SETTINGS) ROUTING_LAYERS CTS_CLUSTER_SIZE CTS_BUFFERS CTS_OPTIONS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFER \
-  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY SLEW_MARGIN CAP_MARGIN))
+  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY MAX_SLEW CAP_MARGIN))
 
 # timing of a stage, each mode in its own session: $(call stage_timing,STAGE,PARASITICS)
 MODES := func shift
@@ -100,7 +100,7 @@ $(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb,$
 
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
   $(CORNER_SETTINGS) FILL_CELLS BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY \
-  SLEW_MARGIN CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE))
+  MAX_SLEW CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE))
 
 $(eval $(call layout_stage,final,$(BUILD)/eco/eco.odb,flow/corners.tcl,$(CORNER_SETTINGS)))
 

@@ -36,6 +36,8 @@ export TRACK_PITCH_Y := 0.42
 
 # macros
 export MACRO_HALO := 20
+# the channel's wires to the middle band pass between the beam state memories and along their sides; with
+# gaps of 20 to 100 um and a channel of 130 um global route overflowed there
 export CHANNEL_WIDTH := 140
 export BEAM_STATE_GAP := 300
 export GAP_CORRIDOR := 50
@@ -55,7 +57,7 @@ export PLACE_SEED := 1
 export ROUTING_LAYERS := Metal2-Metal5
 export PNR_THREADS := 8
 
-# corners: fast Liberty of cells and memories for hold
+# corners and parasitics: fast Liberty of cells and memories for hold
 export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export FAST_MACRO_LIB_FILES := $(foreach m,$(MACROS),$(call macro_view,lib,$(m),_fast_1p32V_m55C.lib))
 export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -74,11 +76,12 @@ export AXI_DELAY_BUFFER := sg13g2_buf_2
 # the ECO balances axi_clk again on extracted wires where its mean is further than this (ns) from core_clk's
 export AXI_BALANCE_TOLERANCE := 0.05
 # repairs from the tree on keep slack and limits in hand for the sign-off's slow corner, whose wires are
-# about 11% slower than the extraction that the flow uses; a weak cell on a long wire loses most
+# about 11% slower than the extraction that the flow uses; a weak cell on a long wire loses most, so the
+# repairs hold every net to a slew (ns) far under the library's 2.5 ns
 export SETUP_MARGIN := 0.1
 export HOLD_MARGIN := 0.05
 export HOLD_MARGIN_MEMORY := 0.1
-export SLEW_MARGIN := 40
+export MAX_SLEW := 0.75
 export CAP_MARGIN := 20
 
 # global route: room kept free on each layer, most on Metal2 where the cells' pins are reached

@@ -174,7 +174,7 @@ estimate_parasitics -placement
 source flow/repair_view.tcl
 repair_view $memories
 
-repair_design -slew_margin $env(SLEW_MARGIN) -cap_margin $env(CAP_MARGIN)
+repair_design -cap_margin $env(CAP_MARGIN)
 repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
 
 detailed_placement

@@ -53,7 +53,7 @@ if {$setup < $env(SETUP_MARGIN) || $hold < $env(HOLD_MARGIN) || $limits > 0 ||
     source flow/axi_balance.tcl
     set chain [[[lindex [[[$block findBTerm s_axi_aclk] getNet] getITerms] 0] getInst] getLocation]
     balance_axi_clock [lmap value $chain {expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}}] {}
-    repair_design -slew_margin $env(SLEW_MARGIN) -cap_margin $env(CAP_MARGIN)
+    repair_design -cap_margin $env(CAP_MARGIN)
     repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
     detailed_placement
 
