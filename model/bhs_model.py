@@ -326,6 +326,8 @@ class Dwell:
     threshold: int
     index: int
     bank: int
+    guard: int = 0
+    opening: int = 0
 
 
 @dataclasses.dataclass
@@ -408,7 +410,11 @@ class Model:
         self.ticked = False
         self.tick_cycles = set()
         self.running = False
+        self.waiting = False
         self.fetch = None
+        self.frame_act = -1
+        self.frame_predicted = False
+        self.tick_predicted = {}
         self.next_bank = 0
         self.previous_start = 0
         self.window = None
@@ -568,6 +574,7 @@ class Model:
 
     def _disable(self):
         self.fetch = None
+        self.waiting = False
         self.swap_armed = False
         self.running = False
 
@@ -577,11 +584,13 @@ class Model:
         following = min(self.count + 1, COUNT_TOP)
         flywheel = (not real and self.ticked and self.sf_length != 0
                     and following >= self.sf_length)
+        predicted = flywheel or (real and self.ticked and self.sf_length != 0 and following >= self.sf_length)
         if real:
             if self.sf_length != 0 and following < self.sf_length:
                 self.irq_status |= IRQ_TICK_EARLY
             self.ticked = True
         if real or flywheel:
+            self.tick_predicted[cycle] = predicted
             self.count = 0
             self.irq_status |= IRQ_SUPERFRAME
             if flywheel:
@@ -603,11 +612,23 @@ class Model:
     def _tick_acts(self, cycle):
         fetch = self.fetch
         fetched = fetch is not None and fetch.next_superframe and (fetch.index > 0 or fetch.bank >= 0)
+        self.frame_act = cycle
+        self.frame_predicted = (self.tick_predicted.get(cycle - TICK_ACT_DELAY, False) and self.enable
+                                and self.running and (fetched or self.waiting))
         if self.enable and self.running and fetched:
             fetch.next_superframe = False
             if self.swap_armed:
                 self._swap()
             return
+
+        # the next superframe's list has ended too, so entry 0 is fetched for the one after it
+        if self.enable and self.running and self.waiting:
+            self.waiting = False
+            if self.swap_armed or self.swap_pending:
+                self._swap()
+            self.fetch = Fetch(index=0, next_superframe=True, first=cycle)
+            return
+        self.waiting = False
         if self.swap_pending:
             self._swap()
         if self.enable:
@@ -636,7 +657,9 @@ class Model:
     def _schedule_next(self, fetch, first):
         if fetch.last or fetch.index == PLAN_ENTRIES - 1:
             if fetch.next_superframe:
-                raise ModelError("plan wrapped twice without a tick")
+                self.fetch = None
+                self.waiting = True
+                return
             self.fetch = Fetch(index=0, next_superframe=True, first=first)
         else:
             self.fetch = Fetch(index=fetch.index + 1, next_superframe=fetch.next_superframe, first=first)
@@ -680,8 +703,21 @@ class Model:
                 return None
             return self._hop(fetch, cycle, illumination)
 
+    def _opening(self, fetch, cycle, illumination):
+        """First cycle that the plan and the previous window allow, whenever the entry was fetched.
+
+        The count reaches start + tau - G where the hop's own count says. A superframe whose tick was
+        not predicted by SF_LENGTH (the first tick, an early tick, SF_LENGTH zero, ENABLE just set) is
+        known only from the cycle in which its tick acts.
+        """
+        opening = cycle - (self.predictor_count - (illumination - self.guard))
+        if not fetch.next_superframe and not self.frame_predicted and opening < self.frame_act:
+            opening = self.frame_act
+        return max(opening, self.previous_end)
+
     def _hop(self, fetch, cycle, illumination):
         shadow = fetch.shadow
+        opening = self._opening(fetch, cycle, illumination)
         dwell = Dwell(hop=cycle,
                       end=cycle + illumination + fetch.length - self.predictor_count,
                       beam=fetch.beam,
@@ -692,7 +728,9 @@ class Model:
                       gain=shadow["gain"],
                       threshold=shadow["threshold"],
                       index=fetch.index,
-                      bank=fetch.bank)
+                      bank=fetch.bank,
+                      guard=self.guard,
+                      opening=opening)
         self.window = dwell
         self.previous_end = dwell.end
         self._schedule_next(fetch, cycle + 1)

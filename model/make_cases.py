@@ -288,7 +288,8 @@ def hops_case():
 def ticks_case():
     rng = np.random.default_rng(33)
     length = 1700
-    timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700}
+    timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 7300, 9: 32767, 10: -32768, 11: -32000,
+              12: -31500, 13: 1300, 14: 1507, 15: 1515, 16: 1526, 17: 1686}
     beams = {
         1: make_beam(rng, 1, 340.0, 250, 1080),
         2: make_beam(rng, 2, 300.0, -500, 1240),
@@ -302,6 +303,11 @@ def ticks_case():
         10: make_beam(rng, 10, 310.0, 1200, 1150),
         11: make_beam(rng, 11, 340.0, -250, 1060),
         12: make_beam(rng, 12, 300.0, 500, 1200),
+        13: make_beam(rng, 13, 330.0, -350, 1100),
+        14: make_beam(rng, 14, 330.0, 150, 1100),
+        15: make_beam(rng, 15, 330.0, 650, 1100),
+        16: make_beam(rng, 16, 330.0, -850, 1100),
+        17: make_beam(rng, 17, 330.0, 1150, 1100),
     }
     for index, beam in beams.items():
         beam.timing = beam.stored_timing = timing[index]
@@ -314,20 +320,32 @@ def ticks_case():
     ]
 
     # The second plan runs one long superframe, with SF_LENGTH at 0, which holds a window past count 8192 and
-    # one past count 32768.
+    # one past count 32768. Beam 9's burst comes 10 cycles after its stored timing of 32767, the largest,
+    # so its timing estimate saturates high.
+    # Beams 14, 15 and 16 get windows of 3, 2 and 4 cycles, each cut short by the window before it, so the
+    # entry after each is due before its prefetch can be ready. The header of beam 13 puts its pass's record
+    # read on the read cycle of the prefetch that follows the 3-cycle window. The short dwells carry noise.
     swapped = [
         bhs.plan_entry(20, 300, 6),
         bhs.plan_entry(100, 150, 7),
         bhs.plan_entry(700, 300, 7),
-        bhs.plan_entry(5000, 664, 8),
-        bhs.plan_entry(33000, 400, 9, last=True),
+        bhs.plan_entry(700, 300, 13),
+        bhs.plan_entry(700, 96, 14),
+        bhs.plan_entry(700, 96, 15),
+        bhs.plan_entry(700, 96, 16),
+        bhs.plan_entry(700, 260, 17),
+        bhs.plan_entry(700, 664, 8),
+        bhs.plan_entry(700, 133, 9, last=True),
     ]
 
     # The third is swapped in by the tick that ends the long superframe, and its entry 0 opens in the cycle in
     # which that tick acts. Its later ticks come 3, 4 and 5 cycles after the hop of its last entry, while entry 0
     # of the next superframe is fetched, and the last one comes the cycle before the hop of entry 0, so that it
     # acts when entry 1 would be fetched.
-    third = [bhs.plan_entry(30, 600, 10), bhs.plan_entry(3900, 300, 11), bhs.plan_entry(4100, 250, 12, last=True)]
+    # Its beams keep timing near -32768, and beam 10's bursts come a cycle before the stored -32768, so
+    # that timing estimate saturates low.
+    third = [bhs.plan_entry(32811, 600, 10), bhs.plan_entry(32900, 300, 11),
+             bhs.plan_entry(32900, 250, 12, last=True)]
     config = base_config(beams, plan, sf_length=length)
 
     # on time, early, missing, then late by 40 cycles
@@ -336,14 +354,14 @@ def ticks_case():
     late = flywheel + length + 40
     ticks += [late, late + length]
 
-    # second plan into the idle bank, then the swap request
+    # second plan into the idle bank, then the swap request after the late tick
     writes = []
-    cycle = late + 100
+    cycle = ticks[2] + 100
     for index, entry in enumerate(swapped):
         for address, data in bhs.plan_writes(0, index, entry):
             writes.append((cycle, address, data))
             cycle += 50
-    writes.append((cycle, bhs.ADDRESS_CTRL, 0x3))
+    writes.append((late + 600, bhs.ADDRESS_CTRL, 0x3))
     writes.append((ticks[-1] + 300, bhs.ADDRESS_SF_LENGTH, 0))
 
     # third plan into bank 1 during the long superframe
@@ -357,12 +375,12 @@ def ticks_case():
     writes.append((ticks[-1] + 100, bhs.ADDRESS_SF_LENGTH, length))
 
     # flywheel and predictor stopped a while after the last tick
-    def stream_end(tail):
+    def stream_end(tail, more=()):
         cycles = ticks[-1] + tail + 200
         tick = np.zeros(cycles, dtype=bool)
         tick[ticks] = True
         ending = [(ticks[-1] + tail - 80, bhs.ADDRESS_SF_LENGTH, 0), (ticks[-1] + tail, bhs.ADDRESS_CTRL, 0)]
-        return cycles, tick, writes + ending
+        return cycles, tick, writes + list(more) + ending
 
     for beam_after, distance in ((12, 3), (12, 4), (12, 5), (10, -1)):
         cycles, tick, all_writes = stream_end(1800)
@@ -370,14 +388,27 @@ def ticks_case():
         hop = min(hop for hop, _, beam, _ in windows if beam == beam_after and hop > ticks[-1])
         ticks.append(hop + distance)
 
-    cycles, tick, all_writes = stream_end(680)
+    # A plan of one entry, lit 44 cycles after its tick, goes into bank 0 with a swap request. Its window opens
+    # before each flywheel tick, so every list ends twice before its tick and the predictor waits for it.
+    single = bhs.plan_entry(20, 300, 3, last=True)
+    waiting = [(ticks[-1] + 100 + 50 * word, address, data)
+               for word, (address, data) in enumerate(bhs.plan_writes(0, 0, single))]
+    waiting.append((ticks[-1] + 200, bhs.ADDRESS_CTRL, 0x3))
+
+    cycles, tick, all_writes = stream_end(2 * length + 400, waiting)
     stimulus = Stimulus(cycles, rng)
     stimulus.tick[:] = tick
     for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick, writes=all_writes):
-        if offset >= 0 and end - (hop + offset) >= 200:
-            stimulus.illuminate(beams[beam], hop + offset, end, [0])
+        lit = hop + offset
+        if beam == 9:
+            stimulus.illuminate(beams[beam], lit + 10, end, [0])
+        elif beam == 13:
+            stimulus.illuminate(beams[beam], lit, end, [113])
+        elif offset >= 0 and end - lit >= 200:
+            stimulus.illuminate(beams[beam], lit - (beam == 10), end, [0])
     return Case(name="ticks", cycles=cycles, config=config, stimulus=stimulus, writes=all_writes,
-                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 5, 6, 7, 8, 9, 10, 11, 12)), [])
+                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 17)),
+                                               [])
                 + [bhs.PLAN_WINDOW[0] + 4 * w for w in range(10)]
                 + [bhs.PLAN_WINDOW[1] + 4 * w for w in range(6)])
 
@@ -433,7 +464,8 @@ def loop_case():
     commit = bhs.beam_record(0, 1234, -3, 2000, 0)
 
     # The design performs a commit about nine cycles after the write starts, so both commits that race a pass
-    # start 94 cycles after its header and land in the pass's read-to-write interval.
+    # start 94 cycles after its header and land in the pass's read-to-write interval. BEAM_MASK changes
+    # between a record's staging write and its commit, which must take the new mask.
     commit_cycle = header_z + 94
     writes = [
         (last + 100, bhs.ADDRESS_SF_LENGTH, 0),
@@ -441,8 +473,8 @@ def loop_case():
         (last + 300, bhs.BEAM_WINDOW + 16 * 2, code & 0xFFFFFFFF),
         (last + 350, bhs.BEAM_WINDOW + 16 * 2 + 4, code >> 32),
         (header_y + 94, bhs.BEAM_WINDOW + 16 * 2 + 12, 0x5A5A5A5A),
-        (last + 950, bhs.ADDRESS_BEAM_MASK, 0xE),
-        (last + 1000, bhs.BEAM_WINDOW + 16 * 3 + 8, (commit >> 64) & 0xFFFFFFFF),
+        (last + 950, bhs.BEAM_WINDOW + 16 * 3 + 8, (commit >> 64) & 0xFFFFFFFF),
+        (last + 1000, bhs.ADDRESS_BEAM_MASK, 0xE),
         (commit_cycle, bhs.BEAM_WINDOW + 16 * 3 + 12, (commit >> 96) & 0xFFFFFFFF),
     ]
     base = [2] * len(writes)
@@ -578,6 +610,7 @@ def generate(case):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
     hops = [h for h in reference.hops if h < case.cycles]
+    openings = [d.opening for d in reference.dwells if d.hop < case.cycles]
     marks = list(case.marks)
     params = [case.cycles, len(case.config), len(reference.descriptors), len(hops), len(case.writes),
               len(expected), case.ready_low[0], case.ready_low[1]] + marks + [0, 0, 0, 0]
@@ -590,6 +623,7 @@ def generate(case):
         "desc.hex": hex_lines([word for word, _ in reference.descriptors], 16),
         "desc_t.hex": hex_lines([t for _, t in reference.descriptors], 8),
         "hops.hex": hex_lines(hops, 8),
+        "open.hex": hex_lines(openings, 8),
         "writes.hex": hex_lines([cycle << 48 | address << 32 | data for cycle, address, data in case.writes], 18),
         "checks.hex": hex_lines([address << 80 | a << 48 | b << 16 for address, a, b in expected], 24),
     }

@@ -130,6 +130,7 @@ module tb_godollo_bhs;
   logic [63:0] expected_desc [MAX_DESCRIPTORS];
   logic [31:0] desc_time [MAX_DESCRIPTORS];
   logic [31:0] hop_time [MAX_HOPS];
+  logic [31:0] opening_time [MAX_HOPS];
   logic [71:0] runtime_writes [MAX_WRITES];
   logic [95:0] final_checks [MAX_CHECKS];
   int          case_cycles;
@@ -163,6 +164,7 @@ module tb_godollo_bhs;
   int     hop_latency_max;
   int     header_latency_count;
   int     hop_latency_count;
+  int     hop_latency_worst;
 
   // AXI access records
   typedef struct packed {
@@ -371,6 +373,7 @@ module tb_godollo_bhs;
     hop_latency_max = 0;
     header_latency_count = 0;
     hop_latency_count = 0;
+    hop_latency_worst = -1;
     write_queue.delete();
     read_queue.delete();
     write_accepts = 0;
@@ -1037,8 +1040,10 @@ module tb_godollo_bhs;
       $readmemh({folder, "desc.hex"}, expected_desc, 0, desc_count - 1);
       $readmemh({folder, "desc_t.hex"}, desc_time, 0, desc_count - 1);
     end
-    if (hop_count > 0)
+    if (hop_count > 0) begin
       $readmemh({folder, "hops.hex"}, hop_time, 0, hop_count - 1);
+      $readmemh({folder, "open.hex"}, opening_time, 0, hop_count - 1);
+    end
     if (write_count > 0)
       $readmemh({folder, "writes.hex"}, runtime_writes, 0, write_count - 1);
     if (check_count > 0)
@@ -1084,6 +1089,7 @@ module tb_godollo_bhs;
     hop_latency_max = 0;
     header_latency_count = 0;
     hop_latency_count = 0;
+    hop_latency_worst = -1;
     compare_on = 1'b1;
     descriptors_on = 1'b1;
     dark_on = 1'b0;
@@ -1188,13 +1194,24 @@ module tb_godollo_bhs;
   endtask
 
   // latencies and figures
+
+  // The hop latency runs from the plan's opening, the later of the count start + tau - G and the end of
+  // the previous window, to the input cycle of the first output pair of the new dwell. The design's own
+  // hop event is not used, because it already includes the wait for the prefetched entry.
   task automatic measure_hops();
     int expected_at;
     int seen_at;
+    int opening;
+    int latency;
     logic [7:0] beam;
     for (int i = 0; i < hop_count; i++) begin
       int hop;
       hop = hop_time[i];
+      opening = opening_time[i];
+      if (opening > hop) begin
+        failure($sformatf("hop %0d at cycle %0d: the vectors put the opening later, at %0d", i, hop, opening));
+        continue;
+      end
       expected_at = -1;
       for (int cycle = hop + STREAM_DELAY; cycle < case_cycles; cycle++)
         if (expected_out[cycle][57]) begin
@@ -1205,7 +1222,7 @@ module tb_godollo_bhs;
         continue;
       beam = expected_out[expected_at][55:48];
       seen_at = -1;
-      for (int cycle = hop + STREAM_DELAY; cycle < case_cycles; cycle++)
+      for (int cycle = opening + STREAM_DELAY; cycle < case_cycles; cycle++)
         if (observed_valid[cycle] && observed_beam[cycle] == beam) begin
           seen_at = cycle;
           break;
@@ -1214,12 +1231,15 @@ module tb_godollo_bhs;
         failure($sformatf("hop %0d at cycle %0d: no out_valid cycle with out_beam %0d", i, hop, beam));
         continue;
       end
+      latency = seen_at - STREAM_DELAY - opening;
       hop_latency_count++;
-      if (seen_at - STREAM_DELAY - hop > hop_latency_max)
-        hop_latency_max = seen_at - STREAM_DELAY - hop;
-      if (seen_at - STREAM_DELAY - hop > HOP_BOUND)
-        failure($sformatf("hop %0d at cycle %0d: beam %0d first seen at cycle %0d, latency %0d above %0d",
-                          i, hop, beam, seen_at, seen_at - STREAM_DELAY - hop, HOP_BOUND));
+      if (latency > hop_latency_max) begin
+        hop_latency_max = latency;
+        hop_latency_worst = i;
+      end
+      if (latency > HOP_BOUND)
+        failure($sformatf("hop %0d: beam %0d opens at cycle %0d, in force from input cycle %0d, latency %0d above %0d",
+                          i, beam, opening, seen_at - STREAM_DELAY, latency, HOP_BOUND));
     end
   endtask
 
@@ -1230,8 +1250,12 @@ module tb_godollo_bhs;
       if (header_latency_max > HEADER_BOUND)
         failure($sformatf("header latency %0d above %0d", header_latency_max, HEADER_BOUND));
     end
-    if (hop_latency_count > 0)
+    if (hop_latency_count > 0) begin
       $display("FIGURE hop_latency_cycles %0d", hop_latency_max);
+      if (hop_latency_worst >= 0)
+        $display("hop latency %0d cycles at hop %0d, opening at cycle %0d", hop_latency_max, hop_latency_worst,
+                 opening_time[hop_latency_worst]);
+    end
   endtask
 
   task automatic report_workload();
