@@ -1,0 +1,346 @@
+=============================
+Godollo-BHS integration notes
+=============================
+
+Godollo-BHS is delivered to the chip as one flat hard macro, ``godollo_bhs``, of
+2444.64 x 1648.08 um on IHP SG13G2. Its signals use Metal1 to Metal5, its
+supplies are vertical TopMetal1 stripes, and TopMetal2 is left to the chip. The
+ports and their function are given in the interface specification. This
+document gives what the chip needs to place, connect, time and test the macro.
+
+Figures marked *pre-release* come from the hand-off build of the layout that
+followed run R05, with parasitics from a sign-off run of the parasitics check
+alone. Figures marked R05 come from the second whole sign-off run. The release
+run replaces both.
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the layout that ``make signoff`` judges, and then runs the checks
+of `Checks of the views`_. It reads the layout and the sign-off run as plain
+files and never starts a stage of the flow, so it runs after ``make signoff``.
+``SIGNOFF_OUT`` names another sign-off folder of the same layout, and ``RUN``
+names the run in the manifest.
+
+======================================  ===================================================================
+File                                    Content
+======================================  ===================================================================
+``godollo_bhs.gds``                     merged layout, the stream that sign-off's DRC and LVS read
+``godollo_bhs.lef``                     abstract: die size, signal pins with layer and shape, supply pins on
+                                        TopMetal1, obstructions over the die on Metal1 to Metal5, antenna
+                                        figures on every signal pin
+``godollo_bhs.v``                       routed netlist without supply pins
+``godollo_bhs_pg.v``                    routed netlist with supply pins
+``godollo_bhs_<corner>.spef``           extracted parasitics of the sign-off run, at
+                                        ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
+``godollo_bhs_<corner>.lib``            timing model of mode ``func`` at each corner
+``godollo_bhs_<corner>.clocks.txt``     clock insertion delays and the slack between the two clocks
+``godollo_bhs_func.sdc``,               the block's constraints by mode, with each port budget's reference
+``godollo_bhs_shift.sdc``               register resolved
+``MANIFEST.txt``                        commit, sign-off run and sha256 of each file
+======================================  ===================================================================
+
+The manifest is refused when the sign-off run read another DEF than the final
+one, because the parasitics would then belong to another layout.
+
+Each timing model is written in a session with that corner alone. With both
+corners loaded, the fast model would take the slow corner's clock-to-output and
+hide hold misses at the chip. The models and the SDC files are written from
+the constraints without ``set_driving_cell``, so that no arc carries the delay
+of a driver that the chip replaces with its own cells. The driver and load of
+the port budgets (``sg13g2_buf_4``, 20 fF) are the limits' port environment.
+
+The router writes gate and diffusion areas into the abstract. The hand-off
+script sums them again over each pin's net in the final DEF from the cells'
+and macros' LEFs, takes the largest figure that a cell pin lists on any layer,
+and refuses the abstract where the two differ. Where the router writes none,
+the script adds them. On the present layout the router's 317 figures agreed.
+
+Pins
+====
+
+Every signal pin is 0.72 x 0.2 um on Metal3 (east and west edges) or 0.2 x
+0.72 um on Metal2 (north and south edges), flush with the die edge. Positions
+are along the edge from the south-west corner of the die.
+
+======================  ======  ======  =====================================  ==================
+Interface               Edge    Layer   Ports                                  Position (um)
+======================  ======  ======  =====================================  ==================
+Core clock              west    Metal3  ``clk``                                y 808.92
+Samples                 west    Metal3  ``in_data[39:0]``, ``in_valid``        y 176.40-1411.20
+Core reset, tick        west    Metal3  ``rst_n``, ``sf_tick``                 y 1441.44-1471.68
+Descriptor              east    Metal3  ``desc_data[63:0]``, ``desc_ready``,   y 28.98-869.40
+                                        ``desc_valid``
+Sample stream           east    Metal3  ``out_beam``, ``out_data``,            y 882.00-1619.10
+                                        ``out_sof``, ``out_valid``
+AXI4-Lite, clock, irq   north   Metal2  ``irq``, ``s_axi_*``                   x 1632.48-2421.12
+Scan                    south   Metal2  ``scan_mode``, ``scan_en``,            x 2130.72-2420.16
+                                        ``scan_in[15:0]``, ``scan_out[15:0]``
+======================  ======  ======  =====================================  ==================
+
+``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wstrb`` are not connected inside
+the block and carry no gate area, but must still be driven or tied by the chip.
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are driven low by tie cells.
+
+Clocks
+======
+
+``clk`` (``core_clk``, 6.25 ns) and ``s_axi_aclk`` (``axi_clk``, 12.5 ns) must
+come from one origin. ``s_axi_aclk`` is ``clk`` divided by two, and its rising
+edges must reach the pin with every second rising edge of ``clk``. Paths between
+the two clocks are timed as synchronous and have no synchronizer, so the skew
+between the two pins is bounded. Both trees were balanced to the same mean
+insertion delay.
+
+The mean insertion delay is the mean arrival of the clock's rising edge at the
+block's registers, memories and clock gates left out, measured on the final
+database with parasitics, in a session with one corner alone.
+
+=================  ==========  ==========  =============================  ================
+Corner             core_clk    axi_clk     core_clk registers, range,     Source
+                                           derates included
+=================  ==========  ==========  =============================  ================
+slow_1p08V_125C    1.812 ns    1.800 ns    0.509-2.057 ns                 pre-release
+fast_1p32V_m40C    0.817 ns    0.758 ns    0.252-0.943 ns                 pre-release
+=================  ==========  ==========  =============================  ================
+
+The earliest ``core_clk`` register is the dwell enable register, which is
+clocked early on purpose. The memories are clocked 0.5 to 1.0 ns ahead of the
+registers.
+
+Let d be the arrival of a ``s_axi_aclk`` edge at its pin less the arrival of the
+matching ``clk`` edge at its pin. A late ``s_axi_aclk`` (d > 0) takes d from the
+hold slack of paths from ``core_clk`` to ``axi_clk`` and from the setup slack of
+paths from ``axi_clk`` to ``core_clk``, and an early one the reverse. The slacks
+below were timed with the pins aligned, so they already hold the difference
+between the two trees' insertion delays, the 0.19 ns setup and 0.05 ns hold
+uncertainty and the 5% derates.
+
+=================  ============  ============  ============  ============  ========================
+Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
+                   setup         hold          setup         hold
+=================  ============  ============  ============  ============  ========================
+slow_1p08V_125C    3.426 ns      0.586 ns      2.912 ns      0.483 ns      -0.483 to +0.586 ns
+fast_1p32V_m40C    4.993 ns      0.241 ns      4.872 ns      0.132 ns      -0.132 to +0.241 ns
+=================  ============  ============  ============  ============  ========================
+
+The chip must therefore hold d between -0.132 and +0.241 ns (pre-release) at
+both corners.
+
+Port timing
+===========
+
+A port budget is the share of its clock's period that the chip may use outside
+the block. It counts from the mean insertion delay L of that clock, so an input
+budget of 2.8 ns means that the chip's data may reach the pin up to L + 2.8 ns
+after the clock edge at the ``clk`` pin. The budgets come from the limits of the
+sign-off configuration, for mode ``func``.
+
+==================  ==========  =======================  =========================
+Interface           Clock       Input (min, max)         Output (min, max)
+==================  ==========  =======================  =========================
+Samples             core_clk    0, 2.8 ns
+``sf_tick``         core_clk    0, 2.2 ns
+Sample stream       core_clk                             0, 2.5 ns
+Descriptor          core_clk    0, 2.5 ns                0, 2.5 ns
+AXI4-Lite, irq      axi_clk     0, 6.3 ns                0, 6.3 ns
+Other ports         own clock   0, 50% of the period     0, 50% of the period
+==================  ==========  =======================  =========================
+
+In mode ``shift`` every port has 20% of the 50 ns period. ``rst_n`` and
+``s_axi_aresetn`` are asynchronous. Each reaches only its reset synchronizer,
+within one period of its clock, and has no hold requirement.
+
+The timing models give every arc from the clock pin, so the chip times the
+ports with its own clock arrival at ``clk`` and ``s_axi_aclk``. The budget check
+of `Checks of the views`_ shows that each model's arcs lie within these
+budgets. The models hold no clock uncertainty, which the chip adds.
+
+Resets
+======
+
+Both resets are active low and must be held low for at least 16 ``clk`` cycles
+(8 ``s_axi_aclk`` cycles) with both clocks running. ``s_axi_aresetn`` resets the
+AXI slave asynchronously. ``rst_n`` is synchronized on assertion too, so that the
+AXI side can close its port before the core goes into reset.
+
+=================  ==============  =========================================================
+Reset              Clock           Clears
+=================  ==============  =========================================================
+``rst_n``          ``clk``         the whole core domain: control and status registers,
+                                   dwell predictor, beam-state unit, pipelines and the
+                                   descriptor FIFO. SRAM contents are kept, and the block is
+                                   dark until software sets ``ENABLE`` again.
+``s_axi_aresetn``  ``s_axi_aclk``  the AXI slave. The datapath runs on.
+=================  ==============  =========================================================
+
+The core registers are reset from the 13th ``clk`` cycle after ``rst_n`` falls
+until two cycles after it rises. After ``s_axi_aresetn`` rises, the slave takes
+no access at the first five rising edges of ``s_axi_aclk``. The behaviour of each
+reset alone is given in the specification, section Resets.
+
+Supplies
+========
+
+=======  ===================  ============================================================
+Pin      Use                  Shapes on TopMetal1
+=======  ===================  ============================================================
+``VDD``  power, 1.2 V typ.    32 stripes 3 um wide at x = 57.96 + 75.6 n um, and the ring's
+                              sides 5 um wide at x = 13.66 and 2430.98 um
+``VSS``  ground               31 stripes 3 um wide at x = 95.76 + 75.6 n um, and the ring's
+                              sides 5 um wide at x = 6.66 and 2437.98 um
+=======  ===================  ============================================================
+
+Every stripe runs from y = 6.68 to 1641.40 um (13.68 to 1634.40 um for the
+inner ring side). The chip must strap every ``VDD`` and every ``VSS`` stripe with
+horizontal TopMetal2 straps and TopVia2 at each crossing. The strap pitch is
+the chip's, and the drop that it adds counts against the chip's share.
+
+The static IR drop of each rail is limited to 2%, shared between the block and
+the chip. The block's figure is its own drop, with every pin shape held at the
+supply.
+
+=======  ==================  ===================  ==============================  ======
+Rail     Block's drop        Share of 2% used     Share left to the chip          Run
+=======  ==================  ===================  ==============================  ======
+VDD      1.55 mV             0.13%                1.87%                           R05
+VSS      1.25 mV             0.10%                1.90%                           R05
+=======  ==================  ===================  ==============================  ======
+
+Routing over the block
+======================
+
+Metal1 to Metal5 are obstructed over the whole die, and the chip reaches the
+signal pins only from the die edge. TopMetal1 holds the supply pins alone, so
+the abstract leaves it open between the stripes. TopMetal2 is free over the
+whole block.
+
+Scan
+====
+
+In mode ``shift`` ``scan_mode`` and ``scan_en`` are high, both clocks run at 20
+MHz (50 ns) from the tester from one origin, every clock gate is open, every
+reset synchronizer is bypassed so that ``rst_n`` and ``s_axi_aresetn`` drive the
+registers directly, and every SRAM is disabled. ``scan_in[n]`` and ``scan_out[n]``
+are the ends of chain n. No chain mixes the two clocks, so no chain has a
+lockup latch.
+
+========  ==========  ==================================  ===========
+Chains    Clock       Flops                               Source
+========  ==========  ==================================  ===========
+0 to 14   core_clk    1,011 or 1,012 each, 15,170 in all  pre-release
+15        axi_clk     96                                  pre-release
+========  ==========  ==================================  ===========
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held low. The
+timing models cover mode ``func`` only. The shift mode is timed from
+``godollo_bhs_shift.sdc`` with the netlist and parasitics.
+
+SRAM test pins
+==============
+
+The eight SRAM macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+have their test pins tied inside the block, and none reaches a port.
+
+======================================================  ========
+Macro pins                                              Tied to
+======================================================  ========
+``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``,          0
+``A_BIST_WEN``, ``A_BIST_REN``
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``          all 0
+``A_DLY``                                               1
+======================================================  ========
+
+Every memory can be written and read through the AXI memory windows of the
+interface specification, which is the only way to test them.
+
+Power
+=====
+
+The figures are taken over the testbench's workload window at the typical
+corner (1.2 V, 25 C) with extracted parasitics. Activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+===================================  ===========  ======
+Figure                               Value        Run
+===================================  ===========  ======
+total, workload window               234.1 mW     R05
+internal                             171.9 mW     R05
+switching                            62.2 mW      R05
+leakage                              0.02 mW      R05
+clock network                        37.5 mW      R05
+memories                             8.1 mW       R05
+sustained dwell, standard cells      191.4 mW     R05
+dark interval, standard cells        10.0 mW      R05
+===================================  ===========  ======
+
+Checks of the views
+===================
+
+``make handoff`` runs these checks after writing the views and fails if any
+fails. ``make handoff-checks-bad`` shows each of them refusing a bad input from
+``tests/cases/handoff/``.
+
+======================================  ================================================  ==========================
+Check                                   Reads                                             Present layout
+======================================  ================================================  ==========================
+``scripts/handoff_check_lef.py``        abstract, final DEF and netlist: macro name and   15 passed
+                                        size against the die, signal pins, directions,
+                                        layers and shapes, supply pins, obstructions,
+                                        antenna figures
+``scripts/handoff_check_ports.py``      each model and the netlist: every port, its       8 passed at each corner
+                                        direction, ``clk`` and ``s_axi_aclk`` as clocks
+                                        with arcs related to them
+``scripts/handoff_check_budgets.py``    each model's setup, hold and clock-to-output      23 passed at each corner
+                                        arcs, the clocks' mean insertion delays, the
+                                        func SDC and the limits' budgets
+``scripts/handoff_manifest.py``         the sign-off report's checksum of the DEF         same layout
+======================================  ================================================  ==========================
+
+The budget check reads the tables where the port is driven by
+``sg13g2_buf_4`` (0.05 to 0.06 ns at the slow corner, 0.02 to 0.03 ns at the
+fast one) and an output drives 20 fF. With the clock edge at the pin at 0, the
+period T and a budget (min, max), it requires
+
+==================  ====================
+Arc                 Must be
+==================  ====================
+input setup         at most T - max - L
+input hold          at most L + min
+output, late        at most T + L - max
+output, early       at least L - min
+==================  ====================
+
+The smallest margins on the present layout are 0.374 ns of hold on
+``s_axi_awaddr[1]`` at the slow corner and 0.156 ns at the fast one. Ports with no
+arc must be held constant in the mode (``scan_mode``, ``scan_en``) or listed as
+unread or constant in the sign-off configuration (``s_axi_awprot``,
+``s_axi_arprot``, ``s_axi_wstrb``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``).
+
+Known limitations
+=================
+
+========================================================  =============================================
+Limitation                                                Figure
+========================================================  =============================================
+The block is not signed off. Setup at the slow corner     -0.023 ns on 2 of 31,525 endpoints (R05)
+in mode func misses.
+No view has yet come from a passing whole sign-off run,   parasitics check alone, verdict PARTIAL
+and nothing has been handed over.                         (pre-release)
+``scan_out[11:0]`` is unknown after reset in mode func,   12 of 16 scan outputs (R05)
+because those chains end on registers loaded from SRAM
+read data.
+The models hold no clock uncertainty and no port          setup 0.19 ns and hold 0.05 ns uncertainty
+driver. The chip adds its own.                            to add
+The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.29 ns
+driver than ``sg13g2_buf_4`` uses up the margin.          at the budget's driver, about 1.7 ns at a
+                                                          2.5 ns transition
+The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.132 to +0.241 ns (pre-release, fast)
+narrow at the fast corner.
+Mode shift has no timing model.                           50 ns, timed from the shift SDC
+The IR drop is the block's alone, with ideal supplies on  0.13% of 2% (R05)
+every pin shape.
+Power leaves out glitches.                                zero-delay activity (R05)
+========================================================  =============================================
