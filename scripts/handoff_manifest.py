@@ -74,10 +74,10 @@ def main():
              f"signoff    {os.path.abspath(arguments.signoff)}, {verdict.get('name', '')}, verdict {verdict.get('verdict')}"
              + (f", not run: {', '.join(verdict['not_run'])}" if verdict.get("not_run") else ""),
              "",
-             f"{'file':44} {'commit':20} {'run':12} sha256"]
+             f"{'file':44} {'commit':22} {'run':12} sha256"]
     for path in arguments.files:
         name = os.path.relpath(path, arguments.folder)
-        lines.append(f"{name:44} {revision:20} {run:12} {checksum(path)}")
+        lines.append(f"{name:44} {revision:22} {run:12} {checksum(path)}")
     with open(os.path.join(arguments.folder, "MANIFEST.txt"), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
     print(f"handoff_manifest: {len(arguments.files)} files, commit {revision}, run {run}, "
