@@ -165,6 +165,7 @@ module tb_godollo_bhs;
   int     header_latency_count;
   int     hop_latency_count;
   int     hop_latency_worst;
+  int     hop_bound;
 
   // AXI access records
   typedef struct packed {
@@ -1237,9 +1238,9 @@ module tb_godollo_bhs;
         hop_latency_max = latency;
         hop_latency_worst = i;
       end
-      if (latency > HOP_BOUND)
+      if (latency > hop_bound)
         failure($sformatf("hop %0d: beam %0d opens at cycle %0d, in force from input cycle %0d, latency %0d above %0d",
-                          i, beam, opening, seen_at - STREAM_DELAY, latency, HOP_BOUND));
+                          i, beam, opening, seen_at - STREAM_DELAY, latency, hop_bound));
     end
   endtask
 
@@ -1935,6 +1936,12 @@ module tb_godollo_bhs;
     void'($value$plusargs("period_ns=%f", period_ns));
     max_mismatches = 10;
     void'($value$plusargs("mismatches=%d", max_mismatches));
+
+    // a copy of the runs may raise the hop bound to measure coverage and mutants while a known miss is open
+    hop_bound = HOP_BOUND;
+    void'($value$plusargs("hop_bound=%d", hop_bound));
+    if (hop_bound != HOP_BOUND)
+      $display("hop latency bound raised from %0d to %0d cycles", HOP_BOUND, hop_bound);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     fork
