@@ -13,9 +13,9 @@ RUN ?=
 
 # The layout and the sign-off run are read as plain files by their absolute paths, so that make handoff
 # never starts a stage of the flow. Run it after make signoff, or point SIGNOFF_OUT at a run of the same layout.
-HANDOFF_FINAL := $(abspath $(BUILD)/final)
-HANDOFF_SIGNOFF := $(abspath $(SIGNOFF_OUT))
-HANDOFF_DB := $(HANDOFF_FINAL)/final.odb
+HANDOFF_FINAL = $(abspath $(BUILD)/final)
+HANDOFF_SIGNOFF = $(abspath $(SIGNOFF_OUT))
+HANDOFF_DB = $(HANDOFF_FINAL)/final.odb
 
 corner_libs_slow_1p08V_125C = $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES)
 corner_libs_fast_1p32V_m40C = $(FAST_LIB_FILES) $(FAST_MACRO_LIB_FILES)
