@@ -288,8 +288,8 @@ def hops_case():
 def ticks_case():
     rng = np.random.default_rng(33)
     length = 1700
-    timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 7300, 9: 32767, 10: -32768, 11: -32000,
-              12: -31500, 13: 1300, 14: 1507, 15: 1515, 16: 1526, 17: 1686}
+    timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700,
+              13: 1300, 14: 1507, 15: 1515, 16: 1526, 17: 1686, 18: 32767, 19: -32768}
     beams = {
         1: make_beam(rng, 1, 340.0, 250, 1080),
         2: make_beam(rng, 2, 300.0, -500, 1240),
@@ -308,6 +308,8 @@ def ticks_case():
         15: make_beam(rng, 15, 330.0, 650, 1100),
         16: make_beam(rng, 16, 330.0, -850, 1100),
         17: make_beam(rng, 17, 330.0, 1150, 1100),
+        18: make_beam(rng, 18, 330.0, -650, 1100),
+        19: make_beam(rng, 19, 330.0, 850, 1100),
     }
     for index, beam in beams.items():
         beam.timing = beam.stored_timing = timing[index]
@@ -319,9 +321,9 @@ def ticks_case():
         bhs.plan_entry(1200, 300, 5, last=True),
     ]
 
-    # The second plan runs one long superframe, with SF_LENGTH at 0, which holds a window past count 8192 and
-    # one past count 32768. Beam 9's burst comes 10 cycles after its stored timing of 32767, the largest,
-    # so its timing estimate saturates high.
+    # The second plan runs one long superframe, with SF_LENGTH at 0, which holds a window past count 8192, one
+    # past count 32768 and one past count 65536. Beam 18's burst comes 10 cycles after its stored timing of
+    # 32767, the largest, so its timing estimate saturates high.
     # Beams 14, 15 and 16 get windows of 3, 2 and 4 cycles, each cut short by the window before it, so the
     # entry after each is due before its prefetch can be ready. The header of beam 13 puts its pass's record
     # read on the read cycle of the prefetch that follows the 3-cycle window. The short dwells carry noise.
@@ -334,18 +336,16 @@ def ticks_case():
         bhs.plan_entry(700, 96, 15),
         bhs.plan_entry(700, 96, 16),
         bhs.plan_entry(700, 260, 17),
-        bhs.plan_entry(700, 664, 8),
-        bhs.plan_entry(700, 133, 9, last=True),
+        bhs.plan_entry(5000, 664, 8),
+        bhs.plan_entry(33000, 400, 9),
+        bhs.plan_entry(33000, 300, 18, last=True),
     ]
 
     # The third is swapped in by the tick that ends the long superframe, and its entry 0 opens in the cycle in
     # which that tick acts. Its later ticks come 3, 4 and 5 cycles after the hop of its last entry, while entry 0
     # of the next superframe is fetched, and the last one comes the cycle before the hop of entry 0, so that it
     # acts when entry 1 would be fetched.
-    # Its beams keep timing near -32768, and beam 10's bursts come a cycle before the stored -32768, so
-    # that timing estimate saturates low.
-    third = [bhs.plan_entry(32811, 600, 10), bhs.plan_entry(32900, 300, 11),
-             bhs.plan_entry(32900, 250, 12, last=True)]
+    third = [bhs.plan_entry(30, 600, 10), bhs.plan_entry(3900, 300, 11), bhs.plan_entry(4100, 250, 12, last=True)]
     config = base_config(beams, plan, sf_length=length)
 
     # on time, early, missing, then late by 40 cycles
@@ -371,7 +371,7 @@ def ticks_case():
             writes.append((cycle, address, data))
             cycle += 50
     writes.append((cycle, bhs.ADDRESS_CTRL, 0x3))
-    ticks.append(ticks[-1] + 33600)
+    ticks.append(ticks[-1] + 66200)
     writes.append((ticks[-1] + 100, bhs.ADDRESS_SF_LENGTH, length))
 
     # flywheel and predictor stopped a while after the last tick
@@ -388,9 +388,11 @@ def ticks_case():
         hop = min(hop for hop, _, beam, _ in windows if beam == beam_after and hop > ticks[-1])
         ticks.append(hop + distance)
 
-    # A plan of one entry, lit 44 cycles after its tick, goes into bank 0 with a swap request. Its window opens
+    # A plan of one entry, lit 23 cycles after its tick, goes into bank 0 with a swap request. Its window opens
     # before each flywheel tick, so every list ends twice before its tick and the predictor waits for it.
-    single = bhs.plan_entry(20, 300, 3, last=True)
+    # Beam 19's bursts come a cycle before its stored timing of -32768, the smallest, so its timing estimate
+    # saturates low.
+    single = bhs.plan_entry(32791, 300, 19, last=True)
     waiting = [(ticks[-1] + 100 + 50 * word, address, data)
                for word, (address, data) in enumerate(bhs.plan_writes(0, 0, single))]
     waiting.append((ticks[-1] + 200, bhs.ADDRESS_CTRL, 0x3))
@@ -400,14 +402,16 @@ def ticks_case():
     stimulus.tick[:] = tick
     for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick, writes=all_writes):
         lit = hop + offset
-        if beam == 9:
-            stimulus.illuminate(beams[beam], lit + 10, end, [0])
-        elif beam == 13:
+        if beam == 13:
             stimulus.illuminate(beams[beam], lit, end, [113])
+        elif beam == 18:
+            stimulus.illuminate(beams[beam], lit + 10, end, [0])
+        elif beam == 19:
+            stimulus.illuminate(beams[beam], lit - 1, end, [0])
         elif offset >= 0 and end - lit >= 200:
-            stimulus.illuminate(beams[beam], lit - (beam == 10), end, [0])
+            stimulus.illuminate(beams[beam], lit, end, [0])
     return Case(name="ticks", cycles=cycles, config=config, stimulus=stimulus, writes=all_writes,
-                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 17)),
+                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 17, 18, 19)),
                                                [])
                 + [bhs.PLAN_WINDOW[0] + 4 * w for w in range(10)]
                 + [bhs.PLAN_WINDOW[1] + 4 * w for w in range(6)])
