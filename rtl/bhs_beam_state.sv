@@ -9,11 +9,14 @@ module bhs_beam_state (
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         hop,
+  input  logic         hop_slot,
   input  logic [15:0]  hop_offset,
   input  logic         prefetch_request,
+  input  logic         prefetch_slot,
   input  logic [7:0]   prefetch_beam,
   output logic         prefetch_done,
-  output logic [15:0]  shadow_timing,
+  output logic [15:0]  shadow_timing_0,
+  output logic [15:0]  shadow_timing_1,
 
   output logic [7:0]   working_beam,
   output logic [11:0]  working_gain,
@@ -184,7 +187,8 @@ module bhs_beam_state (
   logic       software_start;
   logic       pass_claim;
   logic       prefetch_pending_q;
-  logic [7:0] shadow_beam_q;
+  logic       pending_slot_q;
+  logic [7:0] shadow_beam_q [2];
   logic       prefetch_want;
   logic       prefetch_grant;
   logic       software_grant;
@@ -224,7 +228,7 @@ module bhs_beam_state (
         state_enable_q   <= 2'b10;
         history_enable_q <= {1'b1, pass_write_next};
       end else if (prefetch_grant) begin
-        memory_address_q <= prefetch_request ? prefetch_beam : shadow_beam_q;
+        memory_address_q <= prefetch_request ? prefetch_beam : shadow_beam_q[pending_slot_q];
         memory_write_q   <= 1'b0;
         state_enable_q   <= 2'b11;
         history_enable_q <= 2'b00;
@@ -312,38 +316,52 @@ module bhs_beam_state (
     .read_data  (history_read_1)
   );
 
-  // prefetch into the shadow registers
+  // prefetch into the shadow registers of the requesting slot
   logic        prefetch_issue_q;
   logic        prefetch_fetch_q;
   logic        prefetch_load_q;
   logic        prefetch_done_q;
-  logic        read_issued_q;
-  logic        forward_seen_q;
-  logic        forward_now;
+  logic        issue_slot_q;
+  logic        fetch_slot_q;
+  logic        load_slot_q;
+  logic [1:0]  read_issued_q;
+  logic [1:0]  forward_seen_q;
+  logic [1:0]  forward_now;
   logic [15:0] forward_carrier;
   logic [11:0] forward_gain;
-  logic [63:0] shadow_code_q;
-  logic [15:0] shadow_carrier_q;
-  logic [15:0] shadow_timing_q;
-  logic [11:0] shadow_gain_q;
-  logic [14:0] shadow_threshold_q;
+  logic [63:0] shadow_code_q      [2];
+  logic [15:0] shadow_carrier_q   [2];
+  logic [15:0] shadow_timing_q    [2];
+  logic [11:0] shadow_gain_q      [2];
+  logic [14:0] shadow_threshold_q [2];
 
-  // A write-back of the shadow's beam that lands after the prefetch read is
-  // taken into carrier and gain, also when it lands before the shadow loads.
-  assign forward_now     = pass_write_q & read_issued_q & (memory_address_q == shadow_beam_q);
+  // A write-back of a shadow's beam that lands after that shadow's read is
+  // taken into its carrier and gain, also when it lands before the shadow
+  // loads. Both shadows take it when both hold the beam.
   assign forward_carrier = state_data_1_q[15:0];
   assign forward_gain    = state_data_1_q[43:32];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      forward_now[slot] = pass_write_q & read_issued_q[slot] & (memory_address_q == shadow_beam_q[slot]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_pending_q <= 1'b0;
+      pending_slot_q     <= 1'b0;
       prefetch_issue_q   <= 1'b0;
       prefetch_fetch_q   <= 1'b0;
       prefetch_load_q    <= 1'b0;
       prefetch_done_q    <= 1'b0;
-      read_issued_q      <= 1'b0;
-      forward_seen_q     <= 1'b0;
-      shadow_beam_q      <= '0;
+      issue_slot_q       <= 1'b0;
+      fetch_slot_q       <= 1'b0;
+      load_slot_q        <= 1'b0;
+      read_issued_q      <= '0;
+      forward_seen_q     <= '0;
+      shadow_beam_q[0]   <= '0;
+      shadow_beam_q[1]   <= '0;
     end else begin
       prefetch_pending_q <= prefetch_want & ~prefetch_grant;
       prefetch_issue_q   <= prefetch_grant;
@@ -351,15 +369,23 @@ module bhs_beam_state (
       prefetch_load_q    <= prefetch_fetch_q;
       prefetch_done_q    <= prefetch_load_q;
       if (prefetch_request) begin
-        shadow_beam_q  <= prefetch_beam;
-        read_issued_q  <= 1'b0;
-        forward_seen_q <= 1'b0;
-      end else begin
-        if (prefetch_issue_q) begin
-          read_issued_q <= 1'b1;
-        end
-        if (forward_now) begin
-          forward_seen_q <= 1'b1;
+        pending_slot_q <= prefetch_slot;
+      end
+      issue_slot_q <= prefetch_request ? prefetch_slot : pending_slot_q;
+      fetch_slot_q <= issue_slot_q;
+      load_slot_q  <= fetch_slot_q;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (prefetch_request && prefetch_slot == 1'(slot)) begin
+          shadow_beam_q[slot]  <= prefetch_beam;
+          read_issued_q[slot]  <= 1'b0;
+          forward_seen_q[slot] <= 1'b0;
+        end else begin
+          if (prefetch_issue_q && issue_slot_q == 1'(slot)) begin
+            read_issued_q[slot] <= 1'b1;
+          end
+          if (forward_now[slot]) begin
+            forward_seen_q[slot] <= 1'b1;
+          end
         end
       end
     end
@@ -367,31 +393,44 @@ module bhs_beam_state (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_code_q      <= '0;
-      shadow_timing_q    <= '0;
-      shadow_threshold_q <= '0;
-    end else if (prefetch_load_q) begin
-      shadow_code_q      <= state_read_0_q;
-      shadow_timing_q    <= state_read_1_q[31:16];
-      shadow_threshold_q <= state_read_1_q[58:44];
+      for (int slot = 0; slot < 2; slot++) begin
+        shadow_code_q[slot]      <= '0;
+        shadow_timing_q[slot]    <= '0;
+        shadow_threshold_q[slot] <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (prefetch_load_q && load_slot_q == 1'(slot)) begin
+          shadow_code_q[slot]      <= state_read_0_q;
+          shadow_timing_q[slot]    <= state_read_1_q[31:16];
+          shadow_threshold_q[slot] <= state_read_1_q[58:44];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_carrier_q <= '0;
-      shadow_gain_q    <= '0;
-    end else if (forward_now) begin
-      shadow_carrier_q <= forward_carrier;
-      shadow_gain_q    <= forward_gain;
-    end else if (prefetch_load_q & ~forward_seen_q) begin
-      shadow_carrier_q <= state_read_1_q[15:0];
-      shadow_gain_q    <= state_read_1_q[43:32];
+      for (int slot = 0; slot < 2; slot++) begin
+        shadow_carrier_q[slot] <= '0;
+        shadow_gain_q[slot]    <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (forward_now[slot]) begin
+          shadow_carrier_q[slot] <= forward_carrier;
+          shadow_gain_q[slot]    <= forward_gain;
+        end else if (prefetch_load_q && load_slot_q == 1'(slot) && !forward_seen_q[slot]) begin
+          shadow_carrier_q[slot] <= state_read_1_q[15:0];
+          shadow_gain_q[slot]    <= state_read_1_q[43:32];
+        end
+      end
     end
   end
 
-  assign prefetch_done = prefetch_done_q;
-  assign shadow_timing = shadow_timing_q;
+  assign prefetch_done   = prefetch_done_q;
+  assign shadow_timing_0 = shadow_timing_q[0];
+  assign shadow_timing_1 = shadow_timing_q[1];
 
   // working registers at the hop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -410,12 +449,12 @@ module bhs_beam_state (
       previous_timing_q   <= '0;
       previous_offset_q   <= '0;
     end else if (hop) begin
-      working_beam_q      <= shadow_beam_q;
-      working_gain_q      <= forward_now ? forward_gain : shadow_gain_q;
-      working_carrier_q   <= forward_now ? forward_carrier : shadow_carrier_q;
-      working_threshold_q <= shadow_threshold_q;
-      working_code_q      <= shadow_code_q;
-      working_timing_q    <= shadow_timing_q;
+      working_beam_q      <= shadow_beam_q[hop_slot];
+      working_gain_q      <= forward_now[hop_slot] ? forward_gain : shadow_gain_q[hop_slot];
+      working_carrier_q   <= forward_now[hop_slot] ? forward_carrier : shadow_carrier_q[hop_slot];
+      working_threshold_q <= shadow_threshold_q[hop_slot];
+      working_code_q      <= shadow_code_q[hop_slot];
+      working_timing_q    <= shadow_timing_q[hop_slot];
       working_offset_q    <= hop_offset;
       working_parity_q    <= ~working_parity_q;
       previous_gain_q     <= working_gain_q;

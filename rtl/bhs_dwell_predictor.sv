@@ -16,10 +16,13 @@ module bhs_dwell_predictor
   output logic [15:0] hop_offset,
   output logic        dwell_enable,
 
+  output logic        hop_slot,
   output logic        prefetch_request,
+  output logic        prefetch_slot,
   output logic [7:0]  prefetch_beam,
   input  logic        prefetch_done,
-  input  logic [15:0] shadow_timing,
+  input  logic [15:0] shadow_timing_0,
+  input  logic [15:0] shadow_timing_1,
 
   input  logic        memory_request,
   input  logic        memory_write,
@@ -46,11 +49,9 @@ module bhs_dwell_predictor
   localparam logic [23:0] COUNT_TOP   = 24'hFF_FFFF;
   localparam logic [1:0]  TARGET_PLAN = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     MODE_IDLE,
-    MODE_WAIT_TICK,
-    MODE_NEXT,
-    MODE_FETCH
+    MODE_RUN
   } mode_t;
 
   function automatic logic [WIDE-1:0] carry_save_sum(
@@ -166,15 +167,22 @@ module bhs_dwell_predictor
     end
   end
 
-  // pending entry
+  // held entries
+  // two slots hold fetched entries in plan order: head_q is the earlier one,
+  // tail_q the one fetched last. Only the tail is ever in fetch, and the
+  // head, when it is the other slot, is already ready, so one age serves
   mode_t       mode_q;
+  logic        head_q;
+  logic        tail_q;
+  logic [1:0]  slot_valid_q;
+  logic [1:0]  slot_next_q;
+  logic [1:0]  slot_hold_q;
+  logic [1:0]  slot_error_q;
+  logic [1:0]  slot_tick_fetch_q;
+  logic [3:0]  fetch_age_q;
   logic [7:0]  entry_index_q;
-  logic        entry_next_q;
   logic        entry_bank_q;
-  logic [3:0]  entry_age_q;
   logic        entry_last_q;
-  logic        entry_error_q;
-  logic        entry_hold_q;
   logic [23:0] entry_start_q;
   logic [19:0] entry_length_q;
   logic [15:0] entry_guard_q;
@@ -191,41 +199,48 @@ module bhs_dwell_predictor
   assign field_beam   = entry_bank_q ? read_data_q[1][51:44] : read_data_q[0][51:44];
   assign field_last   = entry_bank_q ? read_data_q[1][63]    : read_data_q[0][63];
 
-  logic fetching;
+  logic tail_valid;
+  logic tail_next;
+  logic head_next;
+  logic head_is_tail;
   logic decode_fields;
   logic decode_sums;
   logic decode_forms;
 
-  assign fetching      = mode_q == MODE_FETCH;
-  assign decode_fields = fetching & (entry_age_q == 4'd2);
-  assign decode_sums   = fetching & (entry_age_q == 4'd3);
-  assign decode_forms  = fetching & (entry_age_q == 4'd4);
+  assign tail_valid    = slot_valid_q[tail_q];
+  assign tail_next     = slot_next_q[tail_q];
+  assign head_next     = slot_next_q[head_q];
+  assign head_is_tail  = head_q == tail_q;
+  assign decode_fields = tail_valid & (fetch_age_q == 4'd2);
+  assign decode_sums   = tail_valid & (fetch_age_q == 4'd3);
+  assign decode_forms  = tail_valid & (fetch_age_q == 4'd4);
 
-  // timing of the entry's beam
-  // shadow_timing is read in place: it holds from prefetch_done until the next
-  // request, which comes only after this entry's hop or skip. a dropped
-  // entry's request may still be answered, so only the answer that empties
-  // the outstanding count belongs to this entry
+  // timing of the tail entry's beam
+  // each slot's shadow timing holds from its load until that slot's next
+  // request. a dropped entry's request may still be answered, so only the
+  // answer that empties the outstanding count belongs to the tail
   logic [1:0] outstanding_q;
   logic       timing_valid_q;
   logic       capture;
   logic       timing_known;
   logic       prefetch_request_q;
+  logic       prefetch_slot_q;
 
-  assign capture      = prefetch_done & (outstanding_q == 2'd1) & fetching & (entry_age_q >= 4'd3);
+  assign capture      = prefetch_done & (outstanding_q == 2'd1) & tail_valid & (fetch_age_q >= 4'd3);
   assign timing_known = timing_valid_q | capture;
 
-  // window placement, negated for three-input sums
+  // window placement of each slot, negated for three-input sums
   // run forms use the count base the entry is timed in now, tick forms the
   // base of a superframe whose tick acts in the next cycle (count 2)
   logic [WIDE-1:0] base_current_q;
   logic [WIDE-1:0] limit_current_q;
-  logic [WIDE-1:0] open_run_q;
-  logic [WIDE-1:0] close_run_q;
-  logic [WIDE-1:0] offset_run_q;
-  logic [WIDE-1:0] open_tick_q;
-  logic [WIDE-1:0] close_tick_q;
-  logic [WIDE-1:0] offset_tick_q;
+  logic [WIDE-1:0] early_open_q;
+  logic [WIDE-1:0] open_run_q    [2];
+  logic [WIDE-1:0] close_run_q   [2];
+  logic [WIDE-1:0] offset_run_q  [2];
+  logic [WIDE-1:0] open_tick_q   [2];
+  logic [WIDE-1:0] close_tick_q  [2];
+  logic [WIDE-1:0] offset_tick_q [2];
   logic [WIDE-1:0] frame_shift;
   logic [WIDE-1:0] base_run;
   logic [WIDE-1:0] limit_run;
@@ -233,12 +248,13 @@ module bhs_dwell_predictor
   logic [WIDE-1:0] start_wide;
 
   assign start_wide  = WIDE'(entry_start_q);
-  assign frame_shift = entry_next_q ? WIDE'(entry_frame_q) : '0;
+  assign frame_shift = tail_next ? WIDE'(entry_frame_q) : '0;
   assign base_run    = base_current_q + frame_shift;
   assign limit_run   = limit_current_q + frame_shift;
   assign start_run   = start_wide + frame_shift;
 
-  // tests against the predictor count of the next cycle
+  // head entry against the predictor count of the next cycle
+  logic [15:0]     head_timing;
   logic [WIDE-1:0] count_wide;
   logic [WIDE-1:0] timing_wide;
   logic [WIDE-1:0] open_run_sum;
@@ -247,101 +263,131 @@ module bhs_dwell_predictor
   logic [WIDE-1:0] open_tick_sum;
   logic [WIDE-1:0] close_tick_sum;
   logic [WIDE-1:0] offset_tick_sum;
+  logic [WIDE-1:0] early_sum;
   logic [WIDE-1:0] close_sum;
   logic            open_reached;
   logic            close_reached;
 
+  assign head_timing     = head_q ? shadow_timing_1 : shadow_timing_0;
   assign count_wide      = WIDE'(next_count_q);
-  assign timing_wide     = {{(WIDE-16){shadow_timing[15]}}, shadow_timing};
-  assign open_run_sum    = carry_save_sum(count_wide, open_run_q, ~timing_wide);
-  assign close_run_sum   = carry_save_sum(count_wide, close_run_q, ~timing_wide);
-  assign offset_run_sum  = carry_save_sum(~count_wide, offset_run_q, timing_wide);
-  assign open_tick_sum   = open_tick_q + ~timing_wide;
-  assign close_tick_sum  = close_tick_q + ~timing_wide;
-  assign offset_tick_sum = offset_tick_q + timing_wide;
+  assign timing_wide     = {{(WIDE-16){head_timing[15]}}, head_timing};
+  assign open_run_sum    = carry_save_sum(count_wide, open_run_q[head_q], ~timing_wide);
+  assign close_run_sum   = carry_save_sum(count_wide, close_run_q[head_q], ~timing_wide);
+  assign offset_run_sum  = carry_save_sum(~count_wide, offset_run_q[head_q], timing_wide);
+  assign open_tick_sum   = open_tick_q[head_q] + ~timing_wide;
+  assign close_tick_sum  = close_tick_q[head_q] + ~timing_wide;
+  assign offset_tick_sum = offset_tick_q[head_q] + timing_wide;
+  assign early_sum       = early_open_q + ~timing_wide;
   assign close_sum       = tick_act ? close_tick_sum : close_run_sum;
   assign open_reached    = tick_act ? ~open_tick_sum[WIDE-1] : ~open_run_sum[WIDE-1];
   assign close_reached   = ~close_sum[WIDE-1];
 
-  // hop and skip decisions for the next cycle
+  // hop and skip decisions of the head for the next cycle
+  // an entry 0 fetched when its tick acts is at age 7 with count 10 next,
+  // and is refused when its window opens before count 8
   logic [20:0] remaining_q;
   logic        keep;
+  logic        keep_tail;
   logic        timed;
+  logic        ripe;
   logic        ready;
+  logic        too_early;
+  logic        refused;
   logic        skip_now;
   logic        hop_now;
+  logic        released;
   logic        open_next;
 
-  assign keep      = enable & ~(tick_act & ~entry_next_q);
-  assign timed     = tick_act | ~entry_hold_q;
-  assign ready     = fetching & (entry_age_q >= 4'd7) & timing_known & keep;
-  assign skip_now  = ready & (entry_error_q | (timed & close_reached));
-  assign hop_now   = ready & ~entry_error_q & timed & ~close_reached & open_reached & (remaining_q == 21'd0);
+  assign keep      = enable & ~(tick_act & ~head_next);
+  assign keep_tail = enable & ~(tick_act & ~tail_next);
+  assign timed     = tick_act | ~slot_hold_q[head_q];
+  assign ripe      = ~head_is_tail | ((fetch_age_q >= 4'd7) & timing_known);
+  assign ready     = slot_valid_q[head_q] & ripe & keep;
+  assign too_early = slot_tick_fetch_q[head_q] & head_is_tail & (fetch_age_q == 4'd7) & ~early_sum[WIDE-1];
+  assign refused   = slot_error_q[head_q] | too_early;
+  assign skip_now  = ready & (refused | (timed & close_reached));
+  assign hop_now   = ready & ~refused & timed & ~close_reached & open_reached & (remaining_q == 21'd0);
+  assign released  = skip_now | hop_now;
   assign open_next = hop_now | (remaining_q != 21'd0);
 
   // fetch sequencing
-  // a hop or skip only moves the mode to MODE_NEXT, which picks the successor
-  // a cycle later, to keep the late decision off the index registers
+  // the successor is fetched once the tail is ready and the other slot is
+  // free, both seen in registers, so the late hop decision only reaches the
+  // slot flags
   mode_t      mode_n;
-  logic [7:0] index_n;
-  logic       next_n;
   logic       fetch_start;
   logic [7:0] fetch_index;
   logic       fetch_next;
+  logic       fetch_slot;
+  logic       tick_fetch;
+  logic       opening;
+  logic       held_old;
+  logic       held_next;
+  logic       restart;
   logic       list_end;
-  logic       stay_next;
   logic [7:0] successor_index;
   logic       successor_next;
 
+  assign fetch_slot      = ~tail_q;
+  assign opening         = (fetch_age_q == 4'd8) & ~slot_valid_q[fetch_slot];
+  assign held_old        = |(slot_valid_q & ~slot_next_q);
+  assign held_next       = |(slot_valid_q & slot_next_q);
+  assign restart         = tick_act & held_old & ~held_next;
   assign list_end        = entry_last_q | (entry_index_q == 8'd255);
-  assign stay_next       = entry_next_q & ~tick_act;
   assign successor_index = list_end ? 8'd0 : entry_index_q + 8'd1;
-  assign successor_next  = list_end | entry_next_q;
+  assign successor_next  = list_end | tail_next;
 
   always_comb begin
     mode_n      = mode_q;
-    index_n     = entry_index_q;
-    next_n      = stay_next;
     fetch_start = 1'b0;
-    fetch_index = 8'd0;
-    fetch_next  = 1'b0;
+    fetch_index = successor_index;
+    fetch_next  = successor_next & ~tick_act;
     if (!enable) begin
       mode_n = MODE_IDLE;
-    end else begin
-      case (mode_q)
-        MODE_IDLE: begin
-          fetch_start = tick_act;
+    end else if (mode_q == MODE_IDLE) begin
+      fetch_start = tick_act;
+      fetch_index = 8'd0;
+      fetch_next  = 1'b0;
+    end else if (restart) begin
+      fetch_start = 1'b1;
+      fetch_index = 8'd0;
+      fetch_next  = 1'b0;
+    end else if (opening) begin
+      if (list_end & tail_next) begin
+        fetch_start = tick_act;
+        fetch_index = 8'd0;
+        fetch_next  = 1'b1;
+      end else begin
+        fetch_start = 1'b1;
+        if (tick_act & ~successor_next) begin
+          fetch_index = 8'd0;
+          fetch_next  = 1'b0;
         end
-        MODE_WAIT_TICK: begin
-          fetch_start = tick_act;
-          fetch_next  = 1'b1;
-        end
-        MODE_NEXT: begin
-          if (list_end & entry_next_q) begin
-            fetch_start = tick_act;
-            fetch_next  = 1'b1;
-            mode_n      = MODE_WAIT_TICK;
-          end else begin
-            fetch_start = 1'b1;
-            if (!(tick_act & ~successor_next)) begin
-              fetch_index = successor_index;
-              fetch_next  = successor_next & ~tick_act;
-            end
-          end
-        end
-        default: begin
-          if (tick_act & ~entry_next_q) begin
-            fetch_start = 1'b1;
-          end else if (skip_now | hop_now) begin
-            mode_n = MODE_NEXT;
-          end
-        end
-      endcase
+      end
     end
     if (fetch_start) begin
-      mode_n  = MODE_FETCH;
-      index_n = fetch_index;
-      next_n  = fetch_next;
+      mode_n = MODE_RUN;
+    end
+  end
+
+  assign tick_fetch = tick_act & ~fetch_next & (fetch_index == 8'd0);
+
+  // slot occupancy
+  logic [1:0] drop;
+  logic [1:0] stay;
+  logic       head_n;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      drop[slot] = ~enable | (tick_act & ~slot_next_q[slot]) | (released & (head_q == 1'(slot)));
+      stay[slot] = slot_valid_q[slot] & ~drop[slot];
+    end
+    if (stay[head_q]) begin
+      head_n = head_q;
+    end else if (stay[~head_q]) begin
+      head_n = ~head_q;
+    end else begin
+      head_n = fetch_slot;
     end
   end
 
@@ -403,30 +449,47 @@ module bhs_dwell_predictor
     end
   end
 
-  // entry registers
+  // fetch and slot registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_q             <= MODE_IDLE;
+      head_q             <= 1'b0;
+      tail_q             <= 1'b0;
+      slot_valid_q       <= '0;
+      slot_next_q        <= '0;
+      slot_tick_fetch_q  <= '0;
+      fetch_age_q        <= '0;
       entry_index_q      <= '0;
-      entry_next_q       <= 1'b0;
       entry_bank_q       <= 1'b0;
-      entry_age_q        <= '0;
       outstanding_q      <= '0;
       timing_valid_q     <= 1'b0;
       prefetch_request_q <= 1'b0;
+      prefetch_slot_q    <= 1'b0;
     end else begin
-      mode_q        <= mode_n;
-      entry_index_q <= index_n;
-      entry_next_q  <= next_n;
-      if (fetch_start) begin
-        entry_bank_q <= fetch_bank;
-        entry_age_q  <= '0;
-      end else if (fetching && entry_age_q != 4'd8) begin
-        entry_age_q <= entry_age_q + 4'd1;
+      mode_q <= mode_n;
+      head_q <= head_n;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (fetch_start && fetch_slot == 1'(slot)) begin
+          slot_valid_q[slot]      <= 1'b1;
+          slot_next_q[slot]       <= fetch_next;
+          slot_tick_fetch_q[slot] <= tick_fetch;
+        end else begin
+          slot_valid_q[slot] <= stay[slot];
+          slot_next_q[slot]  <= slot_next_q[slot] & ~tick_act;
+        end
       end
-      outstanding_q <= outstanding_q + {1'b0, prefetch_request_q} - {1'b0, prefetch_done & (outstanding_q != 2'd0)};
+      if (fetch_start) begin
+        tail_q        <= fetch_slot;
+        fetch_age_q   <= '0;
+        entry_index_q <= fetch_index;
+        entry_bank_q  <= fetch_bank;
+      end else if (fetch_age_q != 4'd8) begin
+        fetch_age_q <= fetch_age_q + 4'd1;
+      end
+      outstanding_q      <= outstanding_q + {1'b0, prefetch_request_q} - {1'b0, prefetch_done & (outstanding_q != 2'd0)};
       timing_valid_q     <= ~fetch_start & (timing_valid_q | capture);
-      prefetch_request_q <= fetching & (entry_age_q == 4'd1) & keep;
+      prefetch_request_q <= tail_valid & (fetch_age_q == 4'd1) & keep_tail;
+      prefetch_slot_q    <= tail_q;
     end
   end
 
@@ -436,25 +499,27 @@ module bhs_dwell_predictor
       entry_start_q    <= '0;
       entry_length_q   <= '0;
       entry_last_q     <= 1'b0;
-      entry_error_q    <= 1'b0;
       entry_guard_q    <= '0;
       entry_frame_q    <= '0;
       previous_start_q <= '0;
-      entry_hold_q     <= 1'b0;
+      slot_error_q     <= '0;
+      slot_hold_q      <= '0;
     end else begin
       if (decode_fields) begin
         entry_start_q    <= field_start;
         entry_length_q   <= field_length;
         entry_last_q     <= field_last;
-        entry_error_q    <= (field_length < 20'(MIN_DWELL_CYCLES)) | ((entry_index_q != 8'd0) & (field_start < previous_start_q));
         entry_guard_q    <= guard;
         entry_frame_q    <= sf_length;
         previous_start_q <= field_start;
       end
-      if (decode_fields) begin
-        entry_hold_q <= stay_next & (sf_length == 24'd0);
-      end else if (tick_act) begin
-        entry_hold_q <= 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (decode_fields && tail_q == 1'(slot)) begin
+          slot_error_q[slot] <= (field_length < 20'(MIN_DWELL_CYCLES)) | ((entry_index_q != 8'd0) & (field_start < previous_start_q));
+          slot_hold_q[slot]  <= tail_next & ~tick_act & (sf_length == 24'd0);
+        end else if (tick_act) begin
+          slot_hold_q[slot] <= 1'b0;
+        end
       end
     end
   end
@@ -464,34 +529,48 @@ module bhs_dwell_predictor
     if (!rst_n) begin
       base_current_q  <= '0;
       limit_current_q <= '0;
-      open_run_q      <= '0;
-      close_run_q     <= '0;
-      offset_run_q    <= '0;
-      open_tick_q     <= '0;
-      close_tick_q    <= '0;
-      offset_tick_q   <= '0;
+      early_open_q    <= '0;
     end else begin
       if (decode_sums) begin
         base_current_q  <= start_wide - WIDE'(entry_guard_q);
         limit_current_q <= start_wide + WIDE'(entry_length_q);
       end
-      if (decode_forms && tick_act) begin
-        open_run_q   <= ~base_current_q + WIDE'(2);
-        close_run_q  <= ~limit_current_q + WIDE'(2);
-        offset_run_q <= start_wide + WIDE'(1);
-      end else if (decode_forms) begin
-        open_run_q   <= ~base_run + WIDE'(2);
-        close_run_q  <= ~limit_run + WIDE'(2);
-        offset_run_q <= start_run + WIDE'(1);
-      end else if (tick_act) begin
-        open_run_q   <= open_tick_q - WIDE'(2);
-        close_run_q  <= close_tick_q - WIDE'(2);
-        offset_run_q <= offset_tick_q + WIDE'(3);
-      end
       if (decode_forms) begin
-        open_tick_q   <= ~base_current_q + WIDE'(4);
-        close_tick_q  <= ~limit_current_q + WIDE'(4);
-        offset_tick_q <= start_wide - WIDE'(2);
+        early_open_q <= ~base_current_q + WIDE'(9);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        open_run_q[slot]    <= '0;
+        close_run_q[slot]   <= '0;
+        offset_run_q[slot]  <= '0;
+        open_tick_q[slot]   <= '0;
+        close_tick_q[slot]  <= '0;
+        offset_tick_q[slot] <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (decode_forms && tail_q == 1'(slot) && tick_act) begin
+          open_run_q[slot]   <= ~base_current_q + WIDE'(2);
+          close_run_q[slot]  <= ~limit_current_q + WIDE'(2);
+          offset_run_q[slot] <= start_wide + WIDE'(1);
+        end else if (decode_forms && tail_q == 1'(slot)) begin
+          open_run_q[slot]   <= ~base_run + WIDE'(2);
+          close_run_q[slot]  <= ~limit_run + WIDE'(2);
+          offset_run_q[slot] <= start_run + WIDE'(1);
+        end else if (tick_act) begin
+          open_run_q[slot]   <= open_tick_q[slot] - WIDE'(2);
+          close_run_q[slot]  <= close_tick_q[slot] - WIDE'(2);
+          offset_run_q[slot] <= offset_tick_q[slot] + WIDE'(3);
+        end
+        if (decode_forms && tail_q == 1'(slot)) begin
+          open_tick_q[slot]   <= ~base_current_q + WIDE'(4);
+          close_tick_q[slot]  <= ~limit_current_q + WIDE'(4);
+          offset_tick_q[slot] <= start_wide - WIDE'(2);
+        end
       end
     end
   end
@@ -499,6 +578,7 @@ module bhs_dwell_predictor
   // window, hop and dwell enable
   logic        window_open_q;
   logic        hop_q;
+  logic        hop_slot_q;
   logic [15:0] hop_offset_q;
   logic [3:0]  drain_q;
   logic        dwell_enable_q;
@@ -508,6 +588,7 @@ module bhs_dwell_predictor
       remaining_q    <= '0;
       window_open_q  <= 1'b0;
       hop_q          <= 1'b0;
+      hop_slot_q     <= 1'b0;
       hop_offset_q   <= '0;
       drain_q        <= '0;
       dwell_enable_q <= 1'b0;
@@ -520,6 +601,7 @@ module bhs_dwell_predictor
       window_open_q <= open_next;
       hop_q         <= hop_now;
       if (hop_now) begin
+        hop_slot_q   <= head_q;
         hop_offset_q <= saturate_offset(tick_act ? offset_tick_sum : offset_run_sum);
       end
       if (open_next) begin
@@ -627,9 +709,11 @@ module bhs_dwell_predictor
 
   assign window_open        = window_open_q;
   assign hop                = hop_q;
+  assign hop_slot           = hop_slot_q;
   assign hop_offset         = hop_offset_q;
   assign dwell_enable       = dwell_enable_q;
   assign prefetch_request   = prefetch_request_q;
+  assign prefetch_slot      = prefetch_slot_q;
   assign prefetch_beam      = prefetch_request_q ? field_beam : 8'd0;
   assign plan_done          = plan_done_q;
   assign plan_error         = plan_error_q;

@@ -131,11 +131,14 @@ module godollo_bhs
   // predictor to beam-state unit and front end
   logic        window_open;
   logic        hop;
+  logic        hop_slot;
   logic [15:0] hop_offset;
   logic        prefetch_request;
+  logic        prefetch_slot;
   logic [7:0]  prefetch_beam;
   logic        prefetch_done;
-  logic [15:0] shadow_timing;
+  logic [15:0] shadow_timing_0;
+  logic [15:0] shadow_timing_1;
 
   // working registers of the current dwell
   logic [7:0]  working_beam;
@@ -218,12 +221,15 @@ module godollo_bhs
     .sf_length          (ctrl_sf_length),
     .window_open        (window_open),
     .hop                (hop),
+    .hop_slot           (hop_slot),
     .hop_offset         (hop_offset),
     .dwell_enable       (dwell_enable),
     .prefetch_request   (prefetch_request),
+    .prefetch_slot      (prefetch_slot),
     .prefetch_beam      (prefetch_beam),
     .prefetch_done      (prefetch_done),
-    .shadow_timing      (shadow_timing),
+    .shadow_timing_0    (shadow_timing_0),
+    .shadow_timing_1    (shadow_timing_1),
     .memory_request     (memory_request),
     .memory_write       (memory_write),
     .memory_target      (memory_target),
@@ -249,11 +255,14 @@ module godollo_bhs
     .loop_config             (ctrl_loop_config),
     .beam_mask               (ctrl_beam_mask),
     .hop                     (hop),
+    .hop_slot                (hop_slot),
     .hop_offset              (hop_offset),
     .prefetch_request        (prefetch_request),
+    .prefetch_slot           (prefetch_slot),
     .prefetch_beam           (prefetch_beam),
     .prefetch_done           (prefetch_done),
-    .shadow_timing           (shadow_timing),
+    .shadow_timing_0         (shadow_timing_0),
+    .shadow_timing_1         (shadow_timing_1),
     .working_beam            (working_beam),
     .working_gain            (working_gain),
     .working_carrier         (working_carrier),
