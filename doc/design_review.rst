@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan, and who reported only faults they could show with a
 failing case. The plan was then fixed, and the specification carries each fix.
 A second reading of the plan and the requirements gave six more cases, entered
-below as SR-1 to SR-6. The last column names the testbench run (``+test=NAME``)
-or the sign-off check that covers each case.
+below as SR-1 to SR-6. SR-7 was found by the testbench after the RTL freeze.
+The last column names the testbench run (``+test=NAME``) or the sign-off check
+that covers each case.
 
 Faults shown
 ============
@@ -98,4 +99,10 @@ SR-6   A dwell lit less than a guard plus 8 cycles after the tick  serious   The
                                                                              ``SF_LENGTH``, so its window opens before the
                                                                              tick, and an open window continues across a
                                                                              tick.
+SR-7   The hop latency counted from the plan's opening reached 6   serious   The predictor holds two fetched entries, each with  ``ticks``, ``hops`` (hop latency from the
+       and 7 cycles after windows cut to 3 and 2 cycles, because             its own shadow registers, and fetches the next one  plan's opening at every hop)
+       the next entry was fetched only after the previous hop                once one is ready and the one before it is
+       and was ready 8 cycles later. An entry 0 fetched when its             released. An entry 0 fetched when its tick acts
+       tick acted opened at count 10, 8 cycles late.                         is skipped as a plan error when its window would
+                                                                             open before count 8.
 =====  ==========================================================  ========  ==================================================  ==========================================

@@ -232,9 +232,8 @@ tick followed by an early one. The flywheel runs only after the first real tick
 since reset.
 
 A tick in cycle c acts on the predictor from cycle c + 2, where the count is 2.
-Up to then the predictor follows the superframe before the tick, so a window
-due at count 0 or 1 of a superframe whose tick came unexpectedly opens at count
-2. The flywheel tick follows the same rule.
+Up to then the predictor follows the superframe before the tick. The flywheel
+tick follows the same rule.
 
 Hop plan entries
 ----------------
@@ -257,10 +256,23 @@ The window then stays open until the end of the predicted illumination, so its
 last cycle is the one before count start + tau + length. An open window always
 continues to its end, across a tick too. The dwell cycle n counts from 0 at h.
 
-The predictor begins fetching the next entry in cycle F, the cycle after each
-hop event. It reads the plan in cycle F, asks for the beam's record, which the
-beam-state unit reads in cycle F + 3 or, when a retention pass uses that cycle,
-in F + 4, and the entry is ready in cycle F + 8.
+The predictor holds up to two fetched entries, each with its own shadow
+registers in the beam-state unit, so that a short window does not delay the
+dwell after it. Entries are fetched one at a time, in plan order. The fetch of
+entry k + 1 begins in cycle F, the later of the cycle after entry k is ready and
+the cycle after entry k - 1 is released, where an entry is released by its hop
+event or its skip. The first fetch after a tick or after ``ENABLE`` rises begins
+in the cycle in which the tick acts. The predictor reads the plan in cycle F,
+asks for the beam's record, which the beam-state unit reads in cycle F + 3 or,
+when a retention pass uses that cycle, in F + 4, and the entry is ready in
+cycle F + 8. With the entry ahead of it ready in time, a dwell therefore opens
+at its guarded start or at the end of the previous window, whichever is later.
+
+Entry 0 of a superframe that is fetched only when its tick acts (after the
+first tick since ``ENABLE`` rose, or after a tick that came while entries of the
+old superframe were still to open) is ready at count 10. Such an entry whose
+window would open before count 8 is skipped and flagged as ``PLAN_ERROR``, as
+the first dwell of a superframe must open at least 8 cycles after its tick.
 After the entry with ``last`` set (or after entry 255) it fetches entry 0 of the
 bank that will be active in the next superframe, and times that entry against
 ``SF_LENGTH``. It opens when the count reaches ``SF_LENGTH`` + start + tau - G, so
@@ -277,8 +289,8 @@ At a tick (real or flywheel):
 - an entry of the next superframe that has not opened becomes an entry of the
   new superframe, timed from the new count;
 - an entry of the old superframe that has not opened is dropped (this happens
-  only at an early tick), and entry 0 of the active bank is fetched from the
-  cycle in which the tick acts;
+  only at an early tick), and unless an entry of the next superframe is held,
+  entry 0 of the active bank is fetched from the cycle in which the tick acts;
 - a pending bank swap takes effect. The swap belongs to the superframe whose
   entry 0 was fetched with it: a swap requested before that fetch is used for
   it, and a later one waits for the following tick.
@@ -310,11 +322,34 @@ both follow.
 - Length and order are checked in F + 8. An entry whose window would close
   before it opens is skipped in the first cycle from F + 8 in which it has not
   opened and the count has reached its end, even while the previous window is
-  still open. After a hop or a skip in cycle r, the next entry is fetched from
-  r + 1.
+  still open. The rule for an entry 0 fetched when its tick acts is checked in
+  F + 8 as well.
 - Entries fetched after the last entry and before the tick belong to the next
   superframe. If that list also ends before the tick, the predictor waits and
   fetches entry 0 again when the tick acts.
+- Of the two held entries only the earlier one in plan order is tested for its
+  hop or skip. The later one is tested from the cycle of the earlier one's hop
+  event or skip, so its own hop event or skip, for an error found in F + 8
+  too, falls in the later of F + 8 and the cycle after that release.
+- The fetch after the last entry follows the same rule as any other, so with
+  ``SF_LENGTH`` zero both entries held can belong to the next superframe and
+  wait for the tick. When the entry fetched last ends the next superframe's
+  list, the following fetch begins in the first cycle from its F in which the
+  tick acts, and reads entry 0 of the superframe after the new one.
+- At a tick, a fetch in progress of an entry of the old superframe is abandoned
+  with the other old entries. A fetch in progress of an entry of the next
+  superframe goes on, and the entry is timed from the new count.
+- An early tick that finds an entry of the next superframe held or in fetch
+  drops the old entries and does not fetch entry 0 again. The entry 0 already
+  fetched keeps the bank that was bound to it.
+- The rule for an entry 0 fetched when its tick acts covers every entry 0 of
+  the new superframe whose fetch begins in the cycle in which the tick acts.
+  This includes the case in which the last entry of the old superframe opened
+  or was skipped in the cycle before, but not the entry 0 of the following
+  superframe fetched at a tick after the next superframe's list ended. The
+  window is tested with the timing read at the prefetch, and the entry is
+  skipped when start + tau - G is below 8.
+- With ``ENABLE`` low both held entries and a fetch in progress are dropped.
 - A swap requested up to cycle F - 1 goes with the next superframe's entry 0
   read in F. Without such a fetch (after an early tick, while idle or with
   ``ENABLE`` low), a pending swap takes effect at the tick. Repeated requests
@@ -359,16 +394,20 @@ Prefetch, hop and forwarding
 ----------------------------
 
 The predictor hands each fetched entry's beam to the beam-state unit, which
-reads its record into the shadow registers. At the hop event the working
-registers take the shadow's carrier, gain, timing, threshold and code. Carrier
-and gain are in force from the dwell's first sample. Threshold and code reach
-the peak detector and the lanes with the dwell's first sample.
+reads its record into the shadow registers of that entry's slot. There are two
+sets of shadow registers, one for each entry the predictor holds. At the hop
+event the working registers take the carrier, gain, timing, threshold and code
+of the opening entry's shadow. Carrier and gain are in force from the dwell's
+first sample. Threshold and code reach the peak detector and the lanes with the
+dwell's first sample.
 
-A write-back of the retention loop to the same beam that lands after the
-prefetch's read and no later than the hop event's cycle is forwarded into the
-shadow, so the dwell uses the refined carrier and gain. Timing is never
-forwarded, because the window was already placed with the prefetched value. A
-write-back that lands after the hop event is used from the beam's next dwell.
+A write-back of the retention loop to the same beam that lands after a
+shadow's read and no later than its entry's hop event is forwarded into that
+shadow, so the dwell uses the refined carrier and gain. When both shadows hold
+the beam, both take the write-back. Timing is never forwarded, because the
+window was already placed with the prefetched value. A write-back that lands
+after the read is therefore used for timing from the beam's next prefetch, and
+one that lands after the hop event is used from the beam's next dwell.
 
 Header capture
 --------------
