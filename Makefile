@@ -15,7 +15,7 @@ PICTURE := doc/figures/placed.png
 
 OPENROAD ?= openroad
 
-.PHONY: all synth place reports picture route signoff-run check-floorplan check-floorplan-bad versions clean FORCE
+.PHONY: all synth place reports picture route signoff-run correlation check-floorplan check-floorplan-bad versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -55,9 +55,9 @@ $(BUILD)/$(1)/$(1).odb: $(STAMPS)/$(1)
 $(1): $(BUILD)/$(1)/$(1).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TRACK_PITCH_X TRACK_PITCH_Y SCAN_TWINS))
+$(eval $(call layout_stage,floorplan,$(NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_ROWS CORE_SITES CORE_MARGIN SITE TRACK_PITCH_X TRACK_PITCH_Y SCAN_TWINS))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/floorplan.odb,,SCAN_TWINS CLOCK_GATE_CELL))
-$(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO CHANNEL_WIDTH BEAM_STATE_GAP GAP_CORRIDOR))
+$(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO CHANNEL_WIDTH BEAM_STATE_GAP GAP_CORRIDOR GAP_DENSITY GCELL_SIZE BEAM_STATE_ORIENT))
 $(eval $(call layout_stage,pins,$(BUILD)/macros/macros.odb,,MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
 $(eval $(call layout_stage,grid,$(BUILD)/pins/pins.odb,,))
 $(eval $(call layout_stage,global_place,$(BUILD)/grid/grid.odb,$(FUNC_SDC) flow/parasitics.tcl $(ESTIMATE_HOOK), \
@@ -67,7 +67,7 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,$(F
   $(ESTIMATE_HOOK),ROUTING_LAYERS PLACE_SEED EXTRACTION_RULES VIA_RESISTANCE))
 
 # later stages time both corners, with both Liberty sets, and estimate wires as extraction will
-CORNER_SETTINGS := FAST_LIB_FILES FAST_MACRO_LIB_FILES EXTRACTION_RULES VIA_RESISTANCE
+CORNER_SETTINGS := FAST_LIB_FILES FAST_MACRO_LIB_FILES EXTRACTION_RULES VIA_RESISTANCE SLOW_CAP_SCALE FAST_CAP_SCALE
 LATE_INPUTS := flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK) $(FUNC_SDC)
 
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
@@ -100,7 +100,7 @@ $(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb,$
 
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
   $(CORNER_SETTINGS) FILL_CELLS BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY \
-  MAX_SLEW CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE))
+  ECO_HOLD_MARGIN MAX_SLEW CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE))
 
 $(eval $(call layout_stage,final,$(BUILD)/eco/eco.odb,flow/corners.tcl,$(CORNER_SETTINGS)))
 
@@ -165,6 +165,18 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT)
 
+# slack of the worst paths of the final layout on the flow's parasitics and on those of a sign-off run of it
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)
+CORRELATION_PATHS := 2000
+
+correlation: $(BUILD)/final/final.odb
+	@echo "[correlation]"
+	@IN_DB=$(BUILD)/final/final.odb OUT_FILE=$(BUILD)/final/correlation.tsv PATH_COUNT=$(CORRELATION_PATHS) \
+	  SPEF_SOURCES="flow $(BUILD)/final/$(TOP).spef - \
+	  signoff $(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(CORRELATION_SIGNOFF)/parasitics/fast_1p32V_m40C.spef" \
+	  $(call layout,flow/correlation.tcl,$(BUILD)/final/correlation.log)
+	@python3 scripts/correlation.py --paths 300 $(BUILD)/final/correlation.tsv
+
 # floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/detail_place/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --sizes $(BUILD)/floorplan/floorplan_sizes.rst
@@ -193,3 +205,4 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tools/power.mk
 include ci.mk
+include handoff.mk

@@ -28,6 +28,9 @@ export SYNTH_THREADS := 8
 # floorplan
 export CORE_UTILIZATION := 0.62
 export CORE_ASPECT := 1.5
+# the outline that these gave at the RTL freeze, 2404.32 x 1602.72 um, held for every later netlist
+export CORE_ROWS := 424
+export CORE_SITES := 5009
 # room for a ring of two 5 um straps 2 um apart, 4 um off the core, and 4 um to the die edge
 export CORE_MARGIN := 20
 export SITE := CoreSite
@@ -37,10 +40,17 @@ export TRACK_PITCH_Y := 0.42
 # macros
 export MACRO_HALO := 20
 # the channel's wires to the middle band pass between the beam state memories and along their sides; with
-# gaps of 20 to 100 um and a channel of 130 um global route overflowed there
-export CHANNEL_WIDTH := 140
+# gaps of 20 to 100 um and a channel of 130 um global route overflowed there, and at 140 um it overflowed at
+# the gap's mouth once the repairs held slews under MAX_SLEW
+export CHANNEL_WIDTH := 160
 export BEAM_STATE_GAP := 300
 export GAP_CORRIDOR := 50
+export GAP_DENSITY := 40
+# the beam state memories' pins face the middle band, where the prefetch, the retention loop and software
+# use their data; facing the channel, their wires crowded the gap's corners
+export BEAM_STATE_ORIENT := MX
+# the global router's gcell, 15 tracks of the lower layers
+export GCELL_SIZE := 7.2
 
 # pins
 export PIN_LAYER_HORIZONTAL := Metal3
@@ -61,6 +71,10 @@ export PNR_THREADS := 8
 export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export FAST_MACRO_LIB_FILES := $(foreach m,$(MACROS),$(call macro_view,lib,$(m),_fast_1p32V_m55C.lib))
 export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# sign-off's factors on the extracted capacitance at the slow and the fast corner; on nets of 32 fF and more
+# the flow's extraction reads within 1% of sign-off's at the typical corner, and shorter nets read 2 to 9% more
+export SLOW_CAP_SCALE := 1.12
+export FAST_CAP_SCALE := 0.88
 # the kit's resistance of one cut of each via, in ohms
 export VIA_RESISTANCE := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 
@@ -75,19 +89,23 @@ export MEMORY_CLOCK_BUFFER := sg13g2_buf_8
 export AXI_DELAY_BUFFER := sg13g2_buf_2
 # the ECO balances axi_clk again on extracted wires where its mean is further than this (ns) from core_clk's
 export AXI_BALANCE_TOLERANCE := 0.05
-# repairs from the tree on keep slack and limits in hand for the sign-off's slow corner, whose wires are
-# about 11% slower than the extraction that the flow uses; a weak cell on a long wire loses most, so the
-# repairs hold every net to a slew (ns) far under the library's 2.5 ns
+# repairs from the tree on aim this far (ns) above zero, since the tree's estimates read the worst setup
+# 0.10 ns better than the scaled extraction of the same netlist; a weak cell on a long wire loses most at the
+# slow corner, so the repairs hold every net to a slew (ns) far under the library's 2.5 ns
 export SETUP_MARGIN := 0.1
 export HOLD_MARGIN := 0.05
 export HOLD_MARGIN_MEMORY := 0.1
+# the ECO times extracted wires, whose hold reads within 0.004 ns of sign-off, and keeps 0.075 ns at sign-off
+export ECO_HOLD_MARGIN := 0.08
 export MAX_SLEW := 0.75
 export CAP_MARGIN := 20
 
-# global route: room kept free on each layer, most on Metal2 where the cells' pins are reached
+# global route: room kept free on each layer, most on Metal2 where the cells' pins are reached. The wires
+# between the channel and the middle band fill the upper layers at the gap's corners, and detailed routing
+# needs little room kept there.
 export ADJUST_METAL2 := 0.65
-export ADJUST_METAL3 := 0.5
-export ADJUST_UPPER := 0.15
+export ADJUST_METAL3 := 0.35
+export ADJUST_UPPER := 0.05
 export ANTENNA_CELL := sg13g2_antennanp
 
 # detailed route

@@ -12,7 +12,7 @@ proc extract {} {
     global env
     extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
     write_spef [file rootname $env(OUT_DB)].spef
-    read_spef [file rootname $env(OUT_DB)].spef
+    read_extracted [file rootname $env(OUT_DB)].spef
 }
 
 # slew and load violations of the cells; the memories' outputs carry a capacitance limit that no net meets
@@ -36,7 +36,7 @@ set imbalance [expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival cor
 puts [format "eco: found setup %.3f ns, hold %.3f ns, %d limit violations, axi_clk %+.3f ns from core_clk" \
     $setup $hold $limits $imbalance]
 
-if {$setup < $env(SETUP_MARGIN) || $hold < $env(HOLD_MARGIN) || $limits > 0 ||
+if {$setup < $env(SETUP_MARGIN) || $hold < $env(ECO_HOLD_MARGIN) || $limits > 0 ||
     abs($imbalance) > $env(AXI_BALANCE_TOLERANCE)} {
     # cells and connections before the repair
     set before {}
@@ -54,7 +54,7 @@ if {$setup < $env(SETUP_MARGIN) || $hold < $env(HOLD_MARGIN) || $limits > 0 ||
     set chain [[[lindex [[[$block findBTerm s_axi_aclk] getNet] getITerms] 0] getInst] getLocation]
     balance_axi_clock [lmap value $chain {expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}}] {}
     repair_design -cap_margin $env(CAP_MARGIN)
-    repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
+    repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
     detailed_placement
 
     # wires of every net whose cells were added, moved or resized, or whose pins changed, are routed anew

@@ -34,11 +34,16 @@ foreach inst [$block getInsts] {
     set scan_cell_area [expr {$scan_cell_area + $area}]
 }
 
-# core at the starting utilization and a 3:2 outline, in whole rows and sites
-set core_target [expr {($scan_cell_area + $macro_area) / $env(CORE_UTILIZATION)}]
-set rows [expr {int(ceil(sqrt($core_target / $env(CORE_ASPECT)) / $row_height))}]
+# core at the starting utilization and a 3:2 outline, in whole rows and sites, unless the outline is frozen
+if {$env(CORE_ROWS) ne ""} {
+    set rows $env(CORE_ROWS)
+    set sites $env(CORE_SITES)
+} else {
+    set core_target [expr {($scan_cell_area + $macro_area) / $env(CORE_UTILIZATION)}]
+    set rows [expr {int(ceil(sqrt($core_target / $env(CORE_ASPECT)) / $row_height))}]
+    set sites [expr {int(round($env(CORE_ASPECT) * $rows * $row_height / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($env(CORE_ASPECT) * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set utilization [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height)}]
 

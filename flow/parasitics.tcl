@@ -8,3 +8,22 @@ foreach {layer ohms} $env(VIA_RESISTANCE) {
     }
 }
 source $env(ESTIMATE_HOOK)
+
+# extracted wires at each corner: sign-off scales the capacitance of the kit's extraction by a factor a corner,
+# so the timer reads a copy of the file for each corner with that factor as its capacitance unit
+proc read_extracted {spef} {
+    global env
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} [list slow $env(SLOW_CAP_SCALE) fast $env(FAST_CAP_SCALE)] {
+        set copy [file rootname $spef]_$corner.spef
+        if {![regsub {\n\*C_UNIT [^\n]*} $text "\n*C_UNIT $scale PF" scaled]} {
+            error "$spef has no capacitance unit"
+        }
+        set file [open $copy w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $copy
+    }
+}

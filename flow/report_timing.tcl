@@ -18,7 +18,7 @@ switch $env(PARASITICS) {
         estimate_parasitics -global_routing
     }
     extracted {
-        read_spef [file rootname $env(IN_DB)].spef
+        read_extracted [file rootname $env(IN_DB)].spef
     }
 }
 
