@@ -623,14 +623,26 @@ north edge row, R0          hop plan 0 and 1 from the west end, next to the dwel
                             The AXI pins lie on the north edge east of them.
 south edge row, MX          header capture 0 and 1 at the west end, history 0 and 1 east of
                             them. The scan pins lie on the south edge east of the row.
-south second row, R0        beam state 0 and 1, centred, facing the edge row across a channel
-                            of about 130 um that holds the beam-state unit and the memory
-                            registers
+south second row, MX        beam state 0 and 1, centred, 160 um above the edge row, with their
+                            pins facing the middle band. The channel between the rows holds
+                            the registers of the edge row's memories, and a gap of about
+                            300 um between the beam state memories leads the channel's
+                            wires to the middle band.
 middle band, west           front end, beside the sample pins
 middle band, centre         correlator lanes, the clock root and the root gates at the centre
 middle band, east           peak detector, descriptor FIFO and output registers, beside the
                             east pins
 ==========================  ==================================================================
+
+The beam state memories' facing edges and their pin edge lie on the global
+router's 7.2 um grid, because a gcell that a macro covers in part keeps only a
+share of its tracks, and the wires that turn into the gap and reach the pins
+pass exactly there. A strip of 50 um beside each memory's halo in the gap is
+kept free of cells, and the placer fills the rest of the gap to a density of
+40% at most. With the pins facing the channel, the data of the beam state
+memories crossed the gap to the prefetch, the retention loop and the core
+registers in the middle band, and global route overflowed at the gap's corners
+(run R06 record).
 
 Clock structure and power
 -------------------------
@@ -650,6 +662,38 @@ TopMetal1 stripes, which are also the block's power pins. TopMetal2 is left to
 the chip. Metal5 stripes cross every SRAM to reach its ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins. Static IR drop must stay within 2% on each rail. Signals use
 Metal1 to Metal5.
+
+Parasitics and margins
+----------------------
+
+The flow and sign-off extract the routed wires with the kit's rules, in
+different extractors. On the run R06 layout, the flow's extraction reads within
+1% of sign-off's typical corner on nets of 32 fF and more, and 2 to 9% more on
+shorter nets. Sign-off scales the extracted capacitance by 1.12 at the slow
+corner and by 0.88 at the fast one, so the flow reads its extraction at each
+corner with the same factor. On the 300 worst endpoints of that layout the flow
+then reads setup slack 0.001 to 0.099 ns below sign-off's, and hold slack
+within 0.004 ns of it (`make correlation`, table in the R06 record).
+
+The margins follow from that correlation.
+
+============================  ========  =============================================================
+Setting                       Value     Derivation
+============================  ========  =============================================================
+``SETUP_MARGIN``              0.10 ns   the worst setup slack fell by 0.10 ns from the tree's
+                                        estimate to the extraction, scaled as above, on the same
+                                        netlist; the ECO stage times the extraction, which reads no
+                                        better than sign-off, and keeps the same aim
+``HOLD_MARGIN``               0.05 ns   the extraction reads hold within 0.004 ns of sign-off, and
+                                        the fast corner's hold rose from the tree to the ECO;
+                                        the rest keeps hold at sign-off near 0.08 ns, which leaves
+                                        the chip's flat timing the few picoseconds that a block
+                                        loses there
+``HOLD_MARGIN_MEMORY``        0.10 ns   memory inputs, whose hold needs grow most from placement to
+                                        extraction (early clock, long channel wires)
+``MAX_SLEW``                  0.75 ns   keeps weak cells off long wires, whose delay grows most at
+                                        the slow corner
+============================  ========  =============================================================
 
 Power in a dark interval
 ------------------------

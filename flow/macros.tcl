@@ -54,12 +54,23 @@ place_row $plan $core_lx [expr {$core_uy - [height [lindex $plan 0]]}] R0
 # south edge: header capture, then history, mirrored so that the pins face north
 place_row [concat $capture $history] $core_lx $core_ly MX
 
-# beam state centred above the south row, pins facing south across the channel. The memories block every
-# layer that runs north, so the gap between them is the channel's way to the middle band between its ends.
-set gap $env(BEAM_STATE_GAP)
+# beam state centred above the south row. The memories block every layer that runs north, so the gap between
+# them is the channel's way to the middle band between its ends.
+# The edges that face the gap and the pin edge lie on the global router's grid, because a gcell that a macro
+# covers in part keeps only a share of its tracks, and the wires that turn into the gap and reach the pins
+# pass exactly there.
+set gcell $env(GCELL_SIZE)
+set gap [expr {round($env(BEAM_STATE_GAP) / $gcell) * $gcell}]
 set row_width [expr {[width [lindex $state 0]] + [width [lindex $state 1]] + $gap}]
 set state_y [expr {$core_ly + [height [lindex $capture 0]] + $env(CHANNEL_WIDTH)}]
-place_row $state [expr {($core_lx + $core_ux - $row_width) / 2}] $state_y R0 $gap
+if {$env(BEAM_STATE_ORIENT) eq "MX"} {
+    set top [expr {round(($state_y + [height [lindex $state 0]]) / $gcell) * $gcell}]
+    set state_y [expr {$top - [height [lindex $state 0]]}]
+} else {
+    set state_y [expr {round($state_y / $gcell) * $gcell}]
+}
+set gap_x [expr {round((($core_lx + $core_ux - $row_width) / 2 + [width [lindex $state 0]]) / $gcell) * $gcell}]
+place_row $state [expr {$gap_x - [width [lindex $state 0]]}] $state_y $env(BEAM_STATE_ORIENT) $gap
 
 # the wires between the channel and the memories' far side run along the memories' sides in the gap, so a
 # strip beside each halo there is kept free of cells
@@ -71,6 +82,12 @@ foreach left [list [expr {[$west xMax] + $margin}] [expr {[$east xMin] - $margin
     odb::dbBlockage_create $block $left [expr {[$west yMin] - $margin}] [expr {$left + $corridor}] \
         [expr {[$west yMax] + $margin}]
 }
+
+# cells between the corridors take the tracks that the wires through the gap need, so the placer fills that
+# part only up to a density
+set between [odb::dbBlockage_create $block [expr {[$west xMax] + $margin + $corridor}] \
+    [expr {[$west yMin] - $margin}] [expr {[$east xMin] - $margin - $corridor}] [expr {[$west yMax] + $margin}]]
+$between setMaxDensity $env(GAP_DENSITY)
 
 # keep-outs: no rows under the macros or in their halo, and a placement blockage over both. Rows stop one
 # site short of the halo, so that no cell abuts it.

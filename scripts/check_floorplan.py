@@ -14,7 +14,7 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 16
 CHAIN_LIMIT = 1100
-CHANNEL = 130
+CHANNEL = 160
 CHANNEL_TOLERANCE = 10
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYER = "TopMetal2"
@@ -29,7 +29,7 @@ MACRO_ROWS = [
     ("*u_plan_ram_*", "N", "north"),
     ("*u_capture_ram_*", "FS", "south"),
     ("*u_history_ram_*", "FS", "south"),
-    ("*u_state_ram_*", "N", None),
+    ("*u_state_ram_*", "FS", None),
 ]
 CLOCK_PORTS = {"clk": "core_clk", "s_axi_aclk": "axi_clk"}
 
