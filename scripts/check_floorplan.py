@@ -16,6 +16,8 @@ CHAINS = 16
 CHAIN_LIMIT = 1100
 CHANNEL = 160
 CHANNEL_TOLERANCE = 10
+# the gap's edges lie on the global router's grid
+GCELL = 7.2
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYER = "TopMetal2"
 PIN_SIDES = [
@@ -252,7 +254,8 @@ def main():
         check(abs(channel - CHANNEL) <= CHANNEL_TOLERANCE,
               f"channel between the south rows {channel:.1f} um (target about {CHANNEL})")
         middle = (min(box[0] for box in state) + max(box[2] for box in state)) / 2
-        check(abs(middle - (core[0] + core[2]) / 2) < 1, f"beam state row centred, middle at {middle:.1f} um")
+        check(abs(middle - (core[0] + core[2]) / 2) <= GCELL / 2,
+              f"beam state row centred within half a gcell, middle at {middle:.1f} um")
     boxes = [box_of(design, masters, name) for name in macros]
     intruders = defaultdict(int)
     for name, component in design["components"].items():
