@@ -20,7 +20,7 @@ ci-flow: $(if $(wildcard flow/detail_route.tcl),route,place)
 early-signoff: $(BUILD)/detail_place/detail_place.odb
 	signoff run signoff/godollo_bhs.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# a router violation or negative slack fails unless signoff/pending lists it
+# global-route overflow, a router violation or negative slack fails unless signoff/pending lists it
 route-gate:
 	python3 scripts/route_gate.py --pending signoff/pending $(ROUTE_REPORTS)
 
@@ -29,11 +29,12 @@ route-gate:
 ci:
 	bash scripts/ci.sh
 
-ROUTE_REPORTS := --drc $(BUILD)/detail_route/route_drc.rpt $(BUILD)/detail_route/timing_func.log $(BUILD)/detail_route/timing_shift.log
+ROUTE_REPORTS := --congestion $(BUILD)/global_route/congestion.rpt --drc $(BUILD)/detail_route/route_drc.rpt $(BUILD)/detail_route/timing_func.log $(BUILD)/detail_route/timing_shift.log
 
-# the gate must refuse a router short and a hold miss that nothing lists
+# the gate must refuse overflow, a router short and a hold miss that nothing lists
 route-gate-bad:
 	@if python3 scripts/route_gate.py --pending tests/cases/route_gate/pending \
+	  --congestion tests/cases/route_gate/congestion.rpt \
 	  --drc tests/cases/route_gate/route_drc.rpt tests/cases/route_gate/timing.log; then \
 	  echo "route gate passed a bad layout"; exit 1; fi
 	@echo "route_gate_bad: 1 passed, 0 failed"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative slack or a router violation after routing that signoff/pending does not list."""
+"""Fails on global-route overflow, negative slack or a router violation that signoff/pending does not list."""
 
 import argparse
 import pathlib
@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
     parser.add_argument("--drc", required=True, help="the router's violation report")
+    parser.add_argument("--congestion", required=True, help="the global route's congestion report")
     parser.add_argument("logs", nargs="+", help="timing logs with 'timing:' summary lines")
     arguments = parser.parse_args()
 
@@ -61,6 +62,27 @@ def main():
         if violations:
             text = f"route-drc: {violations} router violations"
             (listed if "route-drc" in keys else misses).append(text)
+
+    # each over-full gcell edge: "comment: capacity:C usage:U congestion:N"
+    congestion = pathlib.Path(arguments.congestion)
+    if not congestion.is_file():
+        misses.append(f"{arguments.congestion}: missing")
+    else:
+        checked += 1
+        edges = 0
+        tracks = 0
+        for line in congestion.read_text().splitlines():
+            if "congestion:" not in line:
+                continue
+            match = re.search(r"capacity:(\d+) usage:(\d+) congestion:(\d+)", line)
+            if not match:
+                misses.append(f"{arguments.congestion}: unreadable line: {line.strip()}")
+                continue
+            edges += 1
+            tracks += int(match.group(3))
+        if edges:
+            text = f"route-overflow: {tracks} tracks over on {edges} gcell edges after global route"
+            (listed if "route-overflow" in keys else misses).append(text)
 
     for text in listed:
         print(f"listed in pending: {text}")
