@@ -162,8 +162,11 @@ final: timing_eco $(GDS) $(LAYOUT_PICTURE)
 # the whole sign-off of the final layout; about 30 GB and up to an hour, so never two at once
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-run: final
-	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # slack of the worst paths of the final layout on the flow's parasitics and on those of a sign-off run of it
 CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)

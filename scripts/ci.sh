@@ -45,6 +45,7 @@ step reset_xcheck_rtl make reset-xcheck-rtl
 step reset_xcheck_netlist make reset-xcheck-netlist
 step scan_shift make scan-shift
 step scan_shift_refuses_bad make scan-shift-bad
+step handoff_checks_refuse_bad make handoff-checks-bad
 
 wait "$function_job"
 echo "== signoff_function"
