@@ -24,6 +24,8 @@ PASS_READ_DELAY = 102
 PASS_WRITE_DELAY = 106
 PASS_FREE_DELAY = 107
 FETCH_CYCLES = 8
+# an entry 0 fetched when its tick acts must not open before this count
+TICK_FETCH_OPENING = 8
 TICK_ACT_DELAY = 2
 
 PAD = 128
@@ -311,6 +313,8 @@ class Fetch:
     invalid: bool = False
     read_cycle: int = -1
     shadow: dict = None
+    tick_fetched: bool = False
+    test_from: int = 0
 
 
 @dataclasses.dataclass
@@ -411,7 +415,9 @@ class Model:
         self.tick_cycles = set()
         self.running = False
         self.waiting = False
-        self.fetch = None
+        self.held = []
+        self.newest = None
+        self.last_release = -1
         self.frame_act = -1
         self.frame_predicted = False
         self.tick_predicted = {}
@@ -573,7 +579,8 @@ class Model:
                 | int(pass_running) << 2 | len(self.fifo) << 3)
 
     def _disable(self):
-        self.fetch = None
+        self.held = []
+        self.newest = None
         self.waiting = False
         self.swap_armed = False
         self.running = False
@@ -610,30 +617,42 @@ class Model:
         self.irq_status |= IRQ_SWAP_DONE
 
     def _tick_acts(self, cycle):
-        fetch = self.fetch
-        fetched = fetch is not None and fetch.next_superframe and (fetch.index > 0 or fetch.bank >= 0)
+        held_next = [fetch for fetch in self.held if fetch.next_superframe]
         self.frame_act = cycle
         self.frame_predicted = (self.tick_predicted.get(cycle - TICK_ACT_DELAY, False) and self.enable
-                                and self.running and (fetched or self.waiting))
-        if self.enable and self.running and fetched:
-            fetch.next_superframe = False
-            if self.swap_armed:
-                self._swap()
-            return
+                                and self.running and bool(held_next or self.waiting))
+        if self.enable and self.running:
+            # entries of the old superframe that have not opened are dropped, a fetch in progress too. An
+            # entry of the next superframe that was behind one of them is tested from the next cycle.
+            if held_next and self.held[0] is not held_next[0]:
+                held_next[0].test_from = cycle + 1
+            self.held = held_next
+            if held_next:
+                for fetch in held_next:
+                    fetch.next_superframe = False
+                if self.swap_armed:
+                    self._swap()
+                return
 
-        # the next superframe's list has ended too, so entry 0 is fetched for the one after it
-        if self.enable and self.running and self.waiting:
-            self.waiting = False
-            if self.swap_armed or self.swap_pending:
-                self._swap()
-            self.fetch = Fetch(index=0, next_superframe=True, first=cycle)
-            return
+            # the next superframe's list has ended too, so entry 0 is fetched for the one after it
+            if self.waiting:
+                self.waiting = False
+                if self.swap_armed or self.swap_pending:
+                    self._swap()
+                self._begin(Fetch(index=0, next_superframe=True, first=cycle))
+                return
         self.waiting = False
         if self.swap_pending:
             self._swap()
         if self.enable:
             self.running = True
-            self.fetch = Fetch(index=0, next_superframe=False, first=cycle)
+            self.held = []
+            self._begin(Fetch(index=0, next_superframe=False, first=cycle, tick_fetched=True))
+
+    def _begin(self, fetch):
+        self.held.append(fetch)
+        self.newest = fetch
+        self.fetch_starts.append(fetch.first)
 
     def _read_plan(self, fetch, cycle):
         if fetch.next_superframe and fetch.index == 0:
@@ -654,28 +673,40 @@ class Model:
         self.previous_start = fetch.start
         self.plan_port_busy[fetch.bank] = True
 
-    def _schedule_next(self, fetch, first):
-        if fetch.last or fetch.index == PLAN_ENTRIES - 1:
-            if fetch.next_superframe:
-                self.fetch = None
+    def _next_fetch(self, cycle):
+        """Fetches the entry after the newest one, once that is ready and the one before it released."""
+        newest = self.newest
+        if newest is None or self.waiting or len(self.held) > 1:
+            return
+        if cycle < newest.first + FETCH_CYCLES + 1 or cycle <= self.last_release:
+            return
+        if newest.last or newest.index == PLAN_ENTRIES - 1:
+            if newest.next_superframe:
                 self.waiting = True
                 return
-            self.fetch = Fetch(index=0, next_superframe=True, first=first)
+            self._begin(Fetch(index=0, next_superframe=True, first=cycle))
         else:
-            self.fetch = Fetch(index=fetch.index + 1, next_superframe=fetch.next_superframe, first=first)
+            self._begin(Fetch(index=newest.index + 1, next_superframe=newest.next_superframe, first=cycle))
+
+    def _release(self, fetch, cycle):
+        self.held.remove(fetch)
+        self.last_release = cycle
+        if self.held:
+            self.held[0].test_from = cycle + 1
 
     def _plan_error(self, fetch, cycle):
         self.plan_error_count = (self.plan_error_count + 1) & 0xFFFF
         self.irq_status |= IRQ_PLAN_ERROR
         self.plan_errors.append((cycle, fetch.bank, fetch.index))
+        self._release(fetch, cycle)
 
     def _predictor(self, cycle):
         if cycle in self.tick_acts:
             self._tick_acts(cycle)
-        while True:
-            fetch = self.fetch
-            if not self.enable or fetch is None or cycle < fetch.first:
-                return None
+        if not self.enable:
+            return None
+        self._next_fetch(cycle)
+        for fetch in self.held:
             if cycle == fetch.first:
                 self._read_plan(fetch, cycle)
             if fetch.read_cycle < 0 and cycle == fetch.first + 3:
@@ -683,25 +714,29 @@ class Model:
             if fetch.read_cycle == cycle:
                 fetch.shadow = beam_fields(self.beam_memory.read(fetch.beam))
                 self.beam_port_busy = True
-            if cycle < fetch.first + FETCH_CYCLES:
-                return None
-            if fetch.invalid:
-                self._plan_error(fetch, cycle)
-                self._schedule_next(fetch, cycle + 1)
-                return None
-            if fetch.next_superframe and self.sf_length == 0:
-                return None
-            base = self.sf_length if fetch.next_superframe else 0
-            illumination = base + fetch.start + fetch.shadow["timing"]
-            if self.predictor_count >= illumination + fetch.length:
-                self._plan_error(fetch, cycle)
-                self._schedule_next(fetch, cycle + 1)
-                return None
-            if cycle < self.previous_end:
-                return None
-            if self.predictor_count < illumination - self.guard:
-                return None
-            return self._hop(fetch, cycle, illumination)
+
+        # only the earlier entry is tested
+        if not self.held:
+            return None
+        fetch = self.held[0]
+        if cycle < fetch.first + FETCH_CYCLES or cycle < fetch.test_from:
+            return None
+        early = fetch.tick_fetched and fetch.start + fetch.shadow["timing"] - self.guard < TICK_FETCH_OPENING
+        if fetch.invalid or early:
+            self._plan_error(fetch, cycle)
+            return None
+        if fetch.next_superframe and self.sf_length == 0:
+            return None
+        base = self.sf_length if fetch.next_superframe else 0
+        illumination = base + fetch.start + fetch.shadow["timing"]
+        if self.predictor_count >= illumination + fetch.length:
+            self._plan_error(fetch, cycle)
+            return None
+        if cycle < self.previous_end:
+            return None
+        if self.predictor_count < illumination - self.guard:
+            return None
+        return self._hop(fetch, cycle, illumination)
 
     def _opening(self, fetch, cycle, illumination):
         """First cycle that the plan and the previous window allow, whenever the entry was fetched.
@@ -733,7 +768,7 @@ class Model:
                       opening=opening)
         self.window = dwell
         self.previous_end = dwell.end
-        self._schedule_next(fetch, cycle + 1)
+        self._release(fetch, cycle)
         return dwell
 
     # retention loop
@@ -806,10 +841,10 @@ class Model:
         self.beam_memory.write(retention.beam, record, LOOP_FIELDS)
         self.history_memory.write(retention.beam, history_record(
             result["carrier_estimate"], result["timing_estimate"], result["gain_estimate"], result["count"]))
-        fetch = self.fetch
-        if fetch is not None and fetch.beam == retention.beam and 0 <= fetch.read_cycle < cycle:
-            fetch.shadow = dict(fetch.shadow, carrier=signed(result["carrier"], 16), gain=result["gain"])
-            self.forwards.append((cycle, retention.beam))
+        for fetch in self.held:
+            if fetch.beam == retention.beam and 0 <= fetch.read_cycle < cycle:
+                fetch.shadow = dict(fetch.shadow, carrier=signed(result["carrier"], 16), gain=result["gain"])
+                self.forwards.append((cycle, retention.beam))
         result["write_cycle"] = cycle
 
     # datapath
@@ -921,6 +956,7 @@ class Model:
         self.delivered = []
         self.plan_errors = []
         self.forwards = []
+        self.fetch_starts = []
         self.tick_acts = set()
 
         delays = list(delays) if delays is not None else [2] * len(writes)
@@ -996,8 +1032,7 @@ class Model:
                 raise ModelError("retention pass ends after the drain")
         if self.previous_end > settle:
             raise ModelError("window still open after the drain")
-        fetch = self.fetch
-        if fetch is not None and not (fetch.next_superframe and self.sf_length == 0):
+        if any(not (fetch.next_superframe and self.sf_length == 0) for fetch in self.held):
             raise ModelError("predictor still has an entry that can open")
         if self.sf_length != 0 and self.ticked:
             raise ModelError("flywheel still running at the end")

@@ -289,7 +289,7 @@ def ticks_case():
     rng = np.random.default_rng(33)
     length = 1700
     timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700,
-              13: 1300, 14: 1507, 15: 1515, 16: 1526, 17: 1686, 18: 32767, 19: -32768}
+              13: 1300, 14: 1507, 15: 1509, 16: 1513, 17: 1673, 18: 32767, 19: -32768}
     beams = {
         1: make_beam(rng, 1, 340.0, 250, 1080),
         2: make_beam(rng, 2, 300.0, -500, 1240),
@@ -324,9 +324,9 @@ def ticks_case():
     # The second plan runs one long superframe, with SF_LENGTH at 0, which holds a window past count 8192, one
     # past count 32768 and one past count 65536. Beam 18's burst comes 10 cycles after its stored timing of
     # 32767, the largest, so its timing estimate saturates high.
-    # Beams 14, 15 and 16 get windows of 3, 2 and 4 cycles, each cut short by the window before it, so the
-    # entry after each is due before its prefetch can be ready. The header of beam 13 puts its pass's record
-    # read on the read cycle of the prefetch that follows the 3-cycle window. The short dwells carry noise.
+    # Beams 14, 15 and 16 have windows of 3, 2 and 4 cycles back to back, each cut short by the window before
+    # it, so their entries fall due faster than one fetch in 9 cycles. The header of beam 13 puts its pass's
+    # record read on the read cycle of one of their prefetches. The short dwells carry noise.
     swapped = [
         bhs.plan_entry(20, 300, 6),
         bhs.plan_entry(100, 150, 7),
@@ -342,9 +342,9 @@ def ticks_case():
     ]
 
     # The third is swapped in by the tick that ends the long superframe, and its entry 0 opens in the cycle in
-    # which that tick acts. Its later ticks come 3, 4 and 5 cycles after the hop of its last entry, while entry 0
-    # of the next superframe is fetched, and the last one comes the cycle before the hop of entry 0, so that it
-    # acts when entry 1 would be fetched.
+    # which that tick acts. Its later ticks come 3, 4 and 5 cycles after the hop of its last entry, while entry 1
+    # of the next superframe is fetched with entry 0 held, and the last one comes the cycle before the hop of
+    # entry 0, so that it acts just after that hop.
     third = [bhs.plan_entry(30, 600, 10), bhs.plan_entry(3900, 300, 11), bhs.plan_entry(4100, 250, 12, last=True)]
     config = base_config(beams, plan, sf_length=length)
 
@@ -361,7 +361,7 @@ def ticks_case():
         for address, data in bhs.plan_writes(0, index, entry):
             writes.append((cycle, address, data))
             cycle += 50
-    writes.append((late + 600, bhs.ADDRESS_CTRL, 0x3))
+    writes.append((late + 300, bhs.ADDRESS_CTRL, 0x3))
     writes.append((ticks[-1] + 300, bhs.ADDRESS_SF_LENGTH, 0))
 
     # third plan into bank 1 during the long superframe
@@ -645,7 +645,7 @@ def summary(case, result, expected, margins):
           f"{len(result.passes)} passes, {len(result.model.forwards)} forwarded write-backs, "
           f"{len(result.model.plan_errors)} plan errors, {len(expected)} checks "
           f"({sum(a != b for _, a, b in expected)} with two outcomes)")
-    fetches = sorted({hop + 1 for hop in result.hops} | {cycle + 1 for cycle, _, _ in result.model.plan_errors})
+    fetches = sorted(set(result.model.fetch_starts))
     acts = sorted(result.model.tick_acts)
     for act in acts:
         started = [first for first in fetches if first <= act]
