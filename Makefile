@@ -179,6 +179,7 @@ correlation: $(BUILD)/final/final.odb
 	  signoff $(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(CORRELATION_SIGNOFF)/parasitics/fast_1p32V_m40C.spef" \
 	  $(call layout,flow/correlation.tcl,$(BUILD)/final/correlation.log)
 	@python3 scripts/correlation.py --paths 300 $(BUILD)/final/correlation.tsv
+	@python3 scripts/spef_ratio.py $(BUILD)/final/$(TOP).spef $(CORRELATION_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/detail_place/detail_place.odb
