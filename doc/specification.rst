@@ -608,6 +608,13 @@ macro with no logic in between, and every SRAM is clocked 0.5 to 1.0 ns ahead
 of the register sinks. Address and data need up to 1.05 ns of hold at the slow
 corner, which the early clock and delay cells on the input pins provide.
 
+The memories' Liberty views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in
+a library whose load unit is 1 pF, a limit of 6.4e-26 F that no net can meet.
+Read as farads, the value is 0.064 pF, the largest load of the output delay
+tables, which is the limit the design keeps. The largest extracted load on a
+memory output of the final layout is 0.011 pF at the slow corner. Sign-off's
+electrical check passes these pins, and the flow's repairs leave them out.
+
 Floorplan
 ---------
 
