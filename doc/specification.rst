@@ -679,28 +679,31 @@ different extractors. On the run R06 layout, the flow's extraction reads within
 shorter nets. Sign-off scales the extracted capacitance by 1.12 at the slow
 corner and by 0.88 at the fast one, so the flow reads its extraction at each
 corner with the same factor. On the 300 worst endpoints of that layout the flow
-then reads setup slack 0.001 to 0.099 ns below sign-off's, and hold slack
-within 0.004 ns of it (`make correlation`, table in the R06 record).
+then reads setup slack up to 0.113 ns below sign-off's and at most 0.007 ns
+above it, and hold slack within 0.006 ns of it (``make correlation``, table in
+the R06 record). Before the factors, the flow read setup up to 0.31 ns above
+sign-off on the R05 netlist.
 
-The margins follow from that correlation.
+The margins follow from that correlation and from the change in slack between
+the flow's stages on the same netlist.
 
-============================  ========  =============================================================
-Setting                       Value     Derivation
-============================  ========  =============================================================
-``SETUP_MARGIN``              0.10 ns   the worst setup slack fell by 0.10 ns from the tree's
-                                        estimate to the extraction, scaled as above, on the same
-                                        netlist; the ECO stage times the extraction, which reads no
-                                        better than sign-off, and keeps the same aim
-``HOLD_MARGIN``               0.05 ns   the extraction reads hold within 0.004 ns of sign-off, and
-                                        the fast corner's hold rose from the tree to the ECO;
-                                        the rest keeps hold at sign-off near 0.08 ns, which leaves
-                                        the chip's flat timing the few picoseconds that a block
-                                        loses there
-``HOLD_MARGIN_MEMORY``        0.10 ns   memory inputs, whose hold needs grow most from placement to
-                                        extraction (early clock, long channel wires)
-``MAX_SLEW``                  0.75 ns   keeps weak cells off long wires, whose delay grows most at
-                                        the slow corner
-============================  ========  =============================================================
+======================  ========  ===============================================================
+Setting                 Value     Derivation
+======================  ========  ===============================================================
+``SETUP_MARGIN``        0.10 ns   the worst setup slack fell by 0.098 ns from the tree's estimate
+                                  to the scaled extraction of the R06 layout, so repairs after
+                                  the tree aim this far above zero; the ECO stage keeps the same
+                                  aim on an extraction that reads no better than sign-off
+``HOLD_MARGIN``         0.05 ns   hold at the fast corner fell by 0.022 ns from the tree to the
+                                  extraction; the rest is held for the ECO
+``ECO_HOLD_MARGIN``     0.08 ns   the ECO's aim: 0.075 ns kept at sign-off for the chip's own
+                                  timing of the macro, plus the 0.006 ns by which the flow may
+                                  read hold above sign-off
+``HOLD_MARGIN_MEMORY``  0.10 ns   memory inputs, whose hold needs grow most from placement to
+                                  extraction (early clock, long channel wires)
+``MAX_SLEW``            0.75 ns   keeps weak cells off long wires, whose delay grows most at the
+                                  slow corner
+======================  ========  ===============================================================
 
 Power in a dark interval
 ------------------------
