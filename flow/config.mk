@@ -95,7 +95,7 @@ export AXI_BALANCE_TOLERANCE := 0.05
 export SETUP_MARGIN := 0.1
 export HOLD_MARGIN := 0.05
 export HOLD_MARGIN_MEMORY := 0.1
-# the ECO times extracted wires, whose hold reads within 0.004 ns of sign-off, and keeps 0.075 ns at sign-off
+# the ECO times extracted wires, whose hold reads within 0.006 ns of sign-off, and keeps 0.075 ns at sign-off
 export ECO_HOLD_MARGIN := 0.08
 export MAX_SLEW := 0.75
 export CAP_MARGIN := 20
