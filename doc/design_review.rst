@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who saw only the
-requirements and the plan, and who reported only faults they could show with a
-failing case. The plan was then fixed, and the specification carries each fix.
+Before design work the plan was read against the requirements alone, and each
+fault below was kept only where a failing case could show it. The plan was then
+fixed, and the specification carries each fix.
 A second reading of the plan and the requirements gave six more cases, entered
 below as SR-1 to SR-6. SR-7 was found by the testbench after the RTL freeze.
 The last column names the testbench run (``+test=NAME``) or the sign-off check
