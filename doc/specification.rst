@@ -268,6 +268,16 @@ when a retention pass uses that cycle, in F + 4, and the entry is ready in
 cycle F + 8. With the entry ahead of it ready in time, a dwell therefore opens
 at its guarded start or at the end of the previous window, whichever is later.
 
+One fetch takes 9 cycles, so the entries are ready in time, and the hop latency
+stays within its bound, while each dwell opens at least 9 cycles after the one
+before it: an entry is then fetched no later than 9 cycles after the entry
+before it, and no later than the cycle after the one two before it hops. A plan
+whose entries fall due faster, such as several entries with one start whose
+windows cut each other short, outruns the two held entries. Three windows of 3,
+2 and 4 cycles in a row delay the dwell after them by 9 cycles (the testbench's
+ticks run, an open item). No depth of held entries removes this for every plan,
+because an entry must be fetched before its window, or its skip, is known.
+
 Entry 0 of a superframe that is fetched only when its tick acts (after the
 first tick since ``ENABLE`` rose, or after a tick that came while entries of the
 old superframe were still to open) is ready at count 10. Such an entry whose
