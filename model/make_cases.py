@@ -288,7 +288,7 @@ def hops_case():
 def ticks_case():
     rng = np.random.default_rng(33)
     length = 1700
-    timing = {1: -40, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700,
+    timing = {1: -172, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700,
               13: 1300, 14: 1507, 15: 1509, 16: 1513, 17: 1673, 18: 32767, 19: -32768}
     beams = {
         1: make_beam(rng, 1, 340.0, 250, 1080),
@@ -313,8 +313,10 @@ def ticks_case():
     }
     for index, beam in beams.items():
         beam.timing = beam.stored_timing = timing[index]
+    # entry 0 is lit 28 cycles after its tick, by a start of 200 and a stored timing of -172, so the refusal of an
+    # early entry 0 fetched at its tick sees a start well past the guard
     plan = [
-        bhs.plan_entry(68, 300, 1),
+        bhs.plan_entry(200, 300, 1),
         bhs.plan_entry(600, 300, 2),
         bhs.plan_entry(1000, 90, 3),
         bhs.plan_entry(900, 300, 4),
