@@ -1,0 +1,220 @@
+============
+Verification
+============
+
+The testbench ``tb_godollo_bhs`` drives ``godollo_bhs`` at its ports and
+compares it with the reference model in ``model/``. Six runs stream a case of
+the same name that ``model/make_cases.py`` generates into ``tests/cases/``: the
+stimulus of every cycle, the configuration and runtime register writes, and
+the expected output of every cycle, descriptors, hops, plan openings and final
+register and memory values. Three more replay one of these cases around resets
+or an idle bus, and the rest drive the AXI4-Lite port and the resets and check
+the interface rules directly. Each run is selected with
+``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off runs
+the twelve runs listed in ``design.json`` in the simulator, on the RTL and on
+both netlists.
+
+Runs
+====
+
+The streamed runs compare ``out_valid``, ``out_sof``, ``out_beam`` and
+``out_data`` with the model in every cycle, check every descriptor and the
+``desc_valid`` handshake, and read the registers and memory words that the case
+lists after a drain of 400 cycles. They also measure the header and hop
+latencies.
+
+==========================  ==============================================  ==============================================
+Run                         Drives                                          Checks beyond the stream
+==========================  ==============================================  ==============================================
+``workload``                a sustained dwell of 3,400 cycles with six      samples per cycle over the sustained dwell,
+                            headers, a dark interval of 3,000 cycles and a  and the marks of the dwell and dark interval
+                            short BPSK dwell of a second beam               for the power check
+``hops``                    25 dwells of 15 beams: gaps of 0, 1, G and      forwarding of a write-back into the shadow
+                            G + 8, overlaps, the same beam back to back,    registers, passes that end after a touching
+                            several headers in one dwell, stored timing of  hop of another beam, capture halves, a
+                            up to -3,000                                    missed capture
+``ticks``                   ticks on time, early, missing and late, a       plan errors and their count, bank swaps,
+                            superframe of 66,200 cycles with SF_LENGTH at   windows across a tick, ticks during a fetch of
+                            0, short and out-of-order entries, windows of   the next superframe, both saturations of the
+                            3, 2 and 4 cycles back to back with a           timing estimate, the wait for the tick when a
+                            retention pass on one of their prefetch reads,  list ends twice
+                            a one-entry plan lit just after each tick
+``desc_hold``               eight headers in one dwell with ``desc_ready``  descriptor hold, FIFO overflow and its drop,
+                            low for 2,200 cycles                            sequence numbers
+``loop``                    six superframes of three beams, one beam's      convergence of stored timing and carrier, a
+                            bursts 8 cycles late, commits that race         code-only commit that drops nothing, a commit
+                            passes                                          taking BEAM_MASK as changed after its staging
+                                                                            write, final values allowed for any of nine
+                                                                            write latencies
+``writeback``               twelve beams, commits placed around their       at least one write-back dropped, DROP_COUNT
+                            passes so that one drops for any commit         and WRITEBACK_DROPPED
+                            latency from 1 to 22 cycles, gain and carrier
+                            estimates driven into saturation
+``registers``               every register and memory window, random AXI    reset values, read-only and unmapped
+                            delays                                          responses, write-one-to-clear, whole and
+                                                                            partial beam commits, the shared staging
+                                                                            register, refused plan commits, write before
+                                                                            read
+``irq_idle``                a bank swap and a detection with the bus idle   ``irq`` rises and falls within 40 cycles while
+                                                                            the AXI clock is gated, STATUS in and after a
+                                                                            window
+``reset_core``              a core reset in mid-traffic of the ``hops``     dark outputs in reset, SLVERR for a write cut
+                            case, then the case again                       by the reset, a read held over it, registers
+                                                                            reset
+``reset_axi``               three AXI resets during the ``workload`` case   no answer to an access cut by the reset, a
+                                                                            capture read waiting for the dark interval,
+                                                                            the datapath undisturbed
+``reset_sweep``             each reset (AXI, core, both) at each of 16      one response for each accepted access, no
+                            cycles into a write and a read of GUARD         invented, replayed or torn write, the first
+                                                                            access after the release
+``reset_core`` with random  the ``reset_core`` run from a random start      no unknown control output after reset
+start (seed 7)              state of every variable
+==========================  ==============================================  ==============================================
+
+Figures
+=======
+
+===========================  ====================  ==========  ===============================================
+FIGURE line                  Limit                 Measured    Runs
+===========================  ====================  ==========  ===============================================
+``header_latency_cycles``    at most 9             7           every streamed run
+``hop_latency_cycles``       at most 5             9           ``ticks``, 0 in every other run
+``samples_per_cycle``        2.0                   2.0         ``workload``
+``dwell_start_ns`` and       marks for the power   2,425 and   ``workload``
+``dwell_end_ns``             check                 24,075
+``dark_start_ns`` and        marks for the power   24,700 and  ``workload``
+``dark_end_ns``              check                 43,450
+``cycles``                   none                  5,059 to    every run
+                                                   86,633
+===========================  ====================  ==========  ===============================================
+
+The twelve runs take 7.4 s together in the simulator, against a budget of
+40 s.
+
+Latency definitions
+-------------------
+
+The header latency of a detection is the number of cycles from the cycle in
+which its last header sample is on ``in_data`` to the cycle in which
+``desc_valid`` shows its descriptor. Only descriptors that find the FIFO empty
+count.
+
+The hop latency of a dwell is counted in input time, from its opening to the
+first input cycle whose output pair carries the new beam. The opening is the
+later of two cycles:
+
+- the cycle in which the superframe count reaches start + tau - G, with start
+  from the plan entry, tau the beam's stored timing read at the prefetch and G
+  from GUARD. An entry of the next superframe is timed against SF_LENGTH. Where
+  the predictor could not time the entry before its superframe's tick, the
+  cycle in which that tick acts is used if it is later: the tick was not
+  predicted by SF_LENGTH (the first tick, an early tick, SF_LENGTH at 0), or
+  the predictor held no entry of the new superframe when it came (after ENABLE
+  was set, or after a dropped entry).
+- the cycle after the last open cycle of the previous window.
+
+The model computes the opening of every dwell from the plan, the count and the
+previous window, without the prefetch, and writes it to ``open.hex``. The
+testbench finds the first ``out_valid`` cycle with the dwell's ``out_beam`` at
+or after the opening plus the stream delay of 6 cycles, and the stream
+comparison checks that this pair carries the new gain and carrier. The run
+fails when a dwell exceeds the bound of 5 cycles. ``+hop_bound=N`` raises the
+bound for a copy of the runs, so that coverage and mutants can be measured
+while a miss is open.
+
+The samples per cycle are twice the number of ``out_valid`` cycles over the
+cycles of the sustained dwell, mapped back by the stream delay.
+
+Open misses
+-----------
+
+The ``ticks`` run fails on the hop bound in one scenario, which the RTL produces
+as the specification describes it.
+
+===============================  ========  ====================================================
+Scenario                         Latency   Cause
+===============================  ========  ====================================================
+windows of 3, 2 and 4 cycles     9         The predictor holds two entries but fetches one
+back to back (beams 14 to 16),             entry in 9 cycles (ready in F + 8, the next fetch
+then a dwell due at the end of             from F + 9). The entry of the 4-cycle window is
+the 4-cycle window (hop 18,                ready only after that window's end, so it is
+beam 17, opening at cycle                  skipped as a plan error, and the entry after it is
+10,265)                                    ready 9 cycles after its opening.
+===============================  ========  ====================================================
+
+An entry 0 that is fetched when its tick acts and is due before count 8 is
+skipped as a plan error, as the specification requires. The ``ticks`` run has
+three, after the first tick, after the late tick at cycle 6,256 and after its
+last tick. Such a dwell is lost rather than late, so it counts in
+PLAN_ERROR_COUNT and not in the hop figure.
+
+Coverage
+========
+
+Sign-off measures neither coverage nor mutants while a run fails, so both were
+measured on a copy of the runs in which the ``ticks`` run has ``+hop_bound=9``.
+The twelve runs reach 99.7% of the RTL's lines (1,536 of 1,541) and 99.4% of its
+branches (697 of 701). The uncovered points are:
+
+- the saturation of the output branch's gain product (``bhs_front_end``), which
+  no 10-bit sample and 12-bit gain can reach;
+- the scan-mode arms of the reset synchronizers, which functional runs hold
+  off;
+- the predictor's choice of entry 0 when a tick acts in the very cycle in which
+  the fetch of a later entry of the old superframe would begin, with no entry
+  of the old superframe held.
+
+Mutants
+=======
+
+Sign-off draws 30 mutants over the RTL and 20 more in its control logic, and a
+mutant is caught when a run fails or hangs. The runs catch 28 of 30 (93%, bar
+85%) and 18 of 20 control mutants (90%, bar 70%). Sign-off proved one mutant of
+each draw equivalent and set one more aside as a change of idle memory pins,
+and drew others in their place.
+
+==========  ==========================================================  =============================================
+Mutant      Change                                                      Disposition
+==========  ==========================================================  =============================================
+13          the output gate's enable held high                          survives. While the dwell enable is low and
+                                                                            the FIFO empty, the gated registers load the
+                                                                            idle values that they already hold.
+27          lane 2 tap 25 loads its sign in every cycle but the         survives. The tap differs only between the
+            segment's load cycle                                        hop and the load of its segment, in window
+                                                                            ends less than 89 cycles into the dwell,
+                                                                            where detection is suppressed.
+28          bit 12 of the predictor's early-opening sum held low        caught by ``ticks``, whose first entry 0 is
+                                                                            refused at its tick with a start 136 cycles
+                                                                            past the guard
+94          the core registers load ``memory_mask`` on register         caught by ``loop``, which changes BEAM_MASK
+            accesses and staging writes instead of memory accesses      between a staging write and its commit
+109         ``entry_start_q`` loaded in every cycle, not only when the  survives. It differs only when the plan
+            fields are decoded                                          macro's read register changes between the
+                                                                            decode and the placement sums, which needs
+                                                                            a software read of the active bank in those
+                                                                            two cycles.
+110         ``compare_candidate_q`` without its reset                   survives. A start value of 1 would count
+                                                                            detections while the peak detector's clock
+                                                                            is gated. The random start of the
+                                                                            ``reset_core`` run does not show it, and the
+                                                                            core reset in mid-traffic does not fall on a
+                                                                            candidate cycle.
+==========  ==========================================================  =============================================
+
+None of the survivors is proved equivalent. A comparison of mutant 13 with the
+RTL by sequential equivalence checking found no answer within 600 s, so the
+survivors stand as unproved.
+
+Not checked
+===========
+
+- Timing, clock-domain crossings and glitches, which sign-off checks on the
+  netlists.
+- Scan shifting, checked by its own testbench.
+- Whether a write to the bank that is to become active, made after entry 0 of
+  the next superframe was fetched from it, is seen by that superframe, which
+  the interface leaves free.
+- Access latencies of the AXI port beyond the bounds above.
+- A software read of the active plan bank in the cycles of a fetch, and start
+  values of unreset registers beyond the one random start, which is why
+  mutants 109 and 110 survive.
