@@ -211,10 +211,15 @@ The header latency is therefore 7 of the 9 cycles allowed when the descriptor
 FIFO is empty. The derotator is not on this path. The output branch runs in the
 same six cycles from input to ``out_data``.
 
-The hop bound is counted in input time. Gain and carrier switch at the hop
-event, so the first sample of a dwell already carries the new beam's values and
-the hop latency is 0 of the 5 cycles allowed. The testbench maps the first
-``out_data`` sample of a dwell back six cycles to its ``in_data`` cycle.
+The hop bound is counted in input time, from the dwell's opening that the plan
+and the previous window give (the later of the count reaching start + tau - G
+and the end of the previous window) to the input cycle of the first sample that
+carries the new beam's gain and carrier. The testbench maps the first
+``out_data`` sample of a dwell back six cycles to its ``in_data`` cycle. Gain
+and carrier switch at the design's hop event, which is the opening itself while
+the entry is ready in time, so the latency is then 0 of the 5 cycles allowed.
+Where entries fall due faster than one fetch in 9 cycles, the hop event waits
+for the entry (see `Hop plan entries`_), and the ticks run measures 9 cycles.
 
 Dwell predictor
 ===============
@@ -340,7 +345,9 @@ both follow.
 - Of the two held entries only the earlier one in plan order is tested for its
   hop or skip. The later one is tested from the cycle of the earlier one's hop
   event or skip, so its own hop event or skip, for an error found in F + 8
-  too, falls in the later of F + 8 and the cycle after that release.
+  too, falls in the later of F + 8 and the cycle after that release. An entry
+  of the next superframe held behind an old entry that a tick drops is tested
+  from the cycle after the tick acts.
 - The fetch after the last entry follows the same rule as any other, so with
   ``SF_LENGTH`` zero both entries held can belong to the next superframe and
   wait for the tick. When the entry fetched last ends the next superframe's
