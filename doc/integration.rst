@@ -8,10 +8,8 @@ supplies are vertical TopMetal1 stripes, and TopMetal2 is left to the chip. The
 ports and their function are given in the interface specification. This
 document gives what the chip needs to place, connect, time and test the macro.
 
-Figures marked *pre-release* come from the hand-off build of the layout that
-followed run R05, with parasitics from a sign-off run of the parasitics check
-alone. Figures marked R05 come from the second whole sign-off run. The release
-run replaces both.
+Every figure comes from release 1.0, the whole sign-off run R07 of commit
+302407b and the hand-off views built from it.
 
 Views
 =====
@@ -101,8 +99,8 @@ database with parasitics, in a session with one corner alone.
 Corner             core_clk    axi_clk     core_clk registers, range,     Source
                                            derates included
 =================  ==========  ==========  =============================  ================
-slow_1p08V_125C    1.812 ns    1.800 ns    0.509-2.057 ns                 pre-release
-fast_1p32V_m40C    0.817 ns    0.758 ns    0.252-0.943 ns                 pre-release
+slow_1p08V_125C    1.733 ns    1.749 ns    0.463-1.938 ns                 R07
+fast_1p32V_m40C    0.794 ns    0.714 ns    0.242-0.912 ns                 R07
 =================  ==========  ==========  =============================  ================
 
 The earliest ``core_clk`` register is the dwell enable register, which is
@@ -121,12 +119,12 @@ uncertainty and the 5% derates.
 Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
                    setup         hold          setup         hold
 =================  ============  ============  ============  ============  ========================
-slow_1p08V_125C    3.426 ns      0.586 ns      2.912 ns      0.483 ns      -0.483 to +0.586 ns
-fast_1p32V_m40C    4.993 ns      0.241 ns      4.872 ns      0.132 ns      -0.132 to +0.241 ns
+slow_1p08V_125C    3.387 ns      0.484 ns      2.099 ns      0.750 ns      -0.750 to +0.484 ns
+fast_1p32V_m40C    5.005 ns      0.231 ns      4.625 ns      0.197 ns      -0.197 to +0.231 ns
 =================  ============  ============  ============  ============  ========================
 
-The chip must therefore hold d between -0.132 and +0.241 ns (pre-release) at
-both corners.
+The chip must therefore hold d between -0.197 and +0.231 ns (R07) at both
+corners.
 
 Port timing
 ===========
@@ -204,8 +202,8 @@ supply.
 =======  ==================  ===================  ==============================  ======
 Rail     Block's drop        Share of 2% used     Share left to the chip          Run
 =======  ==================  ===================  ==============================  ======
-VDD      1.55 mV             0.13%                1.87%                           R05
-VSS      1.25 mV             0.10%                1.90%                           R05
+VDD      1.18 mV             0.10%                1.90%                           R07
+VSS      1.14 mV             0.10%                1.90%                           R07
 =======  ==================  ===================  ==============================  ======
 
 Routing over the block
@@ -229,8 +227,8 @@ lockup latch.
 ========  ==========  ==================================  ===========
 Chains    Clock       Flops                               Source
 ========  ==========  ==================================  ===========
-0 to 14   core_clk    1,011 or 1,012 each, 15,170 in all  pre-release
-15        axi_clk     96                                  pre-release
+0 to 14   core_clk    1,034 or 1,035 each, 15,513 in all  R07
+15        axi_clk     96                                  R07
 ========  ==========  ==================================  ===========
 
 In functional operation ``scan_mode`` and ``scan_en`` must be held low. The
@@ -266,14 +264,14 @@ simulation without cell delays, so glitch power is left out.
 ===================================  ===========  ======
 Figure                               Value        Run
 ===================================  ===========  ======
-total, workload window               234.1 mW     R05
-internal                             171.9 mW     R05
-switching                            62.2 mW      R05
-leakage                              0.02 mW      R05
-clock network                        37.5 mW      R05
-memories                             8.1 mW       R05
-sustained dwell, standard cells      191.4 mW     R05
-dark interval, standard cells        10.0 mW      R05
+total, workload window               234.4 mW     R07
+internal                             173.2 mW     R07
+switching                            61.2 mW      R07
+leakage                              0.03 mW      R07
+clock network                        38.2 mW      R07
+memories                             8.1 mW       R07
+sustained dwell, standard cells      191.5 mW     R07 layout, own check
+dark interval, standard cells        10.7 mW      R07 layout, own check
 ===================================  ===========  ======
 
 Checks of the views
@@ -313,8 +311,8 @@ output, late        at most T + L - max
 output, early       at least L - min
 ==================  ====================
 
-The smallest margins on the present layout are 0.374 ns of hold on
-``s_axi_awaddr[1]`` at the slow corner and 0.156 ns at the fast one. Ports with no
+The smallest margins of release 1.0 are 0.467 ns of hold on ``s_axi_arvalid``
+at the slow corner and 0.184 ns of hold on ``s_axi_awaddr[12]`` at the fast one. Ports with no
 arc must be held constant in the mode (``scan_mode``, ``scan_en``) or listed as
 unread or constant in the sign-off configuration (``s_axi_awprot``,
 ``s_axi_arprot``, ``s_axi_wstrb``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``).
@@ -325,22 +323,18 @@ Known limitations
 ========================================================  =============================================
 Limitation                                                Figure
 ========================================================  =============================================
-The block is not signed off. Setup at the slow corner     -0.023 ns on 2 of 31,525 endpoints (R05)
-in mode func misses.
-No view has yet come from a passing whole sign-off run,   parasitics check alone, verdict PARTIAL
-and nothing has been handed over.                         (pre-release)
-``scan_out[11:0]`` is unknown after reset in mode func,   12 of 16 scan outputs (R05)
-because those chains end on registers loaded from SRAM
-read data.
+The block is not signed off. The testbench's ticks        9 cycles against 5 (R07), after three
+run measures a hop latency over the bound where entries   windows of 3, 2 and 4 cycles in a row; 0 in
+fall due faster than one fetch in 9 cycles.               every other run
 The models hold no clock uncertainty and no port          setup 0.19 ns and hold 0.05 ns uncertainty
 driver. The chip adds its own.                            to add
 The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.29 ns
 driver than ``sg13g2_buf_4`` uses up the margin.          at the budget's driver, about 1.7 ns at a
                                                           2.5 ns transition
-The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.132 to +0.241 ns (pre-release, fast)
+The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.197 to +0.231 ns (R07, fast)
 narrow at the fast corner.
 Mode shift has no timing model.                           50 ns, timed from the shift SDC
-The IR drop is the block's alone, with ideal supplies on  0.13% of 2% (R05)
+The IR drop is the block's alone, with ideal supplies on  0.10% of 2% (R07)
 every pin shape.
-Power leaves out glitches.                                zero-delay activity (R05)
+Power leaves out glitches.                                zero-delay activity (R07)
 ========================================================  =============================================

@@ -177,28 +177,28 @@ and drew others in their place.
 Mutant      Change                                                      Disposition
 ==========  ==========================================================  =============================================
 13          the output gate's enable held high                          survives. While the dwell enable is low and
-                                                                            the FIFO empty, the gated registers load the
-                                                                            idle values that they already hold.
+                                                                        the FIFO empty, the gated registers load the
+                                                                        idle values that they already hold.
 27          lane 2 tap 25 loads its sign in every cycle but the         survives. The tap differs only between the
             segment's load cycle                                        hop and the load of its segment, in window
-                                                                            ends less than 89 cycles into the dwell,
-                                                                            where detection is suppressed.
+                                                                        ends less than 89 cycles into the dwell,
+                                                                        where detection is suppressed.
 28          bit 12 of the predictor's early-opening sum held low        caught by ``ticks``, whose first entry 0 is
-                                                                            refused at its tick with a start 136 cycles
-                                                                            past the guard
+                                                                        refused at its tick with a start 136 cycles
+                                                                        past the guard
 94          the core registers load ``memory_mask`` on register         caught by ``loop``, which changes BEAM_MASK
             accesses and staging writes instead of memory accesses      between a staging write and its commit
 109         ``entry_start_q`` loaded in every cycle, not only when the  survives. It differs only when the plan
             fields are decoded                                          macro's read register changes between the
-                                                                            decode and the placement sums, which needs
-                                                                            a software read of the active bank in those
-                                                                            two cycles.
+                                                                        decode and the placement sums, which needs
+                                                                        a software read of the active bank in those
+                                                                        two cycles.
 110         ``compare_candidate_q`` without its reset                   survives. A start value of 1 would count
-                                                                            detections while the peak detector's clock
-                                                                            is gated. The random start of the
-                                                                            ``reset_core`` run does not show it, and the
-                                                                            core reset in mid-traffic does not fall on a
-                                                                            candidate cycle.
+                                                                        detections while the peak detector's clock
+                                                                        is gated. The random start of the
+                                                                        ``reset_core`` run does not show it, and the
+                                                                        core reset in mid-traffic does not fall on a
+                                                                        candidate cycle.
 ==========  ==========================================================  =============================================
 
 None of the survivors is proved equivalent. A comparison of mutant 13 with the

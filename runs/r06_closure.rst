@@ -93,7 +93,7 @@ v4     v1 with a 160 um channel                                     20       -0.
 v5     v4 with a 340 um gap                                         29       -0.100
 v6     v2 with a 340 um gap                                         48       -0.089
 v7     v4 with the facing edges on the 7.2 um gcell grid            33       +0.085
-v9     v7 with 40% also over the channel and band at the mouths   1616       -0.262
+v9     v7 with 40% also over the channel and band at the mouths    1616      -0.262
 v11    v7 with a 1.5 ns slew limit                                  36       -0.351
 v12    v7 with Metal2 reserved at 0.6 in place of 0.65              29       +0.085
 v13    v7 with a 180 um channel                                    101       -0.015

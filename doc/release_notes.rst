@@ -1,0 +1,58 @@
+=========================
+Godollo-BHS release notes
+=========================
+
+Release 1.0
+===========
+
+Release 1.0 is the full-size ``godollo_bhs`` hard macro on IHP SG13G2, routed
+at 160 MHz at the slow corner, with the views that chip integration needs. It
+is **not signed off**: the whole sign-off run of the release (run R07) ends in
+SIGNOFF OPEN, because the testbench's ticks run measures a hop latency of 9
+cycles against the limit of 5, and sign-off's bench, gate-level simulation,
+coverage and mutant checks stand open on that run. Every other check passed.
+
+Contents
+--------
+
+- RTL of the burst acquisition and synchronizer, 19 modules, three correlator
+  lanes, eight SRAMs behind wrappers, 94,308 cells and 15,609 flops after
+  synthesis.
+- Constraints for the functional and shift modes.
+- The flow from synthesis through scan, floorplan, power grid, placement, clock
+  trees, routing and an ECO stage to the final DEF, netlist, SPEF and GDS, and
+  ``make handoff``, which writes the GDS, abstract LEF, netlists with and
+  without supply pins, SPEF and Liberty at the slow and the fast corner, the
+  constraints by mode and a manifest.
+- The reference model, its generated test vectors, the testbench of 12 runs,
+  and the project's own checks: four-state reset, scan shift, idle power,
+  equivalence of the final netlist, floorplan targets, routing gate and the
+  hand-off views.
+- The specification, interface, design review, integration notes, verification
+  notes and the run records R01 to R07.
+
+Checked
+-------
+
+The release run R07 ran ``make signoff`` from a clean clone of the release
+commit: the flow from synthesis, the whole sign-off with ``--record``, and the
+project's own checks. Its figures are in the README and in
+``runs/r07_release.rst``. ``signoff run --release`` was not run, because it
+applies only to a run that ends in SIGNOFF PASS.
+
+Not checked or open
+-------------------
+
+- Hop latency: 9 cycles against 5 in the ticks run, where three windows of 3,
+  2 and 4 cycles come in a row. The bound holds while dwells open at least 9
+  cycles apart.
+- Coverage and mutants were not measured by sign-off while the ticks run fails.
+  A copy of the bench with that run's hop bound raised to 9 measured 99.68% of
+  lines, 99.43% of branches, 28 of 30 mutants and 18 of 20 control mutants.
+- Global route ends 4 tracks over the adjusted capacity on 4 gcell edges at
+  one corner of beam state memory 1; detailed routing is clean.
+- Mutant survivors 13 (the output gate's enable held high), 27 (a lane's sign
+  load) and two new predictor survivors are believed unobservable but are not
+  proved.
+- The static IR drop is the block's own, fed at its TopMetal1 pins; the chip's
+  share comes on top.

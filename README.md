@@ -9,33 +9,40 @@ on IHP SG13G2 with eight SRAMs, timed at 160 MHz at the slow corner.
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture shows the final layout of run R05 (commit d2beefd): hop plan
-memories on the north edge, header capture and history on the south edge, the
-beam-state memories as a second south row, and the logic in the middle band.
+The picture shows the final layout of the release run R07 (commit 302407b):
+hop plan memories on the north edge, header capture and history on the south
+edge, the beam-state memories as a second south row with their pins facing
+the middle band, and the logic in the middle band.
 
 ## Status
 
-The design is **not signed off**. The second whole sign-off run (R05) passed
-every check but one: setup at the slow corner in functional mode misses by
-0.023 ns on 2 of 31,525 endpoints. That miss and the project's own open items
-are listed in `signoff/pending`. The RTL is frozen at commit d2beefd.
+Release 1.0 is built from run R07, `make signoff` in a clean clone of commit
+302407b. The block is **not signed off**: the run ends in SIGNOFF OPEN. The
+testbench's ticks run measures a hop latency of 9 cycles against the limit of
+5, where three windows of 3, 2 and 4 cycles come in a row, so sign-off's bench
+and gate-level simulation fail on that run, and its coverage and mutant checks
+cannot measure while it fails. These four rows stand in `signoff/pending`.
+Every other check of the run passed, timing at both corners in both modes
+included. The project's own checks passed on the same layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 6.25 ns, 190 ps uncertainty, 5% OCV | -0.023 ns worst setup (2 endpoints) | R05, d2beefd |
-| Hold, fast corner | 50 ps uncertainty | +0.075 ns | R05, d2beefd |
-| Shift mode | 50 ns | +33.90 ns setup, +0.075 ns hold | R05, d2beefd |
-| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | R05 (bench and gatesim) |
-| Hop latency | at most 5 cycles | 0 cycles, on RTL and both netlists | R05 (bench and gatesim) |
-| Throughput | 2.0 samples per cycle | 2.0 in the workload run | R05 (bench) |
-| Static IR drop | at most 2% per rail | 0.13%, fed over the TopMetal1 pins | R05, d2beefd |
-| Idle power | at most 15% of dwell power | 5.25% (10.0 of 191.4 mW, typical corner, extracted wires) | R05 netlist, own check |
-| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 92,458 cells, 15,266 flops | R05, d2beefd |
-| Outline | 3:2 at 62% starting utilization | core 2404.32 x 1602.72 um at 61.7%, die 2444.64 x 1648.08 um | R01, d2beefd |
-| Scan | 16 chains of at most 1,100 | 15 chains of about 1,012 core flops, 1 of 96 AXI flops, all shifted in simulation | R05, own check |
-| DRC, LVS, antennas, routing | clean | clean | R05, d2beefd |
-| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches | R05 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | R05 |
+| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.275 ns worst setup | R07, 302407b |
+| Hold, fast corner, func and shift | 50 ps uncertainty | +0.114 ns | R07, 302407b |
+| Shift mode | 50 ns | +34.74 ns setup, +0.114 ns hold | R07, 302407b |
+| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | R07 (bench, gatesim) |
+| Hop latency | at most 5 cycles | **9 cycles** in the ticks run, 0 in the other runs, on RTL and both netlists | R07 (bench, gatesim) |
+| Throughput | 2.0 samples per cycle | 2.0 in the workload run | R07 (bench) |
+| Static IR drop | at most 2% per rail | 0.10%, fed over the TopMetal1 pins | R07, 302407b |
+| Idle power | at most 15% of dwell power | 5.61% (10.7 of 191.5 mW, standard cells, typical corner, extracted wires) | R07 layout, own check |
+| Dwell power | none | 234.4 mW, memories and clock tree included (sign-off, typical corner) | R07, 302407b |
+| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,308 cells, 15,609 flops after synthesis | R07, 302407b |
+| Outline | 3:2 at 62% starting utilization; die at most 4,029,000 um2 | core 2404.32 x 1602.72 um (62.9%), die 2444.64 x 1648.08 um (4,028,962 um2) | R07, 302407b |
+| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | R07 layout, own check |
+| DRC, LVS, antennas, routing | clean | clean | R07, 302407b |
+| Global route | no overflow | 4 tracks over on 4 edges, free tracks left | R07, 302407b |
+| Coverage | 90% lines and branches | not measured by sign-off; 99.68% lines, 99.43% branches in a copy with the ticks run's bound at 9 | bench copy |
+| Mutants | 26 of 30, 14 of 20 control | not measured by sign-off; 28 of 30, 18 of 20 in the same copy | bench copy |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check. The IR drop is the block's own with its pins as ideal sources; the
@@ -52,30 +59,43 @@ NumPy. `build/` holds everything that is built.
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make route` | synthesis to detailed routing, with timing and congestion reports |
 | `make final` | the ECO stage, final DEF, netlist, SPEF, GDS and layout picture |
-| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
+| `make signoff` | the whole sign-off run and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` records it) |
+| `make handoff` | the hand-off views of that layout and sign-off run, with their checks and manifest |
+| `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
 | `make vectors` | the reference model's test vectors in `tests/cases/` |
 
 ## Documents
 
 - [Specification](doc/specification.rst): function, arithmetic, pipeline,
-  memories, clocks, resets and the physical plan.
+  memories, clocks, resets, the physical plan, parasitics and margins.
 - [Interface](doc/interface.rst): ports, register map, descriptor and every
   place where requests meet.
+- [Integration notes](doc/integration.rst): views, pins, clocks, port timing,
+  resets, supplies, scan and power for chip integration.
+- [Verification](doc/verification.rst): the testbench's runs, figures and
+  mutant survivors.
 - [Design review](doc/design_review.rst): the faults found in the plan and the
-  tests that cover them.
+  runs that cover them.
+- [Release notes](doc/release_notes.rst): what release 1.0 contains and what
+  was checked.
 - [Runs](runs/runs.rst): the table of flow and sign-off runs and their records.
 
 ## Open items
 
-- Setup at the slow corner: -0.023 ns on two lane paths by sign-off's
-  extraction, where the flow's own reads +0.165 ns (run R05). The ECO stage is
-  to time on sign-off's slow-corner parasitics.
-- The reset X-check on the final netlist finds `scan_out` unknown in functional
-  mode, because twelve chains end on registers that load SRAM read data. The
-  functional outputs are all known.
-- Hand-off views (abstract LEF and Liberty at both corners) are not written
-  yet, and no run has passed, so nothing has been handed over.
-- Mutant survivors keep an output clock gate open, repeat a forwarded value
-  that the prefetch reads anyway, load lane signs early only in windows where
-  detection is suppressed, or invert a mask used only for beam commits. None is
-  proved equivalent.
+- Hop latency: 9 cycles against 5 in the ticks run. One fetch of a plan entry
+  takes 9 cycles, and two held entries cannot keep up with three windows of 3,
+  2 and 4 cycles in a row. The bound holds while dwells open at least 9 cycles
+  apart; no depth of held entries covers every plan. Listed in
+  `signoff/pending`, with the gate-level, coverage and mutant rows it blocks.
+- Global route ends 4 tracks over the adjusted capacity on 4 gcell edges at
+  the north-west corner of beam state memory 1 (162 before the closure work);
+  detailed routing is clean. Listed in `signoff/pending`.
+- The memories' Liberty views give `A_DOUT` a capacitance limit of 6.4e-14 in
+  a 1 pF unit, which no net meets; read as farads it is 0.064 pF, and the
+  largest extracted load on a memory output is 0.011 pF at the slow corner.
+- Mutant survivors 13 (the output gate's enable held high) and 27 (a lane's
+  sign load), and the predictor's 109 and 110, are believed unobservable but
+  are not proved.
+- Sign-off's power (234.4 mW for the dwell) and the project's own check (191.5
+  mW of standard cells) agree on switching power and differ on internal power;
+  the 15% judgement uses the own check, which prices both windows alike.
