@@ -21,7 +21,7 @@ early-signoff: $(BUILD)/detail_place/detail_place.odb
 	signoff run signoff/godollo_bhs.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # global-route overflow, a router violation or negative slack fails unless signoff/pending lists it
-route-gate:
+route-gate: timing_detail_route
 	python3 scripts/route_gate.py --pending signoff/pending $(ROUTE_REPORTS)
 
 # every CI step in order, as .ci/run calls it
