@@ -14,4 +14,5 @@ R03     4ff0c44   ECO                +0.371      0          +0.072    0         
 R04     4ff0c44   whole sign-off     +0.130      0          +0.057    0           0          64.9%       failed structure, crossings, record
 R05     d2beefd   whole sign-off     -0.023      -0.046     +0.075    0           0          65.0%       failed slack only, listed in pending
 R06     a3ce525   partial sign-off   +0.275      0          +0.114    4           0          66.4%       parasitics at sign-off's corners, floorplan for global route
+R07     302407b   whole sign-off     +0.275      0          +0.114    4           0          66.4%       release 1.0, open on the ticks run's hop latency
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================

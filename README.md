@@ -23,7 +23,10 @@ testbench's ticks run measures a hop latency of 9 cycles against the limit of
 and gate-level simulation fail on that run, and its coverage and mutant checks
 cannot measure while it fails. These four rows stand in `signoff/pending`.
 Every other check of the run passed, timing at both corners in both modes
-included. The project's own checks passed on the same layout.
+included. The project's own checks (equivalence, four-state reset, scan
+shift, idle power, floorplan targets and routing gate) passed on the same
+layout, once the routing gate built the timing logs that it reads (R07
+record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
