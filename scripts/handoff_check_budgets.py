@@ -19,19 +19,9 @@ import re
 import sys
 import tomllib
 
-from handoff_readers import ViewError, cell_pins, lookup, read_liberty_cell, table, templates_of
+from handoff_readers import Tally, ViewError, cell_pins, lookup, read_liberty_cell, table, templates_of
 
-failures = []
-passes = 0
-
-
-def check(condition, message):
-    global passes
-    print(("ok    " if condition else "FAIL  ") + message)
-    if condition:
-        passes += 1
-    else:
-        failures.append(message)
+check = Tally()
 
 
 def matches(names, port):
@@ -237,8 +227,7 @@ def main():
     if no_hold:
         print(f"note  {view}: no hold budget for {', '.join(sorted(no_hold))}, which the constraints exempt from hold")
 
-    print(f"handoff_budgets: {passes} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    return check.summary("handoff_budgets")
 
 
 if __name__ == "__main__":

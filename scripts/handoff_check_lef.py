@@ -6,22 +6,12 @@ import fnmatch
 import sys
 import tomllib
 
-from handoff_readers import ViewError, def_header, def_pins, def_sections, read_abstract, read_ports
+from handoff_readers import Tally, ViewError, def_header, def_pins, def_sections, read_abstract, read_ports
 
 TOLERANCE = 0.001
 DIRECTIONS = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}
 
-failures = []
-passes = 0
-
-
-def check(condition, message):
-    global passes
-    print(("ok    " if condition else "FAIL  ") + message)
-    if condition:
-        passes += 1
-    else:
-        failures.append(message)
+check = Tally()
 
 
 def same_shapes(first, second):
@@ -129,8 +119,7 @@ def main():
     check(not hidden, f"no obstruction on {arguments.supply_layer} overlaps a supply pin"
           + (f"; {len(hidden)} do" if hidden else ""))
 
-    print(f"handoff_lef: {passes} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    return check.summary("handoff_lef")
 
 
 if __name__ == "__main__":

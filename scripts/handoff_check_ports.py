@@ -4,19 +4,9 @@
 import argparse
 import sys
 
-from handoff_readers import ViewError, cell_pins, read_liberty_cell, read_ports
+from handoff_readers import Tally, ViewError, cell_pins, read_liberty_cell, read_ports
 
-failures = []
-passes = 0
-
-
-def check(condition, message):
-    global passes
-    print(("ok    " if condition else "FAIL  ") + message)
-    if condition:
-        passes += 1
-    else:
-        failures.append(message)
+check = Tally()
 
 
 def listing(names, limit=6):
@@ -59,8 +49,7 @@ def main():
     others = set(related) - set(arguments.clocks)
     check(not others, f"{name}: no arc is related to another pin" + (f"; {listing(others)}" if others else ""))
 
-    print(f"handoff_ports: {passes} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    return check.summary("handoff_ports")
 
 
 if __name__ == "__main__":

@@ -411,3 +411,22 @@ def lookup(index_1, index_2, rows, first, second):
 
 def templates_of(library):
     return {group.names[0]: group for group in library.find("lu_table_template")}
+
+
+class Tally:
+    """Prints each check as ok or FAIL and counts them."""
+
+    def __init__(self):
+        self.passes = 0
+        self.failures = []
+
+    def __call__(self, condition, message):
+        print(("ok    " if condition else "FAIL  ") + message)
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+
+    def summary(self, name):
+        print(f"{name}: {self.passes} passed, {len(self.failures)} failed")
+        return 1 if self.failures else 0
