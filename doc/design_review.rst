@@ -6,7 +6,7 @@ Before design work the plan was read against the requirements alone, and each
 fault below was kept only where a failing case could show it. The plan was then
 fixed, and the specification carries each fix.
 A second reading of the plan and the requirements gave six more cases, entered
-below as SR-1 to SR-6. SR-7 was found by the testbench after the RTL freeze.
+below as SR-1 to SR-6. SR-7 and SR-8 were found by the testbench after the RTL freeze.
 The last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
@@ -105,4 +105,9 @@ SR-7   The hop latency counted from the plan's opening reached 6   serious   The
        and was ready 8 cycles later. An entry 0 fetched when its             released. An entry 0 fetched when its tick acts
        tick acted opened at count 10, 8 cycles late.                         is skipped as a plan error when its window would
                                                                              open before count 8.
+SR-8   With SR-7, three windows of 3, 2 and 4 cycles in a row      serious   A window that would stay open for fewer than 96     ``ticks`` (the three entries are skipped,
+       (entries with one start, each cut short by the window                 cycles, too short to hold a header, is skipped as   hop latency from the plan's opening at
+       before) outran the two held entries, since one fetch                  a plan error, as an entry shorter than 96 cycles    every hop)
+       takes 9 cycles. The dwell after them was in force 9                   already was. Dwells then open at least 96 cycles
+       cycles after its opening.                                             apart, and the next entry is ready in time.
 =====  ==========================================================  ========  ==================================================  ==========================================

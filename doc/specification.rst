@@ -218,8 +218,8 @@ carries the new beam's gain and carrier. The testbench maps the first
 ``out_data`` sample of a dwell back six cycles to its ``in_data`` cycle. Gain
 and carrier switch at the design's hop event, which is the opening itself while
 the entry is ready in time, so the latency is then 0 of the 5 cycles allowed.
-Where entries fall due faster than one fetch in 9 cycles, the hop event waits
-for the entry (see `Hop plan entries`_), and the ticks run measures 9 cycles.
+Every dwell stays open for at least 96 cycles, so the entry after it is
+ready in time except after the plan errors named in `Hop plan entries`_.
 
 Dwell predictor
 ===============
@@ -262,8 +262,8 @@ last cycle is the one before count start + tau + length. An open window always
 continues to its end, across a tick too. The dwell cycle n counts from 0 at h.
 
 The predictor holds up to two fetched entries, each with its own shadow
-registers in the beam-state unit, so that a short window does not delay the
-dwell after it. Entries are fetched one at a time, in plan order. The fetch of
+registers in the beam-state unit, so that the entry after a dwell is fetched
+while the dwell waits to open. Entries are fetched one at a time, in plan order. The fetch of
 entry k + 1 begins in cycle F, the later of the cycle after entry k is ready and
 the cycle after entry k - 1 is released, where an entry is released by its hop
 event or its skip. The first fetch after a tick or after ``ENABLE`` rises begins
@@ -273,15 +273,14 @@ when a retention pass uses that cycle, in F + 4, and the entry is ready in
 cycle F + 8. With the entry ahead of it ready in time, a dwell therefore opens
 at its guarded start or at the end of the previous window, whichever is later.
 
-One fetch takes 9 cycles, so the entries are ready in time, and the hop latency
-stays within its bound, while each dwell opens at least 9 cycles after the one
-before it: an entry is then fetched no later than 9 cycles after the entry
-before it, and no later than the cycle after the one two before it hops. A plan
-whose entries fall due faster, such as several entries with one start whose
-windows cut each other short, outruns the two held entries. Three windows of 3,
-2 and 4 cycles in a row delay the dwell after them by 9 cycles (the testbench's
-ticks run, an open item). No depth of held entries removes this for every plan,
-because an entry must be fetched before its window, or its skip, is known.
+A dwell stays open for at least 96 cycles (see the skip rules below), and one
+fetch takes 9. The entry after a dwell is fetched by the cycle after the dwell's
+hop event and is ready in time. Each entry skipped after a dwell costs 9
+cycles more, so the hop latency stays within its bound for every dwell that
+follows at most ten skipped entries in a row. The bound is not kept after more
+skipped entries in a row, or after a skipped entry 0 that was fetched when its
+tick acted, whose successor is ready at count 19. Both are plan errors, and no
+depth of held entries covers every such plan.
 
 Entry 0 of a superframe that is fetched only when its tick acts (after the
 first tick since ``ENABLE`` rose, or after a tick that came while entries of the
@@ -296,7 +295,13 @@ tick. With ``SF_LENGTH`` zero it waits for the tick.
 
 An entry is skipped, flagged as ``PLAN_ERROR`` and counted when its length is
 below 96 cycles, its start is below that of the entry before it in the same
-superframe, or its window would close before it could open. A skipped entry
+superframe, or its window would stay open for fewer than 96 cycles, too short
+to hold a header. The last is tested in each cycle c from the one in which the
+entry is ready (for an entry that waits for its tick, from the cycle in which
+the tick acts) until it opens. It is skipped in the first such cycle in which
+fewer than 96 cycles of its window would remain from the later of c and the end
+of the window still open (the first cycle after that window's last). A window
+cut short by the one before it is therefore not opened. A skipped entry
 uses its 8 fetch cycles, and the next entry is then fetched.
 
 At a tick (real or flywheel):
@@ -334,11 +339,12 @@ both follow.
   skipped.
 - The plan is read in cycle F, the prefetch is asked for in F + 2, and
   ``GUARD`` and ``SF_LENGTH`` are taken for the entry in F + 2.
-- Length and order are checked in F + 8. An entry whose window would close
-  before it opens is skipped in the first cycle from F + 8 in which it has not
-  opened and the count has reached its end, even while the previous window is
-  still open. The rule for an entry 0 fetched when its tick acts is checked in
-  F + 8 as well.
+- Length and order are checked in F + 8. An entry whose window would stay open
+  for fewer than 96 cycles is skipped in the first cycle from F + 8 in which it
+  has not opened and the rule holds, even while the previous window is still
+  open. While that window is open the later of c and its end is its end, so the
+  entry is then skipped at once or not before that window closes. The rule for
+  an entry 0 fetched when its tick acts is checked in F + 8 as well.
 - Entries fetched after the last entry and before the tick belong to the next
   superframe. If that list also ends before the tick, the predictor waits and
   fetches entry 0 again when the tick acts.
