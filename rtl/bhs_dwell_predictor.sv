@@ -66,6 +66,19 @@ module bhs_dwell_predictor
     return partial + carry;
   endfunction
 
+  function automatic logic [WIDE-1:0] carry_save_sum4(
+    input logic [WIDE-1:0] first,
+    input logic [WIDE-1:0] second,
+    input logic [WIDE-1:0] third,
+    input logic [WIDE-1:0] fourth
+  );
+    logic [WIDE-1:0] partial;
+    logic [WIDE-1:0] carry;
+    partial = first ^ second ^ third;
+    carry   = {(first[WIDE-2:0] & second[WIDE-2:0]) | (first[WIDE-2:0] & third[WIDE-2:0]) | (second[WIDE-2:0] & third[WIDE-2:0]), 1'b0};
+    return carry_save_sum(partial, carry, fourth);
+  endfunction
+
   function automatic logic [15:0] saturate_offset(input logic [WIDE-1:0] value);
     logic positive_overflow;
     logic negative_overflow;
@@ -88,6 +101,7 @@ module bhs_dwell_predictor
   logic        armed_q;
   logic        flywheel_ready_q;
   logic [23:0] next_count_q;
+  logic [24:0] short_count_q;
   logic        tick_act;
   logic        flywheel;
   logic        early;
@@ -110,6 +124,7 @@ module bhs_dwell_predictor
       armed_q          <= 1'b0;
       flywheel_ready_q <= 1'b0;
       next_count_q     <= COUNT_TOP;
+      short_count_q    <= 25'(COUNT_TOP) + 25'(MIN_DWELL_CYCLES - 1);
     end else begin
       tick_q           <= sf_tick;
       count_q          <= count_now;
@@ -117,9 +132,11 @@ module bhs_dwell_predictor
       armed_q          <= armed_q | tick_q;
       flywheel_ready_q <= (armed_q | tick_q) & (sf_length != 24'd0) & (count_after >= {1'b0, sf_length});
       if (tick_act) begin
-        next_count_q <= 24'd3;
+        next_count_q  <= 24'd3;
+        short_count_q <= 25'd3 + 25'(MIN_DWELL_CYCLES - 1);
       end else if (next_count_q != COUNT_TOP) begin
-        next_count_q <= next_count_q + 24'd1;
+        next_count_q  <= next_count_q + 24'd1;
+        short_count_q <= short_count_q + 25'd1;
       end
     end
   end
@@ -266,7 +283,6 @@ module bhs_dwell_predictor
   logic [WIDE-1:0] early_sum;
   logic [WIDE-1:0] close_sum;
   logic            open_reached;
-  logic            close_reached;
 
   assign head_timing     = head_q ? shadow_timing_1 : shadow_timing_0;
   assign count_wide      = WIDE'(next_count_q);
@@ -280,7 +296,6 @@ module bhs_dwell_predictor
   assign early_sum       = early_open_q + ~timing_wide;
   assign close_sum       = tick_act ? close_tick_sum : close_run_sum;
   assign open_reached    = tick_act ? ~open_tick_sum[WIDE-1] : ~open_run_sum[WIDE-1];
-  assign close_reached   = ~close_sum[WIDE-1];
 
   // hop and skip decisions of the head for the next cycle
   // an entry 0 fetched when its tick acts is at age 7 with count 10 next,
@@ -298,6 +313,22 @@ module bhs_dwell_predictor
   logic        released;
   logic        open_next;
 
+  // skip a window left shorter than a dwell by the one still open
+  // short_count_q is the next count plus MIN_DWELL_CYCLES - 1, and the next
+  // count plus remaining_q is the later of the next cycle and the close of
+  // the open window
+  logic [WIDE-1:0] short_count_wide;
+  logic [WIDE-1:0] remaining_wide;
+  logic [WIDE-1:0] short_run_sum;
+  logic [WIDE-1:0] short_tick_sum;
+  logic            too_short;
+
+  assign short_count_wide = WIDE'(short_count_q);
+  assign remaining_wide   = WIDE'(remaining_q);
+  assign short_run_sum    = carry_save_sum4(short_count_wide, close_run_q[head_q], ~timing_wide, remaining_wide);
+  assign short_tick_sum   = carry_save_sum4(close_tick_q[head_q], ~timing_wide, remaining_wide, WIDE'(MIN_DWELL_CYCLES - 1));
+  assign too_short        = tick_act ? ~short_tick_sum[WIDE-1] : ~short_run_sum[WIDE-1];
+
   assign keep      = enable & ~(tick_act & ~head_next);
   assign keep_tail = enable & ~(tick_act & ~tail_next);
   assign timed     = tick_act | ~slot_hold_q[head_q];
@@ -305,8 +336,8 @@ module bhs_dwell_predictor
   assign ready     = slot_valid_q[head_q] & ripe & keep;
   assign too_early = slot_tick_fetch_q[head_q] & head_is_tail & (fetch_age_q == 4'd7) & ~early_sum[WIDE-1];
   assign refused   = slot_error_q[head_q] | too_early;
-  assign skip_now  = ready & (refused | (timed & close_reached));
-  assign hop_now   = ready & ~refused & timed & ~close_reached & open_reached & (remaining_q == 21'd0);
+  assign skip_now  = ready & (refused | (timed & too_short));
+  assign hop_now   = ready & ~refused & timed & ~too_short & open_reached & (remaining_q == 21'd0);
   assign released  = skip_now | hop_now;
   assign open_next = hop_now | (remaining_q != 21'd0);
 
