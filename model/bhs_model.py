@@ -729,7 +729,10 @@ class Model:
             return None
         base = self.sf_length if fetch.next_superframe else 0
         illumination = base + fetch.start + fetch.shadow["timing"]
-        if self.predictor_count >= illumination + fetch.length:
+
+        # window left from the later of this cycle and the close of the open one
+        remaining = illumination + fetch.length - self.predictor_count - max(self.previous_end - cycle, 0)
+        if remaining < MIN_LENGTH:
             self._plan_error(fetch, cycle)
             return None
         if cycle < self.previous_end:

@@ -289,7 +289,7 @@ def ticks_case():
     rng = np.random.default_rng(33)
     length = 1700
     timing = {1: -172, 2: 23, 3: 0, 4: 0, 5: -12, 6: 31, 7: -6, 8: 3000, 9: 24, 10: 12, 11: -3000, 12: -2700,
-              13: 1300, 14: 1507, 15: 1509, 16: 1513, 17: 1673, 18: 32767, 19: -32768}
+              13: 358, 14: 565, 15: 567, 16: 571, 17: 731, 18: 32767, 19: -32768}
     beams = {
         1: make_beam(rng, 1, 340.0, 250, 1080),
         2: make_beam(rng, 2, 300.0, -500, 1240),
@@ -326,9 +326,12 @@ def ticks_case():
     # The second plan runs one long superframe, with SF_LENGTH at 0, which holds a window past count 8192, one
     # past count 32768 and one past count 65536. Beam 18's burst comes 10 cycles after its stored timing of
     # 32767, the largest, so its timing estimate saturates high.
-    # Beams 14, 15 and 16 have windows of 3, 2 and 4 cycles back to back, each cut short by the window before
-    # it, so their entries fall due faster than one fetch in 9 cycles. The header of beam 13 puts its pass's
-    # record read on the read cycle of one of their prefetches. The short dwells carry noise.
+    # Beam 13 opens as beam 7 closes. Beams 14, 15 and 16 would have windows of 3, 2 and 4 cycles back to back,
+    # each cut short by the window before it, so they are skipped as soon as beam 13 opens, and beam 17 opens
+    # after them in time. The header of beam 7 puts its pass's record read on the read cycle of one of their
+    # prefetches.
+    # Beam 4 is cut to exactly 96 cycles by beam 3 and opens. The ten entries after it are cut to 95 cycles or
+    # fewer and are skipped in a row, and beam 3 then opens as beam 4 closes.
     swapped = [
         bhs.plan_entry(20, 300, 6),
         bhs.plan_entry(100, 150, 7),
@@ -338,6 +341,10 @@ def ticks_case():
         bhs.plan_entry(700, 96, 15),
         bhs.plan_entry(700, 96, 16),
         bhs.plan_entry(700, 260, 17),
+        bhs.plan_entry(2100, 400, 3),
+        bhs.plan_entry(2200, 396, 4),
+    ] + [bhs.plan_entry(2200, 491 - 10 * number, 3) for number in range(10)] + [
+        bhs.plan_entry(2600, 300, 3),
         bhs.plan_entry(5000, 664, 8),
         bhs.plan_entry(33000, 400, 9),
         bhs.plan_entry(33000, 300, 18, last=True),
@@ -404,7 +411,7 @@ def ticks_case():
     stimulus.tick[:] = tick
     for hop, end, beam, offset in preliminary_windows(config, cycles, stimulus.tick, writes=all_writes):
         lit = hop + offset
-        if beam == 13:
+        if beam == 7 and offset >= 0:
             stimulus.illuminate(beams[beam], lit, end, [113])
         elif beam == 18:
             stimulus.illuminate(beams[beam], lit + 10, end, [0])
@@ -413,8 +420,8 @@ def ticks_case():
         elif offset >= 0 and end - lit >= 200:
             stimulus.illuminate(beams[beam], lit, end, [0])
     return Case(name="ticks", cycles=cycles, config=config, stimulus=stimulus, writes=all_writes,
-                checks=register_checks() + sum((beam_checks(b) for b in (1, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 17, 18, 19)),
-                                               [])
+                checks=register_checks()
+                + sum((beam_checks(b) for b in (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 17, 18, 19)), [])
                 + [bhs.PLAN_WINDOW[0] + 4 * w for w in range(10)]
                 + [bhs.PLAN_WINDOW[1] + 4 * w for w in range(6)])
 
