@@ -35,10 +35,12 @@ Run                         Drives                                          Chec
                             up to -3,000                                    missed capture
 ``ticks``                   ticks on time, early, missing and late, a       plan errors and their count, bank swaps,
                             superframe of 66,200 cycles with SF_LENGTH at   windows across a tick, ticks during a fetch of
-                            0, short and out-of-order entries, windows of   the next superframe, both saturations of the
-                            3, 2 and 4 cycles back to back with a           timing estimate, the wait for the tick when a
-                            retention pass on one of their prefetch reads,  list ends twice
-                            a one-entry plan lit just after each tick
+                            0, short and out-of-order entries, three        the next superframe, both saturations of the
+                            entries cut to 3, 2 and 4 cycles with a         timing estimate, the wait for the tick when a
+                            retention pass on one of their prefetch reads,  list ends twice, the 96-cycle skip rule at its
+                            a window cut to exactly 96 cycles and one to    boundary, the hop bound after ten skipped
+                            95, ten entries skipped in a row, a one-entry   entries in a row
+                            plan lit just after each tick
 ``desc_hold``               eight headers in one dwell with ``desc_ready``  descriptor hold, FIFO overflow and its drop,
                             low for 2,200 cycles                            sequence numbers
 ``loop``                    six superframes of three beams, one beam's      convergence of stored timing and carrier, a
@@ -78,18 +80,21 @@ Figures
 FIGURE line                  Limit                 Measured    Runs
 ===========================  ====================  ==========  ===============================================
 ``header_latency_cycles``    at most 9             7           every streamed run
-``hop_latency_cycles``       at most 5             9           ``ticks``, 0 in every other run
+``hop_latency_cycles``       at most 5             1           ``ticks``, 0 in every other run
 ``samples_per_cycle``        2.0                   2.0         ``workload``
 ``dwell_start_ns`` and       marks for the power   2,425 and   ``workload``
 ``dwell_end_ns``             check                 24,075
 ``dark_start_ns`` and        marks for the power   24,700 and  ``workload``
 ``dark_end_ns``              check                 43,450
 ``cycles``                   none                  5,059 to    every run
-                                                   86,633
+                                                   86,825
 ===========================  ====================  ==========  ===============================================
 
-The twelve runs take 7.4 s together in the simulator, against a budget of
-40 s.
+The figures are from the sign-off run of 2026-12-24 on commit cdd6aca, in
+which all twelve runs pass. The runs take 6.8 s together in the simulator,
+against a budget of 40 s. The 1 cycle of ``ticks`` is at hop 4, the entry 0
+of the superframe that the early tick of cycle 2,816 starts, which opens in
+the cycle after that tick acts.
 
 Latency definitions
 -------------------
@@ -128,19 +133,19 @@ cycles of the sustained dwell, mapped back by the stream delay.
 Open misses
 -----------
 
-The ``ticks`` run fails on the hop bound in one scenario, which the RTL produces
-as the specification describes it.
+No run misses a bound. Windows of 3, 2 and 4 cycles back to back (beams 14 to
+16 in ``ticks``) used to delay the dwell after them (beam 17) by 9 cycles,
+because the predictor fetches one entry in 9 cycles. A window that would stay
+open for fewer than 96 cycles is now skipped as a plan error, so the three
+entries are skipped as soon as beam 13 opens and beam 17 opens with a latency
+of 0.
 
-===============================  ========  ====================================================
-Scenario                         Latency   Cause
-===============================  ========  ====================================================
-windows of 3, 2 and 4 cycles     9         The predictor holds two entries but fetches one
-back to back (beams 14 to 16),             entry in 9 cycles (ready in F + 8, the next fetch
-then a dwell due at the end of             from F + 9). The entry of the 4-cycle window is
-the 4-cycle window (hop 18,                ready only after that window's end, so it is
-beam 17, opening at cycle                  skipped as a plan error, and the entry after it is
-10,265)                                    ready 9 cycles after its opening.
-===============================  ========  ====================================================
+The same run cuts the window of beam 4 to exactly 96 cycles, which opens, and
+the window of the next entry to 95 cycles, which is skipped. Ten entries are
+skipped in a row after that dwell, and the dwell after them opens at the end
+of the 96-cycle window. Its entry is ready 6 cycles before that opening, so the
+bound that the specification states for at most ten skipped entries in a row
+holds at its limit. No run builds a plan with more skipped entries in a row.
 
 An entry 0 that is fetched when its tick acts and is due before count 8 is
 skipped as a plan error, as the specification requires. The ``ticks`` run has
@@ -151,10 +156,10 @@ PLAN_ERROR_COUNT and not in the hop figure.
 Coverage
 ========
 
-Sign-off measures neither coverage nor mutants while a run fails, so both were
-measured on a copy of the runs in which the ``ticks`` run has ``+hop_bound=9``.
-The twelve runs reach 99.7% of the RTL's lines (1,536 of 1,541) and 99.4% of its
-branches (697 of 701). The uncovered points are:
+Coverage and mutants were measured by the sign-off run of 2026-12-24 on commit
+736793e, with every run at its own bounds. The twelve runs reach 99.7% of the
+RTL's lines (1,546 of 1,551, bar 90%) and 99.4% of its branches (699 of 703,
+bar 90%). The uncovered points are:
 
 - the saturation of the output branch's gain product (``bhs_front_end``), which
   no 10-bit sample and 12-bit gain can reach;
@@ -168,8 +173,8 @@ Mutants
 =======
 
 Sign-off draws 30 mutants over the RTL and 20 more in its control logic, and a
-mutant is caught when a run fails or hangs. The runs catch 28 of 30 (93%, bar
-85%) and 18 of 20 control mutants (90%, bar 70%). Sign-off proved one mutant of
+mutant is caught when a run fails or hangs. The runs catch 28 of 30 (bar 26)
+and 18 of 20 control mutants (bar 14). Sign-off proved one mutant of
 each draw equivalent and set one more aside as a change of idle memory pins,
 and drew others in their place.
 
@@ -210,6 +215,8 @@ Not checked
 
 - Timing, clock-domain crossings and glitches, which sign-off checks on the
   netlists.
+- The ``ticks`` run on both netlists since the predictor's 96-cycle skip rule.
+  The gate-level runs have not been repeated with the regenerated vectors.
 - Scan shifting, checked by its own testbench.
 - Whether a write to the bank that is to become active, made after entry 0 of
   the next superframe was fetched from it, is seen by that superframe, which
