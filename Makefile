@@ -57,7 +57,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_ROWS CORE_SITES CORE_MARGIN SITE TRACK_PITCH_X TRACK_PITCH_Y SCAN_TWINS))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/floorplan.odb,,SCAN_TWINS CLOCK_GATE_CELL))
-$(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO CHANNEL_WIDTH BEAM_STATE_GAP GAP_CORRIDOR GAP_DENSITY GCELL_SIZE BEAM_STATE_ORIENT))
+$(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO CHANNEL_WIDTH BEAM_STATE_GAP GAP_CORRIDOR GAP_DENSITY MOUTH_WIDTH MOUTH_DEPTH GCELL_SIZE BEAM_STATE_ORIENT))
 $(eval $(call layout_stage,pins,$(BUILD)/macros/macros.odb,,MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
 $(eval $(call layout_stage,grid,$(BUILD)/pins/pins.odb,,))
 $(eval $(call layout_stage,global_place,$(BUILD)/grid/grid.odb,$(FUNC_SDC) flow/parasitics.tcl $(ESTIMATE_HOOK), \

@@ -675,7 +675,10 @@ kept free of cells, and the placer fills the rest of the gap to a density of
 40% at most. With the pins facing the channel, the data of the beam state
 memories crossed the gap to the prefetch, the retention loop and the core
 registers in the middle band, and global route overflowed at the gap's corners
-(run R06 record).
+(run R06 record). The corner of the gap's north mouth and the east memory's pin
+edge, from the east strip to 100 um past the memory's west edge and 86.4 um (12
+gcells) deep above its halo, is filled to the same 40%, because the gap's wires
+turn east there and left a few edges one track short (run R08 record).
 
 Clock structure and power
 -------------------------

@@ -46,6 +46,9 @@ export CHANNEL_WIDTH := 160
 export BEAM_STATE_GAP := 300
 export GAP_CORRIDOR := 50
 export GAP_DENSITY := 40
+# the corner of the gap's north mouth and the east memory's pin edge, filled to GAP_DENSITY: 12 gcells deep
+export MOUTH_WIDTH := 100
+export MOUTH_DEPTH := 86.4
 # the beam state memories' pins face the middle band, where the prefetch, the retention loop and software
 # use their data; facing the channel, their wires crowded the gap's corners
 export BEAM_STATE_ORIENT := MX

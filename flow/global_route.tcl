@@ -47,7 +47,13 @@ check_placement
 set_global_routing_layer_adjustment Metal2 $env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $env(ADJUST_UPPER)
+file delete -force $env(OUT_DIR)/congestion.rpt
 global_route -congestion_report_file $env(OUT_DIR)/congestion.rpt
+
+# the router writes the report only when an edge is over its capacity, and the routing gate needs one
+if {![file exists $env(OUT_DIR)/congestion.rpt]} {
+    close [open $env(OUT_DIR)/congestion.rpt w]
+}
 
 # antennas
 repair_antennas $env(ANTENNA_CELL)

@@ -89,6 +89,13 @@ set between [odb::dbBlockage_create $block [expr {[$west xMax] + $margin + $corr
     [expr {[$west yMin] - $margin}] [expr {[$east xMin] - $margin - $corridor}] [expr {[$west yMax] + $margin}]]
 $between setMaxDensity $env(GAP_DENSITY)
 
+# the gap's wires turn east out of its north mouth over the west end of the east memory's pin edge, where
+# the middle band's cells left them one track short on a few edges, so that corner is filled to the
+# gap's density too
+set mouth [odb::dbBlockage_create $block [expr {[$east xMin] - $margin - $corridor}] [expr {[$east yMax] + $margin}] \
+    [expr {[$east xMin] + round($env(MOUTH_WIDTH) * $dbu)}] [expr {[$east yMax] + $margin + round($env(MOUTH_DEPTH) * $dbu)}]]
+$mouth setMaxDensity $env(GAP_DENSITY)
+
 # keep-outs: no rows under the macros or in their halo, and a placement blockage over both. Rows stop one
 # site short of the halo, so that no cell abuts it.
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
