@@ -79,6 +79,20 @@ module bhs_dwell_predictor
     return carry_save_sum(partial, carry, fourth);
   endfunction
 
+  function automatic logic [WIDE-1:0] carry_save_sum5(
+    input logic [WIDE-1:0] first,
+    input logic [WIDE-1:0] second,
+    input logic [WIDE-1:0] third,
+    input logic [WIDE-1:0] fourth,
+    input logic [WIDE-1:0] fifth
+  );
+    logic [WIDE-1:0] partial;
+    logic [WIDE-1:0] carry;
+    partial = first ^ second ^ third;
+    carry   = {(first[WIDE-2:0] & second[WIDE-2:0]) | (first[WIDE-2:0] & third[WIDE-2:0]) | (second[WIDE-2:0] & third[WIDE-2:0]), 1'b0};
+    return carry_save_sum4(partial, carry, fourth, fifth);
+  endfunction
+
   function automatic logic [15:0] saturate_offset(input logic [WIDE-1:0] value);
     logic positive_overflow;
     logic negative_overflow;
@@ -101,7 +115,6 @@ module bhs_dwell_predictor
   logic        armed_q;
   logic        flywheel_ready_q;
   logic [23:0] next_count_q;
-  logic [24:0] short_count_q;
   logic        tick_act;
   logic        flywheel;
   logic        early;
@@ -124,7 +137,6 @@ module bhs_dwell_predictor
       armed_q          <= 1'b0;
       flywheel_ready_q <= 1'b0;
       next_count_q     <= COUNT_TOP;
-      short_count_q    <= 25'(COUNT_TOP) + 25'(MIN_DWELL_CYCLES - 1);
     end else begin
       tick_q           <= sf_tick;
       count_q          <= count_now;
@@ -132,11 +144,9 @@ module bhs_dwell_predictor
       armed_q          <= armed_q | tick_q;
       flywheel_ready_q <= (armed_q | tick_q) & (sf_length != 24'd0) & (count_after >= {1'b0, sf_length});
       if (tick_act) begin
-        next_count_q  <= 24'd3;
-        short_count_q <= 25'd3 + 25'(MIN_DWELL_CYCLES - 1);
+        next_count_q <= 24'd3;
       end else if (next_count_q != COUNT_TOP) begin
-        next_count_q  <= next_count_q + 24'd1;
-        short_count_q <= short_count_q + 25'd1;
+        next_count_q <= next_count_q + 24'd1;
       end
     end
   end
@@ -314,20 +324,19 @@ module bhs_dwell_predictor
   logic        open_next;
 
   // skip a window left shorter than a dwell by the one still open
-  // short_count_q is the next count plus MIN_DWELL_CYCLES - 1, and the next
-  // count plus remaining_q is the later of the next cycle and the close of
-  // the open window
+  // the next count plus remaining_q is the later of the next cycle and the
+  // close of the open window; at a tick the count is in the close form
   logic [WIDE-1:0] short_count_wide;
+  logic [WIDE-1:0] short_close;
   logic [WIDE-1:0] remaining_wide;
-  logic [WIDE-1:0] short_run_sum;
-  logic [WIDE-1:0] short_tick_sum;
+  logic [WIDE-1:0] short_sum;
   logic            too_short;
 
-  assign short_count_wide = WIDE'(short_count_q);
+  assign short_count_wide = tick_act ? '0 : count_wide;
+  assign short_close      = tick_act ? close_tick_q[head_q] : close_run_q[head_q];
   assign remaining_wide   = WIDE'(remaining_q);
-  assign short_run_sum    = carry_save_sum4(short_count_wide, close_run_q[head_q], ~timing_wide, remaining_wide);
-  assign short_tick_sum   = carry_save_sum4(close_tick_q[head_q], ~timing_wide, remaining_wide, WIDE'(MIN_DWELL_CYCLES - 1));
-  assign too_short        = tick_act ? ~short_tick_sum[WIDE-1] : ~short_run_sum[WIDE-1];
+  assign short_sum        = carry_save_sum5(short_count_wide, short_close, WIDE'(MIN_DWELL_CYCLES - 1), ~timing_wide, remaining_wide);
+  assign too_short        = ~short_sum[WIDE-1];
 
   assign keep      = enable & ~(tick_act & ~head_next);
   assign keep_tail = enable & ~(tick_act & ~tail_next);
