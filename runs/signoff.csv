@@ -7,16 +7,16 @@ godollo_bhs,bench_dwell_start_ns,2425
 godollo_bhs,bench_header_latency_cycles,7
 godollo_bhs,bench_hop_latency_cycles,0
 godollo_bhs,bench_samples_per_cycle,2
-godollo_bhs,cell_area_um2,1.94355e+06
+godollo_bhs,cell_area_um2,1.94997e+06
 godollo_bhs,core_area_um2,3.85345e+06
 godollo_bhs,die_area_um2,4.02896e+06
 godollo_bhs,excepted_endpoints,12
 godollo_bhs,exceptions,8
-godollo_bhs,hold_slack_ns,0.113693
+godollo_bhs,hold_slack_ns,0.117767
 godollo_bhs,max_delays_ns,18.75
 godollo_bhs,period_ns,6.25
-godollo_bhs,power_mw,234.401
-godollo_bhs,setup_slack_ns,0.274585
-godollo_bhs,synth_cells,94308
+godollo_bhs,power_mw,234.835
+godollo_bhs,setup_slack_ns,0.243211
+godollo_bhs,synth_cells,94892
 godollo_bhs,timed_endpoints,95353
-godollo_bhs,wire_length_um,4.73286e+06
+godollo_bhs,wire_length_um,4.89314e+06
