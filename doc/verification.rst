@@ -91,7 +91,9 @@ FIGURE line                  Limit                 Measured    Runs
 ===========================  ====================  ==========  ===============================================
 
 The figures are from the sign-off run of 2026-12-24 on commit cdd6aca, in
-which all twelve runs pass. The runs take 6.8 s together in the simulator,
+which all twelve runs pass, and agree with those of the release run R09
+(commit 1fd554f), whose gate-level simulation passed every run on both
+netlists (24 of 24) with the same FIGURE lines. The runs take 6.8 s together in the simulator,
 against a budget of 40 s. The 1 cycle of ``ticks`` is at hop 4, the entry 0
 of the superframe that the early tick of cycle 2,816 starts, which opens in
 the cycle after that tick acts.
@@ -157,7 +159,8 @@ Coverage
 ========
 
 Coverage and mutants were measured by the sign-off run of 2026-12-24 on commit
-736793e, with every run at its own bounds. The twelve runs reach 99.7% of the
+736793e, with every run at its own bounds, and again in R09 with the same
+figures. The twelve runs reach 99.7% of the
 RTL's lines (1,546 of 1,551, bar 90%) and 99.4% of its branches (699 of 703,
 bar 90%). The uncovered points are:
 
@@ -215,8 +218,6 @@ Not checked
 
 - Timing, clock-domain crossings and glitches, which sign-off checks on the
   netlists.
-- The ``ticks`` run on both netlists since the predictor's 96-cycle skip rule.
-  The gate-level runs have not been repeated with the regenerated vectors.
 - Scan shifting, checked by its own testbench.
 - Whether a write to the bank that is to become active, made after entry 0 of
   the next superframe was fetched from it, is seen by that superframe, which

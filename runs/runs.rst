@@ -15,4 +15,6 @@ R04     4ff0c44   whole sign-off     +0.130      0          +0.057    0         
 R05     d2beefd   whole sign-off     -0.023      -0.046     +0.075    0           0          65.0%       failed slack only, listed in pending
 R06     a3ce525   partial sign-off   +0.275      0          +0.114    4           0          66.4%       parasitics at sign-off's corners, floorplan for global route
 R07     302407b   whole sign-off     +0.275      0          +0.114    4           0          66.4%       release 1.0, open on the ticks run's hop latency
+R08     0383dd7   whole sign-off     +0.277      0          +0.093    0           0          66.7%       PASS; own checks: utilization 63.12%
+R09     1fd554f   whole sign-off     +0.243      0          +0.118    2           0          66.5%       release 1.1, SIGNOFF PASS
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================
