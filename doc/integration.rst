@@ -8,8 +8,8 @@ supplies are vertical TopMetal1 stripes, and TopMetal2 is left to the chip. The
 ports and their function are given in the interface specification. This
 document gives what the chip needs to place, connect, time and test the macro.
 
-Every figure comes from release 1.0, the whole sign-off run R07 of commit
-302407b and the hand-off views built from it.
+Every figure comes from release 1.1, the whole sign-off run R09 of commit
+1fd554f, which ended in SIGNOFF PASS, and the hand-off views built from it.
 
 Views
 =====
@@ -99,8 +99,8 @@ database with parasitics, in a session with one corner alone.
 Corner             core_clk    axi_clk     core_clk registers, range,     Source
                                            derates included
 =================  ==========  ==========  =============================  ================
-slow_1p08V_125C    1.733 ns    1.749 ns    0.463-1.938 ns                 R07
-fast_1p32V_m40C    0.794 ns    0.714 ns    0.242-0.912 ns                 R07
+slow_1p08V_125C    1.766 ns    1.757 ns    0.454-1.946 ns                 R09
+fast_1p32V_m40C    0.815 ns    0.726 ns    0.235-0.916 ns                 R09
 =================  ==========  ==========  =============================  ================
 
 The earliest ``core_clk`` register is the dwell enable register, which is
@@ -119,11 +119,11 @@ uncertainty and the 5% derates.
 Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
                    setup         hold          setup         hold
 =================  ============  ============  ============  ============  ========================
-slow_1p08V_125C    3.387 ns      0.484 ns      2.099 ns      0.750 ns      -0.750 to +0.484 ns
-fast_1p32V_m40C    5.005 ns      0.231 ns      4.625 ns      0.197 ns      -0.197 to +0.231 ns
+slow_1p08V_125C    3.454 ns      0.559 ns      1.593 ns      0.778 ns      -0.778 to +0.559 ns
+fast_1p32V_m40C    4.952 ns      0.263 ns      4.436 ns      0.204 ns      -0.204 to +0.263 ns
 =================  ============  ============  ============  ============  ========================
 
-The chip must therefore hold d between -0.197 and +0.231 ns (R07) at both
+The chip must therefore hold d between -0.204 and +0.263 ns (R09) at both
 corners.
 
 Port timing
@@ -202,8 +202,8 @@ supply.
 =======  ==================  ===================  ==============================  ======
 Rail     Block's drop        Share of 2% used     Share left to the chip          Run
 =======  ==================  ===================  ==============================  ======
-VDD      1.18 mV             0.10%                1.90%                           R07
-VSS      1.14 mV             0.10%                1.90%                           R07
+VDD      1.28 mV             0.11%                1.89%                           R09
+VSS      1.04 mV             0.09%                1.91%                           R09
 =======  ==================  ===================  ==============================  ======
 
 Routing over the block
@@ -227,8 +227,8 @@ lockup latch.
 ========  ==========  ==================================  ===========
 Chains    Clock       Flops                               Source
 ========  ==========  ==================================  ===========
-0 to 14   core_clk    1,034 or 1,035 each, 15,513 in all  R07
-15        axi_clk     96                                  R07
+0 to 14   core_clk    1,034 or 1,035 each, 15,513 in all  R09
+15        axi_clk     96                                  R09
 ========  ==========  ==================================  ===========
 
 In functional operation ``scan_mode`` and ``scan_en`` must be held low. The
@@ -264,14 +264,14 @@ simulation without cell delays, so glitch power is left out.
 ===================================  ===========  ======
 Figure                               Value        Run
 ===================================  ===========  ======
-total, workload window               234.4 mW     R07
-internal                             173.2 mW     R07
-switching                            61.2 mW      R07
-leakage                              0.03 mW      R07
-clock network                        38.2 mW      R07
-memories                             8.1 mW       R07
-sustained dwell, standard cells      191.5 mW     R07 layout, own check
-dark interval, standard cells        10.7 mW      R07 layout, own check
+total, workload window               234.8 mW     R09
+internal                             172.7 mW     R09
+switching                            62.1 mW      R09
+leakage                              0.03 mW      R09
+clock network                        37.7 mW      R09
+memories                             8.1 mW       R09
+sustained dwell, standard cells      192.0 mW     R09 layout, own check
+dark interval, standard cells        10.9 mW      R09 layout, own check
 ===================================  ===========  ======
 
 Checks of the views
@@ -311,8 +311,8 @@ output, late        at most T + L - max
 output, early       at least L - min
 ==================  ====================
 
-The smallest margins of release 1.0 are 0.467 ns of hold on ``s_axi_arvalid``
-at the slow corner and 0.184 ns of hold on ``s_axi_awaddr[12]`` at the fast one. Ports with no
+The smallest margins of release 1.1 are 0.489 ns of hold on ``s_axi_araddr[13]``
+at the slow corner and 0.196 ns of hold on the same port at the fast one. Ports with no
 arc must be held constant in the mode (``scan_mode``, ``scan_en``) or listed as
 unread or constant in the sign-off configuration (``s_axi_awprot``,
 ``s_axi_arprot``, ``s_axi_wstrb``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``).
@@ -323,18 +323,19 @@ Known limitations
 ========================================================  =============================================
 Limitation                                                Figure
 ========================================================  =============================================
-The block is not signed off. The testbench's ticks        9 cycles against 5 (R07), after three
-run measures a hop latency over the bound where entries   windows of 3, 2 and 4 cycles in a row; 0 in
-fall due faster than one fetch in 9 cycles.               every other run
+The hop latency bound holds for every dwell that          1 cycle in the ticks run, 0 in every other
+follows at most ten skipped plan entries in a row, not    run (R09)
+for longer runs of plan errors (specification, Hop plan
+entries).
 The models hold no clock uncertainty and no port          setup 0.19 ns and hold 0.05 ns uncertainty
 driver. The chip adds its own.                            to add
-The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.29 ns
-driver than ``sg13g2_buf_4`` uses up the margin.          at the budget's driver, about 1.7 ns at a
-                                                          2.5 ns transition
-The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.197 to +0.231 ns (R07, fast)
+The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.25 ns
+driver than ``sg13g2_buf_4`` uses up the margin.          at the budget's driver (R09), about 1.7 ns
+                                                          at a 2.5 ns transition (estimated on R07)
+The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.204 to +0.263 ns (R09, fast)
 narrow at the fast corner.
 Mode shift has no timing model.                           50 ns, timed from the shift SDC
-The IR drop is the block's alone, with ideal supplies on  0.10% of 2% (R07)
+The IR drop is the block's alone, with ideal supplies on  0.11% of 2% (R09)
 every pin shape.
-Power leaves out glitches.                                zero-delay activity (R07)
+Power leaves out glitches.                                zero-delay activity (R09)
 ========================================================  =============================================
