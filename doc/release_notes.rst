@@ -2,6 +2,53 @@
 Godollo-BHS release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 is the full-size ``godollo_bhs`` hard macro on IHP SG13G2, signed
+off at 160 MHz at the slow corner: the whole sign-off run of the release (run
+R09, commit 1fd554f) ends in SIGNOFF PASS, and the project's own checks passed
+on the same layout.
+
+Changes from release 1.0
+------------------------
+
+- The dwell predictor skips, as a plan error, an entry whose window would stay
+  open for fewer than 96 cycles, too short to hold a header (SR-8). Every dwell
+  then stays open for 96 cycles, and the hop latency is within its bound for
+  every dwell that follows at most ten skipped entries in a row: 1 cycle in
+  the ticks run, which measured 9 in release 1.0.
+- The skip test is one five-input sum, which keeps the starting utilization of
+  the frozen outline at 62.96%.
+- The corner of the gap's north mouth above beam state memory 1 is filled to
+  the gap's density of 40%. Global route leaves 2 tracks over on 2 edges (4 in
+  release 1.0).
+- The reference model and the ticks case follow the new rule, with the
+  96/95-cycle boundary and ten skipped entries in a row.
+
+Checked
+-------
+
+Run R09 ran ``make signoff`` from a clean clone of the release commit: the
+flow from synthesis, the whole sign-off with ``--record`` and the project's own
+checks. ``make handoff RUN=R09`` in the same clone wrote the views and passed
+its checks (LEF 15, ports 8 and budgets 23 at each corner). Its figures are in
+the README and in ``runs/r09_release.rst``.
+
+Not checked or open
+-------------------
+
+- Global route ends 2 tracks over the adjusted capacity on 2 gcell edges;
+  detailed routing is clean.
+- A run of more than ten skipped plan entries, or a skipped entry 0 fetched at
+  its tick, can delay the next dwell beyond the hop bound.
+- Mutant survivors 13, 27, 109 and 110 are believed unobservable but are not
+  proved.
+- No formal proof compares the two RTL versions of the skip test; the final
+  netlist is proved equal to the release RTL.
+- The static IR drop is the block's own, fed at its TopMetal1 pins; the chip's
+  share comes on top.
+
 Release 1.0
 ===========
 
