@@ -607,10 +607,13 @@ The RTL is frozen at commit d2beefd. Its synthesis gives 92,116 cells and
 15,264 flops, 1.765 mm2 of cells with every flop at its scan flop's area, and
 0.613 mm2 of SRAM. At 62% and 3:2 this fixes the core at 2404.32 x 1602.72 um
 (61.7%) and the die at 2444.64 x 1648.08 um. A later RTL change needs a reason
-from a report, a review or a failing test, given in its commit. One such change
-followed: commit 9a75522 holds two fetched plan entries, for the hop latency
-that the testbench measured from the plan's opening (SR-7). It brought the
-synthesis to 94,308 cells and 15,609 flops in the same outline (62.9%).
+from a report, a review or a failing test, given in its commit. Two such
+changes followed, both for the hop latency that the testbench measured from the
+plan's opening. Commit 9a75522 holds two fetched plan entries (SR-7), which
+brought the synthesis to 94,308 cells and 15,609 flops in the same outline
+(62.9%). Commit 63a50cc skips a window left open for fewer than 96 cycles
+(SR-8), and commit 9497895 gives that test one sum, for 94,892 cells and 15,609
+flops (62.96%).
 
 Physical plan
 =============
