@@ -32,8 +32,9 @@ Checked
 Run R09 ran ``make signoff`` from a clean clone of the release commit: the
 flow from synthesis, the whole sign-off with ``--record`` and the project's own
 checks. ``make handoff RUN=R09`` in the same clone wrote the views and passed
-its checks (LEF 15, ports 8 and budgets 23 at each corner). Its figures are in
-the README and in ``runs/r09_release.rst``.
+its checks (LEF 15, ports 8 and budgets 23 at each corner). ``signoff run
+--release`` on the same layout passed the release bars (30 checks). The figures
+are in the README and in ``runs/r09_release.rst``.
 
 Not checked or open
 -------------------

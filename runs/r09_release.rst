@@ -22,7 +22,15 @@ The run ends in SIGNOFF PASS. The last lines of the run::
     levels, faults, record
 
 ``lock`` is not applicable in the clone, which has no locked folder beside it.
-``record`` wrote the figures and did not compare them. ``signoff/pending``
+``record`` wrote the figures and did not compare them. After the figures were
+committed, ``signoff run --release`` in the work tree, on the same layout (its
+final DEF equal to the clone's), passed the release bars::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS godollo_bhs: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+with ``lock`` compared and passed there. ``signoff/pending``
 lists one row of the project's own, ``route-overflow`` (2 tracks on 2 gcell
 edges after global route, R08 record), which no sign-off check reads.
 

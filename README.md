@@ -17,7 +17,9 @@ the middle band, and the logic in the middle band.
 ## Status
 
 Release 1.1 is built from run R09, `make signoff` in a clean clone of commit
-1fd554f, which ends in **SIGNOFF PASS** (28 checks passed). The project's own
+1fd554f, which ends in **SIGNOFF PASS** (28 checks passed); `signoff run
+--release` on the same layout in the work tree passed the release bars too (30
+checks, the lock and the recorded figures included). The project's own
 checks (equivalence, four-state reset, scan shift, idle power, floorplan
 targets and routing gate) passed on the same layout. One item of the
 project's own stays listed in `signoff/pending`: global route leaves 2 tracks
