@@ -54,7 +54,8 @@ module bhs_dwell_predictor
     MODE_RUN
   } mode_t;
 
-  function automatic logic [WIDE-1:0] carry_save_sum(
+  // one carry-save stage, {carry, partial}
+  function automatic logic [2*WIDE-1:0] carry_save(
     input logic [WIDE-1:0] first,
     input logic [WIDE-1:0] second,
     input logic [WIDE-1:0] third
@@ -63,20 +64,17 @@ module bhs_dwell_predictor
     logic [WIDE-1:0] carry;
     partial = first ^ second ^ third;
     carry   = {(first[WIDE-2:0] & second[WIDE-2:0]) | (first[WIDE-2:0] & third[WIDE-2:0]) | (second[WIDE-2:0] & third[WIDE-2:0]), 1'b0};
-    return partial + carry;
+    return {carry, partial};
   endfunction
 
-  function automatic logic [WIDE-1:0] carry_save_sum4(
+  function automatic logic [WIDE-1:0] carry_save_sum(
     input logic [WIDE-1:0] first,
     input logic [WIDE-1:0] second,
-    input logic [WIDE-1:0] third,
-    input logic [WIDE-1:0] fourth
+    input logic [WIDE-1:0] third
   );
-    logic [WIDE-1:0] partial;
-    logic [WIDE-1:0] carry;
-    partial = first ^ second ^ third;
-    carry   = {(first[WIDE-2:0] & second[WIDE-2:0]) | (first[WIDE-2:0] & third[WIDE-2:0]) | (second[WIDE-2:0] & third[WIDE-2:0]), 1'b0};
-    return carry_save_sum(partial, carry, fourth);
+    logic [2*WIDE-1:0] stage;
+    stage = carry_save(first, second, third);
+    return stage[2*WIDE-1:WIDE] + stage[WIDE-1:0];
   endfunction
 
   function automatic logic [WIDE-1:0] carry_save_sum5(
@@ -86,11 +84,10 @@ module bhs_dwell_predictor
     input logic [WIDE-1:0] fourth,
     input logic [WIDE-1:0] fifth
   );
-    logic [WIDE-1:0] partial;
-    logic [WIDE-1:0] carry;
-    partial = first ^ second ^ third;
-    carry   = {(first[WIDE-2:0] & second[WIDE-2:0]) | (first[WIDE-2:0] & third[WIDE-2:0]) | (second[WIDE-2:0] & third[WIDE-2:0]), 1'b0};
-    return carry_save_sum4(partial, carry, fourth, fifth);
+    logic [2*WIDE-1:0] stage;
+    stage = carry_save(first, second, third);
+    stage = carry_save(stage[WIDE-1:0], stage[2*WIDE-1:WIDE], fourth);
+    return carry_save_sum(stage[WIDE-1:0], stage[2*WIDE-1:WIDE], fifth);
   endfunction
 
   function automatic logic [15:0] saturate_offset(input logic [WIDE-1:0] value);

@@ -30,7 +30,12 @@ final DEF equal to the clone's), passed the release bars::
     SIGNOFF PASS godollo_bhs: 30 passed; not applicable: frozen, rebuilt,
     levels, faults
 
-with ``lock`` compared and passed there. ``signoff/pending``
+with ``lock`` compared and passed there.
+
+A later commit writes the predictor's three carry-save sums through one shared
+stage function. Its synthesized netlist equals R09's byte for byte, so R09's
+layout and figures stand for it; the bench, coverage and mutants were run
+again on it and gave the same results and survivors. ``signoff/pending``
 lists one row of the project's own, ``route-overflow`` (2 tracks on 2 gcell
 edges after global route, R08 record), which no sign-off check reads.
 
