@@ -101,19 +101,26 @@ AXI4-Lite
 
 The slave has 16-bit byte addresses and 32-bit data, and handles one access at
 a time. A write is accepted when address and data are both valid, with
-``awready`` and ``wready`` high together. A write and a read presented in the same
-cycle are taken write first. Every accepted access gets exactly one response.
-``wstrb`` is ignored and every write is of a whole word. A response is
-``OKAY`` (0) or ``SLVERR`` (2). Reads of unmapped addresses return 0 with
-``SLVERR``, writes to them or to read-only registers are discarded with
-``SLVERR``. Accesses travel to the core domain and wait there for their
-memory, so response times vary. After either reset the ready signals stay low
-until both domains are out of reset.
+``awready`` and ``wready`` high together. A write and a read presented in the
+same cycle are taken write first. Every accepted access gets exactly one
+response. Every write is of a whole word. A write whose ``wstrb`` is not
+4'b1111, 4'b0000 included, is refused: it is answered with ``SLVERR``, no
+request reaches the core, and no register, staging word, memory, counter or
+interrupt changes. Release 1.1 ignored ``wstrb`` and wrote the whole word
+whatever the strobes. A response is ``OKAY`` (0) or ``SLVERR`` (2). Reads of
+unmapped addresses return 0 with ``SLVERR``, writes to them or to read-only
+registers are discarded with ``SLVERR``. Accesses travel to the core domain and
+wait there for their memory, so response times vary. After either reset the
+ready signals stay low until both domains are out of reset.
 
 Registers
 ---------
 
-Every register is in the core domain and is reset by ``rst_n``.
+Every register is in the core domain and is reset by ``rst_n``. Only a write
+with all four strobes set reaches a register, a staging word or a memory
+window. A byte or halfword store (a partial ``wstrb``, often with the byte
+copied onto every lane) is refused with ``SLVERR``, so software writes these
+registers with word stores only.
 
 =========  ====================  ======  ===========  ==========================================
 Address    Name                  Access  Reset        Fields
@@ -231,6 +238,11 @@ header capture halves            The writer writes its current half in every ope
 descriptor FIFO                  Descriptors leave in detection order. A push and a pop in the
                                  same cycle both take place. A detection finding four held is
                                  dropped, even if one is taken in that cycle.
+partial write strobes            A write with ``wstrb`` other than 4'b1111 is answered with
+                                 ``SLVERR`` from the AXI side, without a request to the core.
+                                 It changes nothing, also when it addresses the last word of a
+                                 record or of a plan entry, so it never commits. The next access
+                                 is taken as after any other response.
 transfers between the clocks     One access at a time, a request toggle held until the
                                  acknowledge returns. A write and a read in the same cycle: the
                                  write first.
