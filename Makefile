@@ -210,3 +210,4 @@ include tools/equivalence.mk
 include tools/power.mk
 include ci.mk
 include handoff.mk
+include eco.mk
