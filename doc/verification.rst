@@ -176,17 +176,33 @@ Mutants
 =======
 
 Sign-off draws 30 mutants over the RTL and 20 more in its control logic, and a
-mutant is caught when a run fails or hangs. The runs catch 28 of 30 (bar 26)
-and 18 of 20 control mutants (bar 14). Sign-off proved one mutant of
-each draw equivalent and set one more aside as a change of idle memory pins,
-and drew others in their place.
+mutant is caught when a run fails or hangs. On release 1.1 the runs caught 28
+of 30 (bar 26) and 18 of 20 control mutants (bar 14), and four survived.
+
+Release 1.2 adds three checks for them. The ``hops`` run reads entry 0 of the
+active bank (bank 1) once for each fetch that follows a hop, started 6 to 8
+cycles ahead of the hop, so that most reads are taken in the cycle after the
+fetch begins. Such a read replaces the plan macro's output between the decode
+and the placement sums. The ``reset_core`` run ends with a third pass, in
+which the core domain enters reset in the edge that loads the compare stage's
+candidate for the first detection of the ``hops`` case (the edge at the end of
+stream cycle 214), and DETECTION_COUNT and IRQ_STATUS must then read their
+reset values. The plain ``reset_core`` run and ``reset_sweep`` start from
+random states (seeds 11 and 3), so three runs now start at random and the bench
+still has twelve runs.
+
+With these the runs catch 28 of 30 and 20 of 20 control mutants on the release
+1.1 RTL. Sign-off proved one mutant of each draw equivalent and set one more
+aside as a change of idle memory pins, and drew others in their place. A
+patched RTL can draw other numbers, so survivors are matched by their change.
 
 ==========  ==========================================================  =============================================
 Mutant      Change                                                      Disposition
 ==========  ==========================================================  =============================================
 13          the output gate's enable held high                          survives. While the dwell enable is low and
                                                                         the FIFO empty, the gated registers load the
-                                                                        idle values that they already hold.
+                                                                        idle values that they already hold, so no
+                                                                        output differs.
 27          lane 2 tap 25 loads its sign in every cycle but the         survives. The tap differs only between the
             segment's load cycle                                        hop and the load of its segment, in window
                                                                         ends less than 89 cycles into the dwell,
@@ -196,22 +212,31 @@ Mutant      Change                                                      Disposit
                                                                         past the guard
 94          the core registers load ``memory_mask`` on register         caught by ``loop``, which changes BEAM_MASK
             accesses and staging writes instead of memory accesses      between a staging write and its commit
-109         ``entry_start_q`` loaded in every cycle, not only when the  survives. It differs only when the plan
-            fields are decoded                                          macro's read register changes between the
-                                                                        decode and the placement sums, which needs
-                                                                        a software read of the active bank in those
-                                                                        two cycles.
-110         ``compare_candidate_q`` without its reset                   survives. A start value of 1 would count
-                                                                        detections while the peak detector's clock
-                                                                        is gated. The random start of the
-                                                                        ``reset_core`` run does not show it, and the
-                                                                        core reset in mid-traffic does not fall on a
-                                                                        candidate cycle.
+109         ``entry_start_q`` loaded in every cycle, not only when the  caught by ``hops``. A read taken in the cycle
+            fields are decoded                                          after a fetch begins places the window with
+                                                                        the start of entry 0, and the beam and
+                                                                        history records that the final reads compare
+                                                                        depart from the model.
+110         ``compare_candidate_q`` without its reset                   caught by ``reset_core`` (seed 11). The
+                                                                        candidate held over the core reset counts a
+                                                                        detection in every cycle while the peak
+                                                                        detector's clock is gated, and
+                                                                        DETECTION_COUNT reads 11 instead of 0.
 ==========  ==========================================================  =============================================
 
 None of the survivors is proved equivalent. A comparison of mutant 13 with the
 RTL by sequential equivalence checking found no answer within 600 s, so the
 survivors stand as unproved.
+
+The output gate of mutant 13 is not asserted in the testbench. Sign-off's
+design check refuses a testbench that reaches inside the design, and a probe
+bound to the clock-gate cell, which caught the mutant on the RTL and on the
+mutated copy, was refused by it. The closed gate therefore holds only where
+idle power is measured, in the idle power check on the final netlist.
+
+No proof or test has been tried for mutant 27 since release 1.1. The
+specification's 96-cycle rule bounds every opened window from below, but the
+argument that the tap cannot reach a detection is not proved by a formal tool.
 
 Not checked
 ===========
@@ -223,6 +248,8 @@ Not checked
   the next superframe was fetched from it, is seen by that superframe, which
   the interface leaves free.
 - Access latencies of the AXI port beyond the bounds above.
-- A software read of the active plan bank in the cycles of a fetch, and start
-  values of unreset registers beyond the one random start, which is why
-  mutants 109 and 110 survive.
+- The output stage's clock gate, which the testbench cannot see, so mutant 13
+  survives.
+- Whether lane 2 tap 25's sign can reach a detection between a hop and its
+  segment's load, so mutant 27 survives.
+- Start values of unreset registers beyond the three random starts.
