@@ -36,3 +36,129 @@ $(STROBE_NETLIST): $(STAMPS)/strobe_synth
 	@grep '^synthesis:' $(@D)/synth.log
 
 strobe-synth: $(STROBE_NETLIST)
+
+# the release layout that the ECO starts from, and the cones that it copies into it
+STROBE_START := $(BUILD)/final/final.odb
+STROBE_START_DEF := $(BUILD)/final/$(TOP).def
+STROBE_CONES := $(STROBE)/eco/cones.tcl
+STROBE_NEW_INPUTS := s_axi_wstrb[0] s_axi_wstrb[1] s_axi_wstrb[2] s_axi_wstrb[3]
+STROBE_PREFIX := strobe_eco_
+
+# input buffer of the port that the ECO reads anew, as the flow's port buffers
+export ECO_INPUT_BUFFER := sg13g2_buf_2
+# fill cleared around each new cell, in um, so that the held rows have room for it
+export ECO_FILL_CLEARANCE := 6
+# hold slack that the new paths get before routing, in ns, as the release's timing ECO
+export ECO_HOLD_TARGET := $(ECO_HOLD_MARGIN)
+
+$(STAMPS)/strobe_cones: FORCE | $(STROBE_NETLIST) $(NETLIST)
+	@$(call stamp,$(STROBE_NETLIST) $(NETLIST) scripts/eco_cones.py,SLOW_LIB_FILES STROBE_NEW_INPUTS STROBE_PREFIX)
+
+$(STROBE_CONES): $(STAMPS)/strobe_cones
+	@mkdir -p $(@D)
+	@echo "[strobe cones]"
+	@python3 scripts/eco_cones.py --netlist $(STROBE_NETLIST) --reference $(NETLIST) --liberty $(SLOW_LIB_FILES) \
+	  --new-input $(STROBE_NEW_INPUTS) --prefix $(STROBE_PREFIX) --output $@ > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
+	@grep -v 'keeps its cone' $(@D)/cones.log
+
+# the ECO stage on the routed database
+STROBE_ECO_DB := $(STROBE)/eco/strobe_eco.odb
+
+$(STAMPS)/strobe_eco: FORCE | $(STROBE_CONES) $(STROBE_START)
+	@$(call stamp,flow/strobe_eco.tcl flow/libraries.tcl $(LATE_INPUTS) $(STROBE_CONES) $(STROBE_START), \
+	  $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) ECO_INPUT_BUFFER ECO_FILL_CLEARANCE ECO_HOLD_TARGET FILL_CELLS \
+	  ANTENNA_CELL BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER)
+
+$(STROBE_ECO_DB): $(STAMPS)/strobe_eco
+	@mkdir -p $(@D)
+	@echo "[strobe eco]"
+	@IN_DB=$(STROBE_START) OUT_DB=$@ OUT_DIR=$(@D) CONES=$(STROBE_CONES) \
+	  $(call layout,flow/strobe_eco.tcl,$(@D)/strobe_eco.log)
+	@cat $(@D)/summary.txt
+
+# DEF, netlist and parasitics of the ECO layout, as the release's final stage writes them
+STROBE_FINAL := $(STROBE)/final
+STROBE_FINAL_DB := $(STROBE_FINAL)/final.odb
+STROBE_FINAL_DEF := $(STROBE_FINAL)/$(TOP).def
+STROBE_FINAL_NETLIST := $(STROBE_FINAL)/$(TOP).v
+STROBE_GDS := $(STROBE_FINAL)/$(TOP).gds
+
+$(STAMPS)/strobe_final: FORCE | $(STROBE_ECO_DB)
+	@$(call stamp,flow/final.tcl flow/corners.tcl $(STROBE_ECO_DB),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS))
+
+$(STROBE_FINAL_DB): $(STAMPS)/strobe_final
+	@mkdir -p $(@D)
+	@echo "[strobe final]"
+	@IN_DB=$(STROBE_ECO_DB) OUT_DB=$@ OUT_DIR=$(@D) $(call layout,flow/final.tcl,$(@D)/final.log)
+
+$(STAMPS)/strobe_gds: FORCE | $(STROBE_FINAL_DB)
+	@$(call stamp,$(STROBE_FINAL_DEF) flow/merge_gds.py,TECH_LEF SC_LEF MACRO_LEFS SC_GDS MACRO_GDS LAYER_MAP)
+
+$(STROBE_GDS): $(STAMPS)/strobe_gds
+	@echo "[strobe gds]"
+	@python3 flow/merge_gds.py --def $(STROBE_FINAL_DEF) --map $(LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(SC_GDS) $(MACRO_GDS) --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep '^gds:' $(@D)/gds.log
+
+# timing of the ECO layout, each mode in its own session
+$(STAMPS)/strobe_timing_%: FORCE | $(STROBE_ECO_DB)
+	@$(call stamp,$(STROBE_ECO_DB) constraints/$*.sdc flow/report_timing.tcl flow/libraries.tcl \
+	  flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS))
+
+$(STROBE)/eco/timing_%.txt: $(STAMPS)/strobe_timing_%
+	@echo "[strobe timing $*]"
+	@IN_DB=$(STROBE_ECO_DB) SDC=constraints/$*.sdc MODE=$* STAGE=strobe_eco PARASITICS=extracted OUT_DIR=$(@D) \
+	  $(call layout,flow/report_timing.tcl,$(@D)/timing_$*.log)
+	@grep -h '^timing:\|^clock:' $(@D)/timing_$*.log
+
+# the changed region, new cells lit
+STROBE_PICTURE := doc/figures/strobe_eco.png
+
+$(STAMPS)/strobe_picture: FORCE | $(STROBE_FINAL_DB)
+	@$(call stamp,$(STROBE_FINAL_DEF) flow/strobe_picture.tcl flow/libraries.tcl,$(LIBRARY_SETTINGS) FILL_CELLS STROBE_PREFIX)
+
+$(STROBE_PICTURE): $(STAMPS)/strobe_picture
+	@mkdir -p $(@D)
+	@echo "[strobe picture]"
+	@DEF=$(STROBE_FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=600 PREFIX=$(STROBE_PREFIX) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(STROBE_FINAL)/picture.log \
+	  flow/strobe_picture.tcl > /dev/null 2>&1 || { tail -20 $(STROBE_FINAL)/picture.log; exit 1; }
+
+.PHONY: strobe-eco strobe-final
+strobe-eco: $(STROBE_ECO_DB)
+strobe-final: $(STROBE)/eco/timing_func.txt $(STROBE)/eco/timing_shift.txt $(STROBE_GDS) $(STROBE_PICTURE)
+
+# the project's own checks on the ECO layout, each on the patched RTL and bench. Only targets without
+# prerequisites are called with the patched files, so that no stage of the release is touched.
+STROBE_CHECKS := $(STROBE)/checks
+STROBE_BENCH_DIR := $(STROBE_SOURCE)/tb
+STROBE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(STROBE_DESIGN)'))['bench']['files']))")
+STROBE_ROUTE_REPORTS = --congestion $(BUILD)/global_route/congestion.rpt --drc $(STROBE)/eco/route_drc.rpt \
+  $(STROBE)/eco/timing_func.log $(STROBE)/eco/timing_shift.log
+
+.PHONY: strobe-check-floorplan strobe-route-gate strobe-own-checks
+
+strobe-check-floorplan: $(STROBE_FINAL_DB)
+	python3 scripts/check_floorplan.py --def $(STROBE_FINAL_DEF) --sizes $(BUILD)/floorplan/floorplan_sizes.rst
+
+# the ECO routes incrementally on the release's global route, whose congestion report stands
+strobe-route-gate: $(STROBE)/eco/timing_func.txt $(STROBE)/eco/timing_shift.txt
+	python3 scripts/route_gate.py --pending signoff/pending $(STROBE_ROUTE_REPORTS)
+
+strobe-own-checks: strobe-final
+	$(MAKE) strobe-check-floorplan strobe-route-gate strobe-equivalence
+	$(MAKE) idle-power idle-power-bad POWER_DIR=$(STROBE)/power POWER_DESIGN=$(STROBE_FINAL_NETLIST) \
+	  POWER_SPEF=$(STROBE_FINAL)/$(TOP).spef BENCH_FILES="$(STROBE_BENCH_FILES)" POWER_DUMP=$(STROBE_BENCH_DIR)/power_dump.sv
+	$(MAKE) reset-xcheck-rtl reset-xcheck-netlist RTL_FILES="$(STROBE_RTL_FILES)" XCHECK_NETLIST=$(STROBE_FINAL_NETLIST) \
+	  CHECK_BENCH_DIR=$(STROBE_BENCH_DIR) CHECKS_DIR=$(STROBE_CHECKS)
+	$(MAKE) scan-shift scan-shift-bad SCAN_DESIGN=$(STROBE_FINAL_NETLIST) CHECK_BENCH_DIR=$(STROBE_BENCH_DIR) \
+	  CHECKS_DIR=$(STROBE_CHECKS)
+
+# the ECO's whole sign-off; never beside another whole run
+STROBE_SIGNOFF_OUT := $(BUILD)/signoff_strobe
+
+.PHONY: strobe-signoff-run strobe-signoff
+strobe-signoff-run: strobe-final
+	signoff run signoff/godollo_bhs_strobe.toml -j $(PNR_THREADS) --out $(STROBE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+strobe-signoff: strobe-signoff-run strobe-own-checks

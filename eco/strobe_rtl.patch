@@ -20,21 +20,12 @@
    assign read_accepted   = read_ready & s_axi_arvalid;
    assign access_accepted = write_accepted | read_accepted;
  
-+  // a write of fewer than four bytes is answered SLVERR and never reaches the core
++  // a write of fewer than four bytes is answered SLVERR at once and never reaches the core
 +  assign strobe_refused = write_accepted & (s_axi_wstrb != 4'b1111);
 +
    assign bus_idle = ~request_pending & ~s_axi_bvalid & ~s_axi_rvalid & ~write_ready & ~read_ready;
  
    // A cleared acknowledge toggle can equal the request toggle, so an answer
-@@ -112,7 +117,7 @@
-   // a pending access, or seen in the cycle of an accept, answers SLVERR.
-   assign answer_arrived = request_pending & answer_valid & (acknowledge_toggle == request_toggle);
-   assign core_lost      = request_pending & ~core_running & ~answer_arrived;
--  assign refused        = access_accepted & ~core_running;
-+  assign refused        = (access_accepted & ~core_running) | strobe_refused;
-   assign respond        = answer_arrived | core_lost | refused;
-   assign respond_write  = request_pending ? request_write : write_accepted;
-   assign respond_error  = answer_arrived ? answer_error : 1'b1;
 @@ -140,8 +145,8 @@
        request_address <= '0;
        request_data    <= '0;
@@ -46,6 +37,18 @@
        request_write   <= write_accepted;
        request_address <= write_accepted ? s_axi_awaddr : s_axi_araddr;
        if (write_accepted) begin
+@@ -157,9 +162,9 @@
+     if (!axi_rst_n) begin
+       s_axi_bvalid <= 1'b0;
+       write_error  <= 1'b0;
+-    end else if (respond && respond_write) begin
++    end else if ((respond && respond_write) || strobe_refused) begin
+       s_axi_bvalid <= 1'b1;
+-      write_error  <= respond_error;
++      write_error  <= respond_error | strobe_refused;
+     end else if (s_axi_bready) begin
+       s_axi_bvalid <= 1'b0;
+     end
 --- a/rtl/godollo_bhs.sv
 +++ b/rtl/godollo_bhs.sv
 @@ -420,6 +420,7 @@
