@@ -7,6 +7,8 @@ XCHECK_NETLIST ?= $(NETLIST)
 SCAN_DESIGN ?= $(BUILD)/detail_place/detail_place.odb
 SCAN_CHAIN_REPORT ?= $(BUILD)/scan_stitch/chains.txt
 SCAN_BAD_CHAIN ?= 3
+# benches of the reset and scan checks; an ECO points them at its patched copy
+CHECK_BENCH_DIR ?= tb
 
 # kit models, memories left unknown
 CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -49,31 +51,31 @@ scan_netlist = mkdir -p $(dir $(2)); \
 chain_lengths = $$(awk '$$1 ~ /^[0-9]+$$/ && NF >= 3 {printf "+chain_length_%d=%d ", $$1, $$3}' $(SCAN_CHAIN_REPORT))
 
 reset-xcheck-rtl:
-	@$(call need_files,reset_xcheck,$(RTL_FILES) tb/reset_xcheck_tb.sv); \
+	@$(call need_files,reset_xcheck,$(RTL_FILES) $(CHECK_BENCH_DIR)/reset_xcheck_tb.sv); \
 	$(call run_check,reset_xcheck,$(CHECKS_DIR)/reset_xcheck/rtl.log, \
-	  $(SIMULATE) $(RTL_FILES) tb/reset_xcheck_tb.sv --top reset_xcheck_tb)
+	  $(SIMULATE) $(RTL_FILES) $(CHECK_BENCH_DIR)/reset_xcheck_tb.sv --top reset_xcheck_tb)
 
 reset-xcheck-netlist:
-	@$(call need_files,reset_xcheck,$(XCHECK_NETLIST) tb/reset_xcheck_tb.sv); \
+	@$(call need_files,reset_xcheck,$(XCHECK_NETLIST) $(CHECK_BENCH_DIR)/reset_xcheck_tb.sv); \
 	$(call run_check,reset_xcheck,$(CHECKS_DIR)/reset_xcheck/netlist.log, \
-	  $(SIMULATE) -nospecify $(XCHECK_NETLIST) tb/reset_xcheck_tb.sv --top reset_xcheck_tb)
+	  $(SIMULATE) -nospecify $(XCHECK_NETLIST) $(CHECK_BENCH_DIR)/reset_xcheck_tb.sv --top reset_xcheck_tb)
 
 scan-shift:
-	@$(call need_files,scan_shift,$(SCAN_DESIGN) $(SCAN_CHAIN_REPORT) tb/scan_shift_tb.sv); \
+	@$(call need_files,scan_shift,$(SCAN_DESIGN) $(SCAN_CHAIN_REPORT) $(CHECK_BENCH_DIR)/scan_shift_tb.sv); \
 	$(call scan_netlist,scan_shift,$(CHECKS_DIR)/scan_shift/$(TOP).v); \
 	$(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift/shift.log, \
-	  $(SIMULATE) -nospecify $(CHECKS_DIR)/scan_shift/$(TOP).v tb/scan_shift_tb.sv --top scan_shift_tb $(chain_lengths))
+	  $(SIMULATE) -nospecify $(CHECKS_DIR)/scan_shift/$(TOP).v $(CHECK_BENCH_DIR)/scan_shift_tb.sv --top scan_shift_tb $(chain_lengths))
 
 # the same check on a copy with one flop cut out of one chain must fail on that chain alone
 scan-shift-bad:
-	@$(call need_files,scan_shift_bad,$(SCAN_DESIGN) $(SCAN_CHAIN_REPORT) tb/scan_shift_tb.sv); \
+	@$(call need_files,scan_shift_bad,$(SCAN_DESIGN) $(SCAN_CHAIN_REPORT) $(CHECK_BENCH_DIR)/scan_shift_tb.sv); \
 	$(call scan_netlist,scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/$(TOP).v); \
 	python3 tests/cases/scan_shift/break_chain.py --netlist $(CHECKS_DIR)/scan_shift_bad/$(TOP).v \
 	  --chains $(SCAN_CHAIN_REPORT) --chain $(SCAN_BAD_CHAIN) --output $(CHECKS_DIR)/scan_shift_bad/broken.v || \
 	  { echo "scan_shift_bad: 0 passed, 1 failed"; exit 1; }; \
 	report=$(CHECKS_DIR)/scan_shift_bad/report.txt; \
 	if ( $(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift_bad/shift.log, \
-	    $(SIMULATE) -nospecify $(CHECKS_DIR)/scan_shift_bad/broken.v tb/scan_shift_tb.sv --top scan_shift_tb \
+	    $(SIMULATE) -nospecify $(CHECKS_DIR)/scan_shift_bad/broken.v $(CHECK_BENCH_DIR)/scan_shift_tb.sv --top scan_shift_tb \
 	    $(chain_lengths)) ) > $$report 2>&1; then \
 	  echo "scan_shift_bad: the broken netlist passed, see $$report"; echo "scan_shift_bad: 0 passed, 1 failed"; exit 1; \
 	fi; \

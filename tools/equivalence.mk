@@ -1,4 +1,6 @@
-EQCHECK_WORK ?= /var/cache/godollo_bhs/eqcheck_work
+# under build/, so that two checkouts never share a proof; the checker refuses a path through a link,
+# so each run's folder is resolved first
+EQCHECK_WORK ?= $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 8
 EQCHECK_BUDGET ?= 1800
 EQCHECK_LIBS = $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES)
@@ -72,3 +74,11 @@ eqcheck: $(NETLIST) $(filter $(LAYOUT_NETLIST),$(LAST_NETLIST)) $(wildcard $(LAS
 .PHONY: equivalence equivalence-synth
 equivalence: eqcheck
 equivalence-synth: eqcheck-synth
+
+# the strobe ECO's final netlist against the patched RTL, with the hints of the patched RTL's synthesis
+.PHONY: strobe-eqcheck strobe-equivalence
+strobe-eqcheck: RTL_FILES = $(STROBE_RTL_FILES)
+strobe-eqcheck: EQCHECK_HINTS = $(STROBE)/synth/stages
+strobe-eqcheck:
+	@$(call equivalence,eqcheck_strobe,strobe,$(STROBE_FINAL_NETLIST),$(LAST_REMOVED_PORTS),$(LAST_CONSTANTS))
+strobe-equivalence: strobe-eqcheck

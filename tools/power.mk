@@ -1,6 +1,7 @@
 POWER_DIR ?= $(BUILD)/power
 # threads for each window, since the dwell and the dark window run side by side
 POWER_THREADS ?= 2
+POWER_DUMP ?= tb/power_dump.sv
 
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
@@ -33,7 +34,7 @@ power_fail = { echo "$(1): $(2)"; echo "$(1): 0 passed, 1 failed"; exit 1; }
 # $(call power_window,DIR,DESIGN,SPEF,NETLIST,WINDOW,BOUNDS,FROM,TO): the workload run up to the end of the
 # window, its pin activity and its power, in a subshell that exits 1 on the first step that fails
 power_window = \
-  $(POWER_SIMULATE) $(4) $(BENCH_FILES) tb/power_dump.sv --top $(BENCH_TOP) --top power_dump +test=workload \
+  $(POWER_SIMULATE) $(4) $(BENCH_FILES) $(POWER_DUMP) --top $(BENCH_TOP) --top power_dump +test=workload \
     +activity_vcd=$(1)/$(5).nets.vcd +activity_from_ns=$(7) +activity_to_ns=$(8) > $(1)/$(5).sim.log 2>&1 || \
     { grep -v warning $(1)/$(5).sim.log | tail -n 5; echo "$(5) window: the run failed, see $(1)/$(5).sim.log"; exit 1; }; \
   python3 scripts/idle_power.py activity --log $(1)/workload.log --window-log $(1)/$(5).sim.log --bounds $(6) \
