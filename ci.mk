@@ -39,10 +39,11 @@ route-gate-bad:
 	  echo "route gate passed a bad layout"; exit 1; fi
 	@echo "route_gate_bad: 1 passed, 0 failed"
 
-# the whole sign-off and the project's own checks on the final layout
+# the whole sign-off and the project's own checks on the final layout of release 1.1, then on the strobe
+# ECO's layout of release 1.2; the two whole runs go one after the other
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 .PHONY: signoff own-checks
-signoff: signoff-run own-checks
+signoff: signoff-run own-checks strobe-signoff
 
 own-checks: final
 	$(MAKE) check-floorplan route-gate equivalence idle-power idle-power-bad

@@ -49,6 +49,25 @@ foreach net [$block getNets] {
     dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
+# the start's logic ahead of the changed register inputs, the most that the sweep can remove
+set start_cone {}
+set queue [lmap root $eco_roots {[[$block findInst [lindex $root 0]] findITerm [lindex $root 1]] getNet}]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+            [dict exists $start_cone [$inst getName]]} continue
+        dict set start_cone [$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+        }
+    }
+}
+note "start cones of the [llength $eco_roots] changed register inputs: [dict size $start_cone] cells"
+
 global_route -start_incremental
 
 # leaves: register and macro outputs by instance and pin, ports behind their input buffers

@@ -26,13 +26,33 @@ step() {
   fi
 }
 
+# background_result NAME: the end of the log of a job that ran beside the flow, and its status
+background_result() {
+  echo "== $1"
+  tail -12 "$log/$1.log" | sed 's/^/   | /'
+  if [ "$(cat "$log/$1.rc" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+  fi
+}
+
 # the reference model's vectors must be the committed ones
 step vectors make vectors-check
 
-# function checks run beside the flow
+# the strobe ECO's patched copy of the RTL and bench
+step strobe_source make strobe-source
+
+# function checks of the release and then of the ECO run beside the flow, and the ECO's synthesis too
 ( signoff run signoff/godollo_bhs.toml --only lock,design,bench,coverage,mutants --out build/signoff_function \
-    > "$log/signoff_function.log" 2>&1; echo $? > "$log/signoff_function.rc" ) &
+    > "$log/signoff_function.log" 2>&1; echo $? > "$log/signoff_function.rc"
+  signoff run signoff/godollo_bhs_strobe.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff_strobe_function > "$log/signoff_strobe_function.log" 2>&1
+  echo $? > "$log/signoff_strobe_function.rc" ) &
 function_job=$!
+( make strobe-synth > "$log/strobe_synth.log" 2>&1; echo $? > "$log/strobe_synth.rc" ) &
+synth_job=$!
 
 step flow make ci-flow
 step floorplan_targets make check-floorplan
@@ -47,15 +67,16 @@ step scan_shift make scan-shift
 step scan_shift_refuses_bad make scan-shift-bad
 step handoff_checks_refuse_bad make handoff-checks-bad
 
+# the ECO stage on the release's routed database, its timing and its routing gate; its equivalence, own
+# checks and whole sign-off run in make signoff alone
+wait "$synth_job"
+background_result strobe_synth
+step strobe_eco make strobe-eco
+step strobe_route_gate make strobe-route-gate
+
 wait "$function_job"
-echo "== signoff_function"
-tail -12 "$log/signoff_function.log" | sed 's/^/   | /'
-if [ "$(cat "$log/signoff_function.rc" 2>/dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  failures+=("signoff_function")
-fi
+background_result signoff_function
+background_result signoff_strobe_function
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

@@ -56,3 +56,31 @@ reason = "each reset is asserted asynchronously and released through its domain'
 
 [decks]
 extra_rules = false
+
+[frozen]
+start = "build/final/godollo_bhs.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_095229_", "_095811_", "_129446_", "_133258_", "_137613_", "_137614_", "_137615_", "_137618_", "_137619_", "_137633_", "_144949_", "hold25037", "rebuffer22307"]
+reason = "these thirteen cells fed only the old next-state logic of the four changed registers and are swept"
+
+# bounds from the patch's own synthesis (25 cone cells, 20 leaves, 4 changed register inputs, 4 new
+# inputs) and from the start's 32 cells ahead of those inputs; the run record of release 1.2 derives them
+[[goal]]
+figure = "cells_added"
+max = 58
+
+[[goal]]
+figure = "cells_removed"
+max = 32
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 106
