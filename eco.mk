@@ -162,3 +162,10 @@ strobe-signoff-run: strobe-final
 	signoff run signoff/godollo_bhs_strobe.toml -j $(PNR_THREADS) --out $(STROBE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 strobe-signoff: strobe-signoff-run strobe-own-checks
+
+# hand-off views of the ECO layout and of its sign-off run (make strobe-signoff first)
+.PHONY: strobe-handoff
+strobe-handoff:
+	$(MAKE) handoff HANDOFF=$(STROBE)/handoff HANDOFF_WORK=$(STROBE)/handoff_work \
+	  HANDOFF_FINAL=$(abspath $(STROBE_FINAL)) SIGNOFF_OUT=$(STROBE_SIGNOFF_OUT) \
+	  HANDOFF_CONFIG=signoff/godollo_bhs_strobe.toml RUN="$(RUN)"

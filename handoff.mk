@@ -10,6 +10,8 @@ HANDOFF_CLOCK_PORTS := clk s_axi_aclk
 HANDOFF_SUPPLY_LAYER := TopMetal1
 # a run name given here wins over the last row of runs/signoff.csv
 RUN ?=
+# the sign-off configuration of the layout whose views are written
+HANDOFF_CONFIG ?= signoff/$(TOP).toml
 
 # The layout and the sign-off run are read as plain files by their absolute paths, so that make handoff
 # never starts a stage of the flow. Run it after make signoff, or point SIGNOFF_OUT at a run of the same layout.
@@ -83,14 +85,14 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 
 # $(call handoff_budget_check,LIBERTY,CLOCKS,SDC,CELL_LIBERTY)
 handoff_budget_check = python3 scripts/handoff_check_budgets.py --liberty $(1) --clocks $(2) --sdc $(3) \
-  --limits signoff/$(TOP).limits.toml --config signoff/$(TOP).toml --driver-liberty $(4)
+  --limits signoff/$(TOP).limits.toml --config $(HANDOFF_CONFIG) --driver-liberty $(4)
 
 # every check runs, and the target fails if any failed
 handoff-checks: $(HANDOFF)/MANIFEST.txt
 	@failed=0; \
 	python3 scripts/handoff_check_lef.py --lef $(HANDOFF_LEF) --def $(HANDOFF_FINAL)/$(TOP).def \
 	  --netlist $(HANDOFF)/$(TOP).v --top $(TOP) --supply-layer $(HANDOFF_SUPPLY_LAYER) \
-	  --config signoff/$(TOP).toml || failed=1; \
+	  --config $(HANDOFF_CONFIG) || failed=1; \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  python3 scripts/handoff_check_ports.py --liberty $(HANDOFF)/$(TOP)_$(corner).lib --netlist $(HANDOFF)/$(TOP).v \
 	    --top $(TOP) --clocks $(HANDOFF_CLOCK_PORTS) || failed=1; \
@@ -108,7 +110,7 @@ handoff-checks-bad:
 	  if "$$@" > $$out 2>&1; then echo "$$name: passed, but must fail"; cat $$out; return 1; fi; \
 	  echo "$$name: refused as expected"; grep '^FAIL' $$out; }; \
 	refuse lef python3 scripts/handoff_check_lef.py --lef $(HANDOFF_CASES)/block.lef --def $(HANDOFF_CASES)/block.def \
-	  --netlist $(HANDOFF_CASES)/block.v --top $(TOP) --config signoff/$(TOP).toml && \
+	  --netlist $(HANDOFF_CASES)/block.v --top $(TOP) --config $(HANDOFF_CONFIG) && \
 	refuse ports python3 scripts/handoff_check_ports.py --liberty $(HANDOFF_CASES)/ports.lib \
 	  --netlist $(HANDOFF_CASES)/block.v --top $(TOP) --clocks $(HANDOFF_CLOCK_PORTS) && \
 	refuse budgets $(call handoff_budget_check,$(HANDOFF_CASES)/budgets.lib,$(HANDOFF_CASES)/budgets.clocks.txt, \
