@@ -11,8 +11,10 @@ register and memory values. Three more replay one of these cases around resets
 or an idle bus, and the rest drive the AXI4-Lite port and the resets and check
 the interface rules directly. Each run is selected with
 ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off runs
-the runs listed in ``design.json``, twelve in release 1.1 and thirteen in
-release 1.2, in the simulator, on the RTL and on both netlists.
+the twelve runs listed in ``design.json`` in the simulator, on the RTL and on
+both netlists. Sign-off takes at most twelve runs, so in release 1.2 the
+``strobe`` checks run within the ``registers`` run, as ``+test=registers
++strobe``.
 
 Runs
 ====
@@ -69,7 +71,7 @@ Run                         Drives                                          Chec
 ``reset_sweep``             each reset (AXI, core, both) at each of 16      one response for each accepted access, no
                             cycles into a write and a read of GUARD         invented, replayed or torn write, the first
                                                                             access after the release
-``strobe``                  writes with partial strobes (each byte lane,    SLVERR for every partial write, with no
+``strobe`` (release 1.2)    writes with partial strobes (each byte lane,    SLVERR for every partial write, with no
                             both halfwords, three bytes, none), the byte    change to any register, staging word, record
                             or halfword copied onto every lane, to GUARD,   or counter and ``irq`` held, no commit by a
                             CTRL, IRQ_STATUS, IRQ_ENABLE, word 1 of a       last word, the word store taking effect, a
@@ -84,10 +86,12 @@ start (seed 7)              state of every variable
 Release 1.2's bench is release 1.1's with ``eco/strobe_bench.patch`` applied,
 which make applies to a copy under ``build/`` together with the RTL patch. In
 it every ordinary write drives ``wstrb`` at 4'b1111, where release 1.1's bench
-drove a random strobe that the slave ignored, and the ``strobe`` run is added to
-the list in ``design.json``. The ``strobe`` run fails on release 1.1's RTL at its
-first write, a byte store of 0x40404040 with ``wstrb`` 4'b0001 that sets GUARD to
-0x4040.
+drove a random strobe that the slave ignored. The ``registers`` entry of
+``design.json`` becomes ``+test=registers +strobe``, which runs the ``strobe``
+checks after the register checks, from a new reset of both domains;
+``+test=strobe`` runs them alone. The ``strobe`` checks fail on release 1.1's
+RTL at their first write, a byte store of 0x40404040 with ``wstrb`` 4'b0001
+that sets GUARD to 0x4040.
 
 Figures
 =======

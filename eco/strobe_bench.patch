@@ -1,15 +1,14 @@
-diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -69,6 +69,7 @@
+@@ -64,7 +64,7 @@
+       "+test=desc_hold",
+       "+test=loop",
+       "+test=writeback",
+-      "+test=registers",
++      "+test=registers +strobe",
+       "+test=irq_idle",
        "+test=reset_core",
        "+test=reset_axi",
-       "+test=reset_sweep",
-+      "+test=strobe",
-       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7"
-     ]
-   },
-diff -ru a/tb/tb_godollo_bhs.sv b/tb/tb_godollo_bhs.sv
 --- a/tb/tb_godollo_bhs.sv
 +++ b/tb/tb_godollo_bhs.sv
 @@ -217,6 +217,7 @@
@@ -242,7 +241,7 @@ diff -ru a/tb/tb_godollo_bhs.sv b/tb/tb_godollo_bhs.sv
 +    axi_result_t write_result;
 +    axi_result_t read_result;
 +
-+    watchdog_cycles = 300000;
++    watchdog_cycles = core_cycle + 300000;
 +    random_delays = 1'b1;
 +    refused_writes = 0;
 +    reset_both(RESET_CYCLES + 4);
@@ -330,7 +329,21 @@ diff -ru a/tb/tb_godollo_bhs.sv b/tb/tb_godollo_bhs.sv
    initial begin
      initialize();
      period_ns = 6.25;
-@@ -1968,6 +2158,8 @@
+@@ -1958,8 +2148,12 @@
+     case (test_name)
+       "workload", "hops", "ticks", "desc_hold", "loop", "writeback":
+         run_model(test_name);
+-      "registers":
++      "registers": begin
+         run_registers();
++        // the strobe checks of release 1.2 join this run, since sign-off takes twelve runs at most
++        if ($test$plusargs("strobe"))
++          run_strobe();
++      end
+       "irq_idle":
+         run_irq_idle();
+       "reset_core":
+@@ -1968,6 +2162,8 @@
          run_reset_axi();
        "reset_sweep":
          run_reset_sweep();
