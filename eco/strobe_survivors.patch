@@ -1,10 +1,8 @@
-diff --git a/design.json b/design.json
-index 7ff7e8e..8a1d82b 100644
 --- a/design.json
 +++ b/design.json
 @@ -66,9 +66,9 @@
        "+test=writeback",
-       "+test=registers",
+       "+test=registers +strobe",
        "+test=irq_idle",
 -      "+test=reset_core",
 +      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
@@ -14,11 +12,10 @@ index 7ff7e8e..8a1d82b 100644
        "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7"
      ]
    },
-diff --git a/tb/tb_godollo_bhs.sv b/tb/tb_godollo_bhs.sv
-index 5f1e6a1..253044c 100644
+diff -ru a/tb/tb_godollo_bhs.sv b/tb/tb_godollo_bhs.sv
 --- a/tb/tb_godollo_bhs.sv
 +++ b/tb/tb_godollo_bhs.sv
-@@ -17,6 +17,8 @@ module tb_godollo_bhs;
+@@ -17,6 +17,8 @@
    localparam int HEADER_BOUND    = 9;
    localparam int HOP_BOUND       = 5;
    localparam int IRQ_BOUND       = 40;
@@ -27,7 +24,7 @@ index 5f1e6a1..253044c 100644
    // AXI edges after the release of s_axi_aresetn at which no access may be accepted
    localparam int AXI_CLOSED_EDGES = 5;
    localparam int AXI_TIMEOUT     = 4000;
-@@ -1167,6 +1169,21 @@ module tb_godollo_bhs;
+@@ -1177,6 +1179,21 @@
      join
    endtask
  
@@ -49,7 +46,7 @@ index 5f1e6a1..253044c 100644
    task automatic drain();
      quiet_from = case_cycles + STREAM_DELAY;
      quiet_from_on = 1'b1;
-@@ -1297,7 +1314,13 @@ module tb_godollo_bhs;
+@@ -1307,7 +1324,13 @@
      load_case(name);
      reset_both(RESET_CYCLES + 4);
      configure();
@@ -64,7 +61,7 @@ index 5f1e6a1..253044c 100644
      drain();
      final_reads();
      report_figures();
-@@ -1689,6 +1712,39 @@ module tb_godollo_bhs;
+@@ -1699,6 +1722,39 @@
      drain();
      final_reads();
      report_figures();
