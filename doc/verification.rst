@@ -215,6 +215,9 @@ With these the runs catch 28 of 30 and 20 of 20 control mutants on the release
 1.1 RTL. Sign-off proved one mutant of each draw equivalent and set one more
 aside as a change of idle memory pins, and drew others in their place. A
 patched RTL can draw other numbers, so survivors are matched by their change.
+On the release 1.2 RTL the runs also catch 28 of 30 and 20 of 20. The changes
+of mutants 13 and 27 survive there as 13 and 26, the change of 109 is drawn as
+110 and caught by ``hops``, and the lost reset of 110 is not drawn.
 
 ==========  ==========================================================  =============================================
 Mutant      Change                                                      Disposition
