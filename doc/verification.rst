@@ -34,7 +34,9 @@ Run                         Drives                                          Chec
 ``hops``                    25 dwells of 15 beams: gaps of 0, 1, G and      forwarding of a write-back into the shadow
                             G + 8, overlaps, the same beam back to back,    registers, passes that end after a touching
                             several headers in one dwell, stored timing of  hop of another beam, capture halves, a
-                            up to -3,000                                    missed capture
+                            up to -3,000; in release 1.2 a read of the      missed capture
+                            active plan bank in the cycles of each fetch
+                            after a hop
 ``ticks``                   ticks on time, early, missing and late, a       plan errors and their count, bank swaps,
                             superframe of 66,200 cycles with SF_LENGTH at   windows across a tick, ticks during a fetch of
                             0, short and out-of-order entries, three        the next superframe, both saturations of the
@@ -63,14 +65,16 @@ Run                         Drives                                          Chec
                                                                             the AXI clock is gated, STATUS in and after a
                                                                             window
 ``reset_core``              a core reset in mid-traffic of the ``hops``     dark outputs in reset, SLVERR for a write cut
-                            case, then the case again                       by the reset, a read held over it, registers
-                                                                            reset
+                            case, then the case again; in release 1.2 a     by the reset, a read held over it, registers
+                            third pass with a core reset on the first       reset; in release 1.2 DETECTION_COUNT and
+                            detection's candidate cycle, from a random      IRQ_STATUS at their reset values after the
+                            start (seed 11)                                 third pass
 ``reset_axi``               three AXI resets during the ``workload`` case   no answer to an access cut by the reset, a
                                                                             capture read waiting for the dark interval,
                                                                             the datapath undisturbed
 ``reset_sweep``             each reset (AXI, core, both) at each of 16      one response for each accepted access, no
-                            cycles into a write and a read of GUARD         invented, replayed or torn write, the first
-                                                                            access after the release
+                            cycles into a write and a read of GUARD; in     invented, replayed or torn write, the first
+                            release 1.2 from a random start (seed 3)        access after the release
 ``strobe`` (release 1.2)    writes with partial strobes (each byte lane,    SLVERR for every partial write, with no
                             both halfwords, three bytes, none), the byte    change to any register, staging word, record
                             or halfword copied onto every lane, to GUARD,   or counter and ``irq`` held, no commit by a
