@@ -615,6 +615,44 @@ brought the synthesis to 94,308 cells and 15,609 flops in the same outline
 (SR-8), and commit 9497895 gives that test one sum, for 94,892 cells and 15,609
 flops (62.96%).
 
+Release 1.1 is frozen with that RTL, and later functional changes are ECOs on
+its routed database. ``rtl/``, ``tb/``, ``design.json``, the flow's scripts, the
+constraints and the release's sign-off configuration keep release 1.1's
+content, so the release rebuilds as it was signed off. An ECO's RTL and bench
+changes are patches in ``eco/``, applied by make to a copy under ``build/``.
+Release 1.2 is the first such ECO (SR-9): the patched RTL synthesizes to
+95,155 cells and 15,609 flops, of which the ECO takes only the changed logic.
+
+Functional ECO
+--------------
+
+The ECO stage starts from the release's final database. The patched RTL is
+synthesized with the release's script, and every register input that a new
+input port reaches through logic alone is taken as changed. Its whole fan-in
+cone is copied from the new netlist into the database, back to register and
+memory outputs and ports, which match by name. Logic that fed only the old
+inputs is swept. New cells start at the mean place of the cells that they
+connect, get the release's slew limit and buffers, and are legalized with
+every start cell held, in room cleared of fill cells. Hold is repaired only if
+the changed inputs miss their aim. Only the changed nets are routed again,
+antennas are repaired in up to three rounds, and the gaps are filled. A port
+that the release left unread gets an input buffer, as the flow gives every
+input.
+
+========================  ========  ===========================================================
+Setting                   Value     Reason
+========================  ========  ===========================================================
+``ECO_INPUT_BUFFER``      buf_2     the cell of the flow's other AXI input buffers
+``ECO_FILL_CLEARANCE``    6 um      fill cleared round each new cell; a row there is two thirds
+                                    full, so this leaves each cell several times its width
+``ECO_HOLD_TARGET``       0.08 ns   the release's ``ECO_HOLD_MARGIN``
+========================  ========  ===========================================================
+
+The ECO's sign-off configuration compares the final layout with the release's
+(``[frozen]``: pins, pin order, outline, clock tree and placement) and bounds
+the cells added, removed, resized and moved and the nets routed again, from
+the patch's own cones (runs, R10 record).
+
 Physical plan
 =============
 
