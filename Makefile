@@ -15,7 +15,7 @@ PICTURE := doc/figures/placed.png
 
 OPENROAD ?= openroad
 
-.PHONY: all synth place reports picture route signoff-run correlation check-floorplan check-floorplan-bad versions clean FORCE
+.PHONY: all synth place reports picture route signoff-run signoff-dark idle-power-signoff correlation check-floorplan check-floorplan-bad versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -167,6 +167,23 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# sign-off's power check over the dark interval, for the idle power ratio against the whole run's dwell
+SIGNOFF_DARK_OUT := $(BUILD)/signoff_dark
+
+signoff-dark: final
+	signoff run signoff/$(TOP)_dark.toml --only power -j $(PNR_THREADS) --out $(SIGNOFF_DARK_OUT)
+
+# idle power by sign-off's figures, from the two runs' reports
+SIGNOFF_DWELL_REPORT ?= $(SIGNOFF_OUT)/report.json
+SIGNOFF_DARK_REPORT ?= $(SIGNOFF_DARK_OUT)/report.json
+
+idle-power-signoff:
+	@if python3 scripts/idle_power.py signoff --dwell $(SIGNOFF_DWELL_REPORT) --dark $(SIGNOFF_DARK_REPORT); then \
+	  echo "idle_power_signoff: 1 passed, 0 failed"; \
+	else \
+	  echo "idle_power_signoff: 0 passed, 1 failed"; exit 1; \
+	fi
 
 # slack of the worst paths of the final layout on the flow's parasitics and on those of a sign-off run of it
 CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)

@@ -39,12 +39,32 @@ route-gate-bad:
 	  echo "route gate passed a bad layout"; exit 1; fi
 	@echo "route_gate_bad: 1 passed, 0 failed"
 
-# the whole sign-off and the project's own checks on the final layout
+# each case is a pair of reports that the sign-off ratio must refuse, for the reason its file names
+.PHONY: idle-power-signoff-bad
+idle-power-signoff-bad:
+	@mkdir -p $(BUILD)/idle_power_signoff
+	@for case in tests/cases/idle_power_signoff/*; do \
+	  name=$$(basename $$case); report=$(BUILD)/idle_power_signoff/$$name.txt; \
+	  if python3 scripts/idle_power.py signoff --dwell $$case/dwell.json --dark $$case/dark.json > $$report 2>&1; then \
+	    cat $$report; echo "$$case: passed, but must fail"; echo "idle_power_signoff_bad: 0 passed, 1 failed"; exit 1; \
+	  fi; \
+	  if ! grep -q "^$$(cat $$case/refused)" $$report; then \
+	    cat $$report; echo "$$case: refused for another reason than $$(cat $$case/refused)"; \
+	    echo "idle_power_signoff_bad: 0 passed, 1 failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$report; echo "$$case: refused as expected"; \
+	done; \
+	echo "idle_power_signoff_bad: 1 passed, 0 failed"
+
+# the whole sign-off, its power run over the dark interval and the project's own checks on the final layout.
+# The dark run starts only after the whole run, which takes about 30 GB of the machine's 48 GB.
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 .PHONY: signoff own-checks
 signoff: signoff-run own-checks
+	$(MAKE) signoff-dark
+	$(MAKE) idle-power-signoff
 
 own-checks: final
-	$(MAKE) check-floorplan route-gate equivalence idle-power idle-power-bad
+	$(MAKE) check-floorplan route-gate equivalence idle-power idle-power-bad idle-power-signoff-bad
 	$(MAKE) reset-xcheck-rtl reset-xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift scan-shift-bad SCAN_DESIGN=$(FINAL_NETLIST)

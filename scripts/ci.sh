@@ -46,6 +46,7 @@ step reset_xcheck_netlist make reset-xcheck-netlist
 step scan_shift make scan-shift
 step scan_shift_refuses_bad make scan-shift-bad
 step handoff_checks_refuse_bad make handoff-checks-bad
+step idle_power_signoff_refuses_bad make idle-power-signoff-bad
 
 wait "$function_job"
 echo "== signoff_function"

@@ -3,6 +3,7 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # standard-cell power in a dark interval against a sustained dwell, and the share of pins that must carry
@@ -253,6 +254,70 @@ def judge(arguments):
     return not failures
 
 
+# sign-off's power check, run once over each window
+WINDOW_MARKS = {"dwell": ("dwell_start_ns", "dwell_end_ns"), "dark": ("dark_start_ns", "dark_end_ns")}
+COUNTED = re.compile(r"activity is counted from (\S+) to (\S+) ns")
+
+
+def signoff_window(name, path, configs):
+    report = json.loads(Path(path).read_text())
+    power = report.get("checks", {}).get("power")
+    if not power:
+        raise CheckError(f"{path}: the run has no power check")
+    if power.get("status") != "pass":
+        raise CheckError(f"{path}: the power check ended in {power.get('status')}")
+
+    # the run's configuration names the FIGURE marks of its window
+    config = Path(configs) / f"{report['name']}.toml"
+    settings = tomllib.loads(config.read_text()).get("power", {})
+    marks = (settings.get("from_ns"), settings.get("to_ns"))
+    if marks != WINDOW_MARKS[name]:
+        raise CheckError(f"{path}: the {name} window must run from {WINDOW_MARKS[name][0]} to "
+                         f"{WINDOW_MARKS[name][1]}, but {config} measures {marks[0]} to {marks[1]}")
+
+    counted = [match for match in map(COUNTED.search, power.get("notes", [])) if match]
+    if len(counted) != 1:
+        raise CheckError(f"{path}: the power check does not say which window it counted")
+    start, end = (float(value) for value in counted[0].groups())
+    figures = {figure: entry["value"] for figure, entry in power["figures"].items()}
+    if abs(end - start - figures["workload_ns"]) > 0.5:
+        raise CheckError(f"{path}: {figures['workload_ns']} ns of workload, but a window of {start} to {end} ns")
+
+    layouts = {key: digest for key, digest in report.get("inputs", {}).items() if key.endswith((".def", ".odb"))}
+    if not layouts:
+        raise CheckError(f"{path}: no layout among the run's inputs")
+    cells = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
+    return {"start": start, "end": end, "figures": figures, "cells": cells, "layouts": layouts}
+
+
+def signoff(arguments):
+    rows = {name: signoff_window(name, getattr(arguments, name), arguments.configs) for name in WINDOW_MARKS}
+    if rows["dwell"]["layouts"] != rows["dark"]["layouts"]:
+        raise CheckError(f"{arguments.dwell} and {arguments.dark} measured different layouts")
+
+    print(f"idle_power_signoff: sign-off's power check, {arguments.dwell} and {arguments.dark}")
+    print(f"{'window':<8}{'from ns':>12}{'to ns':>12}{'internal mW':>14}{'switching mW':>14}{'clock mW':>11}"
+          f"{'total mW':>11}{'SRAMs mW':>11}{'cells mW':>11}")
+    for name, row in rows.items():
+        figures = row["figures"]
+        print(f"{name:<8}{row['start']:>12.3f}{row['end']:>12.3f}{figures['internal_power_mw']:>14.3f}"
+              f"{figures['switching_power_mw']:>14.3f}{figures['clock_power_mw']:>11.3f}{figures['power_mw']:>11.3f}"
+              f"{figures['macro_power_mw']:>11.3f}{row['cells']:>11.3f}")
+
+    dwell_power = rows["dwell"]["cells"]
+    dark_power = rows["dark"]["cells"]
+    if dwell_power <= 0:
+        raise CheckError(f"{arguments.dwell}: the dwell window shows no standard-cell power")
+    ratio = dark_power / dwell_power
+    verdict = "within" if ratio <= LIMIT else "above"
+    print(f"idle_power_signoff: dark {dark_power:.3f} mW is {ratio:.2%} of dwell {dwell_power:.3f} mW, "
+          f"{verdict} the limit of {LIMIT:.0%}")
+    if ratio > LIMIT:
+        print(f"FAIL ratio {ratio:.2%} above {LIMIT:.0%}")
+        return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -275,12 +340,20 @@ def main():
     command.add_argument("--design", required=True)
     command.add_argument("--wires", required=True)
 
+    command = commands.add_parser("signoff")
+    command.add_argument("--dwell", required=True)
+    command.add_argument("--dark", required=True)
+    command.add_argument("--configs", default="signoff")
+
     arguments = parser.parse_args()
     try:
         if arguments.command == "windows":
             windows(arguments)
         elif arguments.command == "activity":
             activity(arguments)
+        elif arguments.command == "signoff":
+            if not signoff(arguments):
+                return 1
         elif not judge(arguments):
             return 1
     except (CheckError, OSError, ValueError, KeyError) as error:
