@@ -96,3 +96,17 @@ idle-power-bad:
 	  grep -E '^(window|dwell|dark|idle_power: dark|FAIL)' $$report; echo "$$case: refused as expected"; \
 	done; \
 	echo "idle_power_bad: 1 passed, 0 failed"
+
+# one scan flop's internal power in laypnr and in OpenROAD, the engine of sign-off's power check, which
+# count an input pin's conditional internal_power groups differently
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_DIR)/groups
+	@for engine in laypnr openroad; do \
+	  case $$engine in \
+	    laypnr) $(LAYOUT) -exit -no_init -no_splash scripts/power_groups.tcl ;; \
+	    openroad) $(OPENROAD) -no_init -no_splash -exit scripts/power_groups.tcl ;; \
+	  esac > $(POWER_DIR)/groups/$$engine.log 2>&1; \
+	  echo $$engine; grep -A3 '^D and Q' $(POWER_DIR)/groups/$$engine.log || \
+	    { tail -n 20 $(POWER_DIR)/groups/$$engine.log; exit 1; }; \
+	done
