@@ -59,7 +59,7 @@ NumPy. `build/` holds everything that is built.
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make route` | synthesis to detailed routing, with timing and congestion reports |
 | `make final` | the ECO stage, final DEF, netlist, SPEF, GDS and layout picture |
-| `make signoff` | the whole sign-off run and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` records it) |
+| `make signoff` | the whole sign-off run, sign-off's power check over the dark interval and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` records the whole run) |
 | `make handoff` | the hand-off views of that layout and sign-off run, with their checks and manifest |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
 | `make vectors` | the reference model's test vectors in `tests/cases/` |
