@@ -66,6 +66,7 @@ step reset_xcheck_netlist make reset-xcheck-netlist
 step scan_shift make scan-shift
 step scan_shift_refuses_bad make scan-shift-bad
 step handoff_checks_refuse_bad make handoff-checks-bad
+step idle_power_signoff_refuses_bad make idle-power-signoff-bad
 
 # the ECO stage on the release's routed database, its timing and its routing gate; its equivalence, own
 # checks and whole sign-off run in make signoff alone
