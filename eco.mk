@@ -161,7 +161,20 @@ STROBE_SIGNOFF_OUT := $(BUILD)/signoff_strobe
 strobe-signoff-run: strobe-final
 	signoff run signoff/godollo_bhs_strobe.toml -j $(PNR_THREADS) --out $(STROBE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# sign-off's power check over the dark interval of the ECO layout, and idle power by sign-off's figures
+STROBE_SIGNOFF_DARK_OUT := $(BUILD)/signoff_strobe_dark
+
+.PHONY: strobe-signoff-dark strobe-idle-power-signoff
+strobe-signoff-dark: strobe-final
+	signoff run signoff/godollo_bhs_strobe_dark.toml --only power -j $(PNR_THREADS) --out $(STROBE_SIGNOFF_DARK_OUT)
+
+strobe-idle-power-signoff:
+	$(MAKE) idle-power-signoff SIGNOFF_DWELL_REPORT=$(STROBE_SIGNOFF_OUT)/report.json \
+	  SIGNOFF_DARK_REPORT=$(STROBE_SIGNOFF_DARK_OUT)/report.json
+
 strobe-signoff: strobe-signoff-run strobe-own-checks
+	$(MAKE) strobe-signoff-dark
+	$(MAKE) strobe-idle-power-signoff
 
 # hand-off views of the ECO layout and of its sign-off run (make strobe-signoff first)
 .PHONY: strobe-handoff

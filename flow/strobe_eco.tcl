@@ -94,10 +94,12 @@ foreach leaf $eco_leaves {
             set buffer [[lindex $loads 0] getInst]
             set net [[$buffer findITerm X] getNet]
         } elseif {[llength $loads] == 0} {
-            # a port that nothing read so far gets its input buffer, as the flow gives every input
-            set buffer [odb::dbInst_create $block $buffer_master "${eco_prefix}input_$object"]
+            # A port that nothing read so far gets its input buffer, as the flow gives every input. The
+            # name keeps no bit index, which parasitics would read as a bus.
+            set name [regsub -all {\[([0-9]+)\]} "${eco_prefix}input_$object" {_\1}]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
             [$buffer findITerm A] connect $net
-            set net [odb::dbNet_create $block "${eco_prefix}input_$object"]
+            set net [odb::dbNet_create $block "${name}_net"]
             [$buffer findITerm X] connect $net
             set box [[lindex [$bterm getBPins] 0] getBBox]
             $buffer setLocation [$box xMin] [expr {[$box yMin] - 10 * $units}]
