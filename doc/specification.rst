@@ -651,7 +651,7 @@ Setting                   Value     Reason
 The ECO's sign-off configuration compares the final layout with the release's
 (``[frozen]``: pins, pin order, outline, clock tree and placement) and bounds
 the cells added, removed, resized and moved and the nets routed again, from
-the patch's own cones (runs, R10 record).
+the patch's own cones (runs, R11 record).
 
 Physical plan
 =============
