@@ -96,10 +96,10 @@ foreach leaf $eco_leaves {
         } elseif {[llength $loads] == 0} {
             # A port that nothing read so far gets its input buffer, as the flow gives every input. The
             # name keeps no bit index, which parasitics would read as a bus.
-            set name [regsub -all {\[([0-9]+)\]} "${eco_prefix}input_$object" {_\1}]
-            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set buffer_name [regsub -all {\[([0-9]+)\]} "${eco_prefix}input_$object" {_\1}]
+            set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
             [$buffer findITerm A] connect $net
-            set net [odb::dbNet_create $block "${name}_net"]
+            set net [odb::dbNet_create $block "${buffer_name}_net"]
             [$buffer findITerm X] connect $net
             set box [[lindex [$bterm getBPins] 0] getBBox]
             $buffer setLocation [$box xMin] [expr {[$box yMin] - 10 * $units}]
@@ -128,6 +128,15 @@ foreach cell $eco_cells {
         }
         [$inst findITerm $pin] connect $net
     }
+}
+
+# every new net needs a driver among the new cells
+dict for {net_name net} $new_nets {
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driven 1 }
+    }
+    if {!$driven} { error "cone net $net_name has no driver in the layout" }
 }
 
 # the changed register inputs move onto the new cones
