@@ -20,3 +20,24 @@ godollo_bhs,setup_slack_ns,0.243211
 godollo_bhs,synth_cells,94892
 godollo_bhs,timed_endpoints,95353
 godollo_bhs,wire_length_um,4.89314e+06
+godollo_bhs_strobe,bench_cycles,8619
+godollo_bhs_strobe,bench_dark_end_ns,43450
+godollo_bhs_strobe,bench_dark_start_ns,24700
+godollo_bhs_strobe,bench_dwell_end_ns,24075
+godollo_bhs_strobe,bench_dwell_start_ns,2425
+godollo_bhs_strobe,bench_header_latency_cycles,7
+godollo_bhs_strobe,bench_hop_latency_cycles,0
+godollo_bhs_strobe,bench_samples_per_cycle,2
+godollo_bhs_strobe,cell_area_um2,1.95015e+06
+godollo_bhs_strobe,core_area_um2,3.85345e+06
+godollo_bhs_strobe,die_area_um2,4.02896e+06
+godollo_bhs_strobe,excepted_endpoints,12
+godollo_bhs_strobe,exceptions,8
+godollo_bhs_strobe,hold_slack_ns,0.117809
+godollo_bhs_strobe,max_delays_ns,18.75
+godollo_bhs_strobe,period_ns,6.25
+godollo_bhs_strobe,power_mw,234.841
+godollo_bhs_strobe,setup_slack_ns,0.243027
+godollo_bhs_strobe,synth_cells,95155
+godollo_bhs_strobe,timed_endpoints,95353
+godollo_bhs_strobe,wire_length_um,4.89855e+06
