@@ -269,7 +269,8 @@ def signoff_window(name, path, configs):
 
     # the run's configuration names the FIGURE marks of its window
     config = Path(configs) / f"{report['name']}.toml"
-    settings = tomllib.loads(config.read_text()).get("power", {})
+    config_text = tomllib.loads(config.read_text())
+    settings = config_text.get("power", {})
     marks = (settings.get("from_ns"), settings.get("to_ns"))
     if marks != WINDOW_MARKS[name]:
         raise CheckError(f"{path}: the {name} window must run from {WINDOW_MARKS[name][0]} to "
@@ -283,9 +284,12 @@ def signoff_window(name, path, configs):
     if abs(end - start - figures["workload_ns"]) > 0.5:
         raise CheckError(f"{path}: {figures['workload_ns']} ns of workload, but a window of {start} to {end} ns")
 
-    layouts = {key: digest for key, digest in report.get("inputs", {}).items() if key.endswith((".def", ".odb"))}
-    if not layouts:
-        raise CheckError(f"{path}: no layout among the run's inputs")
+    # the layout that the configuration names; a whole run also reads an ECO's start layout
+    layout = config_text.get("files", {}).get("def") or config_text.get("files", {}).get("odb")
+    inputs = report.get("inputs", {})
+    if layout not in inputs:
+        raise CheckError(f"{path}: the layout {layout} of {config} is not among the run's inputs")
+    layouts = {layout: inputs[layout]}
     cells = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
     return {"start": start, "end": end, "figures": figures, "cells": cells, "layouts": layouts}
 
