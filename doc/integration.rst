@@ -8,12 +8,21 @@ supplies are vertical TopMetal1 stripes, and TopMetal2 is left to the chip. The
 ports and their function are given in the interface specification. This
 document gives what the chip needs to place, connect, time and test the macro.
 
-Every figure comes from release 1.1, the whole sign-off run R09 of commit
-1fd554f, which ended in SIGNOFF PASS, and the hand-off views built from it.
+This document is for release 1.2, the whole sign-off run R11 of commit 1f74c4a,
+which ended in SIGNOFF PASS, and the hand-off views built from it. Release 1.2
+is release 1.1's layout (run R09, commit 1fd554f) with the strobe ECO: a write
+whose ``s_axi_wstrb`` is not 4'b1111 is answered with ``SLVERR`` and changes
+nothing, and 34 cells near the north-east corner read the strobes. Pins,
+outline, clock tree and the placement of every other cell are release 1.1's.
+Figures marked R11 were measured on release 1.2. Those marked R09 were
+measured on release 1.1 and apply unchanged: where R11 measured them too
+(power, IR drop, scan chains, slack), it read the same values.
 
 Views
 =====
 
+``make strobe-handoff`` writes release 1.2's views into ``build/strobe/handoff/``
+in the same way, from the ECO's final database and sign-off run.
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database of the layout that ``make signoff`` judges, and then runs the checks
 of `Checks of the views`_. It reads the layout and the sign-off run as plain
@@ -53,7 +62,8 @@ The router writes gate and diffusion areas into the abstract. The hand-off
 script sums them again over each pin's net in the final DEF from the cells'
 and macros' LEFs, takes the largest figure that a cell pin lists on any layer,
 and refuses the abstract where the two differ. Where the router writes none,
-the script adds them. On the present layout the router's 317 figures agreed.
+the script adds them. On release 1.2's layout the router's 322 figures agreed (317 on
+release 1.1's, before the strobe pins were connected).
 
 Pins
 ====
@@ -77,8 +87,10 @@ Scan                    south   Metal2  ``scan_mode``, ``scan_en``,            x
                                         ``scan_in[15:0]``, ``scan_out[15:0]``
 ======================  ======  ======  =====================================  ==================
 
-``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wstrb`` are not connected inside
-the block and carry no gate area, but must still be driven or tied by the chip.
+``s_axi_awprot`` and ``s_axi_arprot`` are not connected inside the block and
+carry no gate area, but must still be driven or tied by the chip. In release
+1.2 ``s_axi_wstrb`` has an input buffer on each bit and is timed like the other
+write-data inputs; in release 1.1 it was unconnected.
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are driven low by tie cells.
 
 Clocks
@@ -99,8 +111,8 @@ database with parasitics, in a session with one corner alone.
 Corner             core_clk    axi_clk     core_clk registers, range,     Source
                                            derates included
 =================  ==========  ==========  =============================  ================
-slow_1p08V_125C    1.766 ns    1.757 ns    0.454-1.946 ns                 R09
-fast_1p32V_m40C    0.815 ns    0.726 ns    0.235-0.916 ns                 R09
+slow_1p08V_125C    1.766 ns    1.758 ns    0.454-1.946 ns                 R11 means, R09 range
+fast_1p32V_m40C    0.815 ns    0.726 ns    0.235-0.916 ns                 R11 means, R09 range
 =================  ==========  ==========  =============================  ================
 
 The earliest ``core_clk`` register is the dwell enable register, which is
@@ -119,12 +131,15 @@ uncertainty and the 5% derates.
 Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
                    setup         hold          setup         hold
 =================  ============  ============  ============  ============  ========================
-slow_1p08V_125C    3.454 ns      0.559 ns      1.593 ns      0.778 ns      -0.778 to +0.559 ns
-fast_1p32V_m40C    4.952 ns      0.263 ns      4.436 ns      0.204 ns      -0.204 to +0.263 ns
+slow_1p08V_125C    1.772 ns      0.558 ns      1.359 ns      0.779 ns      -0.779 to +0.558 ns
+fast_1p32V_m40C    4.451 ns      0.263 ns      4.359 ns      0.204 ns      -0.204 to +0.263 ns
 =================  ============  ============  ============  ============  ========================
 
-The chip must therefore hold d between -0.204 and +0.263 ns (R09) at both
-corners.
+The chip must therefore hold d between -0.204 and +0.263 ns (R11, as in R09)
+at both corners. The ECO's new paths from ``core_clk`` into the write response
+set the slow corner's core-to-axi setup figure (1.772 ns, 3.454 ns in R09),
+and the longer loads on the request registers take 0.23 ns from the
+axi-to-core setup figure; neither comes near the allowed skew.
 
 Port timing
 ===========
@@ -311,11 +326,13 @@ output, late        at most T + L - max
 output, early       at least L - min
 ==================  ====================
 
-The smallest margins of release 1.1 are 0.489 ns of hold on ``s_axi_araddr[13]``
-at the slow corner and 0.196 ns of hold on the same port at the fast one. Ports with no
+The smallest margins of release 1.2 are 0.489 ns of hold on ``s_axi_araddr[13]``
+at the slow corner and 0.197 ns of hold on the same port at the fast one (R11;
+0.196 ns in R09). Ports with no
 arc must be held constant in the mode (``scan_mode``, ``scan_en``) or listed as
 unread or constant in the sign-off configuration (``s_axi_awprot``,
-``s_axi_arprot``, ``s_axi_wstrb``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``).
+``s_axi_arprot``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``; ``s_axi_wstrb`` too in
+release 1.1).
 
 Known limitations
 =================

@@ -2,6 +2,61 @@
 Godollo-BHS release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with one functional ECO, signed
+off at 160 MHz at the slow corner: the whole sign-off run of the ECO (run R11,
+commit 1f74c4a) ends in SIGNOFF PASS, and the project's own checks passed on
+the same layout.
+
+Changes from release 1.1
+------------------------
+
+- A write whose ``s_axi_wstrb`` is not 4'b1111, 4'b0000 included, is answered
+  with ``SLVERR``, sends no request to the core and changes nothing (SR-9).
+  Release 1.1 ignored the strobes, so a byte store of 0x40 to ``GUARD`` set it
+  to 0x4040. Full-strobe writes and all reads behave as in release 1.1.
+- The change is an ECO on release 1.1's routed database: the patched RTL's
+  changed cones (25 cells for four register inputs), input buffers on the
+  strobe pins and five slew buffers were added, 13 cells were swept, no start
+  cell moved, and 82 nets were routed again. ``rtl/``, the flow and the
+  release's constraints and sign-off configuration are unchanged, so release
+  1.1 still rebuilds and signs off as it was.
+- The bench (a patch in ``eco/``) drives full strobes on ordinary writes, adds
+  the strobe checks to the ``registers`` run, reads the active plan bank during
+  fetches, resets the core on a detection's candidate cycle and starts two more
+  runs from random states. Mutants 109 and 110 of release 1.1 are now caught.
+- Idle power is also formed from sign-off's own power check: 6.01%, beside
+  the own check's 5.70%.
+- The equivalence check's work folder is under ``build/``, so two checkouts do
+  not share it.
+
+Checked
+-------
+
+R11 ran ``make strobe-signoff SIGNOFF_FLAGS=--record`` from a clean clone: the
+release 1.1 flow (layout byte for byte R09's), the patched synthesis, the ECO
+stage, the whole sign-off with ``--record`` (29 checks passed, among them
+frozen and the ECO's goals), equivalence of the ECO netlist to the patched RTL
+(proved in 619 s), floorplan targets, routing gate, idle power, four-state
+reset and scan shift through all 16 chains. ``make strobe-handoff RUN=R11``
+wrote the views and passed its checks (LEF 15, ports 8 and budgets 23 at each
+corner). ``signoff run --release`` on the same layout, in the work tree with
+the recorded figures committed, passed the release bars (31 checks, the lock
+and the record included).
+
+Not checked or open
+-------------------
+
+- Mutant survivors 13 (the output gate's enable) and 27 (a lane's sign load)
+  are not proved unobservable.
+- The sign-off ratio of idle power first failed to form in R11, because its
+  script compared the ECO's start layout too; the corrected script formed it
+  on the same reports.
+- Global route still ends 2 tracks over on 2 gcell edges of release 1.1's
+  layout; detailed routing is clean.
+
 Release 1.1
 ===========
 

@@ -18,4 +18,5 @@ R07     302407b   whole sign-off     +0.275      0          +0.114    4         
 R08     0383dd7   whole sign-off     +0.277      0          +0.093    0           0          66.7%       PASS; own checks: utilization 63.12%
 R09     1fd554f   whole sign-off     +0.243      0          +0.118    2           0          66.5%       release 1.1, SIGNOFF PASS
 R10     5087da1   power check        n/a         n/a        n/a       n/a         n/a        n/a         idle power 5.70% own, 6.01% by sign-off
+R11     1f74c4a   ECO, sign-off      +0.243      0          +0.118    2           0          66.5%       release 1.2 (strobe ECO), SIGNOFF PASS
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================
