@@ -186,6 +186,14 @@ do not move. The synthesized count is that of the patched RTL, which
 ``files.synth`` names; the layout keeps the release's netlist but for the 34
 cells added and 13 removed.
 
+Continuous integration
+======================
+
+``.ci/run`` in a clean clone of commit 07f4c7a, with an empty HOME and a bare
+environment, passed 20 of 20 steps in 24.5 minutes, among them the ECO's
+function checks (bench, coverage 99.68%/99.43%, mutants 28 of 30 and 20 of
+20), its synthesis, the ECO stage (69 s) and its routing gate.
+
 Not checked
 ===========
 
