@@ -111,9 +111,9 @@ SR-8   With SR-7, three windows of 3, 2 and 4 cycles in a row      serious   A w
        before) outran the two held entries, since one fetch                  a plan error, as an entry shorter than 96 cycles    every hop)
        takes 9 cycles. The dwell after them was in force 9                   already was. Dwells then open at least 96 cycles
        cycles after its opening.                                             apart, and the next entry is ready in time.
-SR-9   A byte store to ``GUARD`` (``wdata`` 0x40404040, ``wstrb``  serious   A write whose ``wstrb`` is not 4'b1111 is answered  ``strobe`` (partial strobes, 4'b0000 too,
-       4'b0001) set the guard to 0x4040, 16,448 cycles, where 64             with ``SLVERR`` on the AXI side and sends no        on ``GUARD``, a staging word and a plan
-       was meant, because ``wstrb`` was ignored. A partial store             request to the core, so nothing changes. Release    entry's last word, each followed by a
-       to a staging word corrupted its other bytes, and one to a             1.2, an ECO on the routed release 1.1 database.     full write; fails on release 1.1's RTL)
-       record's last word committed the corrupted record.
+SR-9   A byte store to ``GUARD`` (``wdata`` 0x40404040, ``wstrb``  serious   A write whose ``wstrb`` is not 4'b1111 is answered  ``registers +strobe`` (partial strobes,
+       4'b0001) set the guard to 0x4040, 16,448 cycles, where 64             with ``SLVERR`` on the AXI side and sends no        4'b0000 too, on ``GUARD``, a staging word
+       was meant, because ``wstrb`` was ignored. A partial store             request to the core, so nothing changes. Release    and a plan entry's last word, each followed
+       to a staging word corrupted its other bytes, and one to a             1.2, an ECO on the routed release 1.1 database.     by a full write; fails on release 1.1's
+       record's last word committed the corrupted record.                                                                        RTL)
 =====  ==========================================================  ========  ==================================================  ==========================================
