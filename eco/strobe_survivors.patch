@@ -30,7 +30,7 @@ diff -ru a/tb/tb_godollo_bhs.sv b/tb/tb_godollo_bhs.sv
  
 +  // The hops case fills bank 1 and swaps at its only tick, so bank 1 is active throughout. Entry 0 is
 +  // read once for each fetch after a hop, timed so that the read is taken in the cycle after the fetch
-+  // begins and replaces the macro's output between the decode and the placement sums. The lead is
++  // begins and replaces the macro's output between the decode and the placement sums. The start is
 +  // spread over three cycles so that a change of the read path by a cycle still meets the fetch.
 +  task automatic plan_reader();
 +    logic [31:0] expected;
