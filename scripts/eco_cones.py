@@ -111,8 +111,10 @@ def read_netlist(path):
     return inputs, outputs, instances
 
 
-def drivers_of(instances, cells):
+def net_ends(instances, cells):
+    """Driver of each net, and the cell pins that each net loads."""
     driver = {}
+    loads = {}
     for name, (master, pins) in instances.items():
         info = cells.get(master)
         for pin, net in pins.items():
@@ -120,7 +122,9 @@ def drivers_of(instances, cells):
                 driver[net] = (name, pin)
             elif info is None and pin.startswith(("A_DOUT", "B_DOUT")):
                 driver[net] = (name, pin)
-    return driver
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    return driver, loads
 
 
 def cone_value(net, instances, driver, inputs, cells, leaf_values, mask, memo):
@@ -147,10 +151,10 @@ def cone_value(net, instances, driver, inputs, cells, leaf_values, mask, memo):
     return memo[net]
 
 
-def changed_roots(roots, instances, driver, inputs, cells, reference_path, liberty, vectors):
+def changed_roots(roots, instances, driver, inputs, cells, reference_path, vectors):
     """Register inputs whose cone differs from the reference netlist's on random leaf values."""
     reference_inputs, _, reference_instances = read_netlist(reference_path)
-    reference_driver = drivers_of(reference_instances, cells)
+    reference_driver, _ = net_ends(reference_instances, cells)
     random.seed(1)
     mask = (1 << 64) - 1
     changed = set()
@@ -185,18 +189,7 @@ def main():
     cells = liberty_cells(args.liberty)
     inputs, outputs, instances = read_netlist(args.netlist)
 
-    driver = {}
-    loads = {}
-    for name, (master, pins) in instances.items():
-        info = cells.get(master)
-        for pin, net in pins.items():
-            base = pin.split("[")[0]
-            if info is not None and base in info["outputs"]:
-                driver[net] = (name, pin)
-            elif info is None and pin.startswith(("A_DOUT", "B_DOUT")):
-                driver[net] = (name, pin)
-            else:
-                loads.setdefault(net, []).append((name, pin))
+    driver, loads = net_ends(instances, cells)
 
     def combinational(name):
         info = cells.get(instances[name][0])
@@ -233,7 +226,7 @@ def main():
         sys.exit("eco_cones: the new inputs reach no register")
 
     if args.reference:
-        roots = changed_roots(roots, instances, driver, inputs, cells, args.reference, args.liberty, args.vectors)
+        roots = changed_roots(roots, instances, driver, inputs, cells, args.reference, args.vectors)
 
     # fan-in cones of those inputs, back to registers, macros and ports
     cone_cells = set()
