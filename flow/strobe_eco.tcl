@@ -179,7 +179,6 @@ while {[llength $queue] > 0} {
 }
 
 # new cells start at the mean place of the cells that they connect, then at that of their neighbours
-set new_names [lmap inst $new_insts {$inst getName}]
 proc neighbour_places {inst} {
     set places {}
     foreach iterm [$inst getITerms] {
@@ -196,16 +195,9 @@ proc neighbour_places {inst} {
     return $places
 }
 foreach inst $new_insts {
-    set places [neighbour_places $inst]
-    set x 0
-    set y 0
-    foreach place $places { incr x [lindex $place 0]; incr y [lindex $place 1] }
-    if {[llength $places] > 0} {
-        $inst setLocation [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
-    }
     $inst setPlacementStatus PLACED
 }
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 9} {incr round} {
     foreach inst $new_insts {
         set places [neighbour_places $inst]
         if {[llength $places] == 0} continue
@@ -264,19 +256,23 @@ foreach name $moved_names {
         }
     }
 }
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getName] in $moved_names} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-        lappend held [list $inst $status]
-        $inst setPlacementStatus LOCKED
+# only cells that the start lacks move, hold buffers too; the start cells get their status back afterwards
+proc place_new_cells {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::start [$inst getName]]} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            lappend held [list $inst $status]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach entry $held {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
     }
 }
-detailed_placement
-foreach entry $held {
-    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
-}
+place_new_cells
 check_placement
 
 # timing of the new paths on the placed cells; hold is repaired only where it fails
@@ -286,16 +282,8 @@ note [format "placed: at the changed registers setup %.3f ns, hold %.3f ns" $set
 set hold_buffers 0
 if {$hold_placed < $env(ECO_HOLD_TARGET)} {
     set count_before [llength [$block getInsts]]
-    foreach entry [lmap inst [$block getInsts] {list $inst [$inst getPlacementStatus]}] {
-        if {[[lindex $entry 0] getName] ni $moved_names && [lindex $entry 1] in {PLACED FIRM}} {
-            [lindex $entry 0] setPlacementStatus LOCKED
-        }
-    }
     repair_timing -hold -hold_margin $env(ECO_HOLD_TARGET)
-    detailed_placement
-    foreach entry $held {
-        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
-    }
+    place_new_cells
     set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]
 }
 unset_dont_touch [get_cells $held_cells]
