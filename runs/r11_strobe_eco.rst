@@ -194,6 +194,15 @@ environment, passed 20 of 20 steps in 24.5 minutes, among them the ECO's
 function checks (bench, coverage 99.68%/99.43%, mutants 28 of 30 and 20 of
 20), its synthesis, the ECO stage (69 s) and its routing gate.
 
+Later commits
+=============
+
+After R11 the ECO stage and the cone script were simplified (one placement
+procedure, one function for net ends) and a comment of the survivors' bench
+patch was reworded. The cones file and the ECO's final DEF came out
+byte-equal to R11's (DEF sha256 0a7b20ce...), and the bench's code is
+unchanged, so R11's figures stand for them.
+
 Not checked
 ===========
 
