@@ -20,9 +20,9 @@ ci-flow: $(if $(wildcard flow/detail_route.tcl),route,place)
 early-signoff: $(BUILD)/detail_place/detail_place.odb
 	signoff run signoff/godollo_bhs.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# global-route overflow, a router violation or negative slack fails unless signoff/pending lists it
+# global-route overflow, a router violation or negative slack fails unless tb/pending lists it
 route-gate: timing_detail_route
-	python3 scripts/route_gate.py --pending signoff/pending $(ROUTE_REPORTS)
+	python3 scripts/route_gate.py --pending tb/pending $(ROUTE_REPORTS)
 
 # every CI step in order, as .ci/run calls it
 .PHONY: ci

@@ -143,7 +143,7 @@ strobe-check-floorplan: $(STROBE_FINAL_DB)
 
 # the ECO routes incrementally on the release's global route, whose congestion report stands
 strobe-route-gate: $(STROBE)/eco/timing_func.txt $(STROBE)/eco/timing_shift.txt
-	python3 scripts/route_gate.py --pending signoff/pending $(STROBE_ROUTE_REPORTS)
+	python3 scripts/route_gate.py --pending tb/pending $(STROBE_ROUTE_REPORTS)
 
 strobe-own-checks: strobe-final
 	$(MAKE) strobe-check-floorplan strobe-route-gate strobe-equivalence

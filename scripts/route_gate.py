@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on global-route overflow, negative slack or a router violation that signoff/pending does not list."""
+"""Fails on global-route overflow, negative slack or a router violation that tb/pending does not list."""
 
 import argparse
 import pathlib

@@ -31,7 +31,7 @@ content, the RTL and bench changes are patches in `eco/`, and the ECO stage
 copies the changed logic cones into the routed database (34 cells added, 13
 removed, none moved, 82 nets routed again). `signoff/godollo_bhs_strobe.toml`
 signs it off with a `[frozen]` table against release 1.1's layout. One item of
-the project's own stays listed in `signoff/pending`: global route leaves 2
+the project's own stays listed in `tb/pending` (the locked list, whose row `*` is narrowed to this item): global route leaves 2
 tracks over the adjusted capacity on 2 gcell edges (see Open items).
 
 The figures below are release 1.1's (R09) and release 1.2's (R11), which are
@@ -112,7 +112,7 @@ minutes more).
 - Global route ends 2 tracks over the adjusted capacity on 2 gcell edges, one
   above the north mouth of the gap between the beam state memories and one in
   the correlator (162 before the closure work, 0 on the RTL of 0383dd7);
-  detailed routing is clean. Listed in `signoff/pending`, with four attempts
+  detailed routing is clean. Listed in `tb/pending` (the locked list, whose row `*` is narrowed to this item), with four attempts
   in the R06 and R08 records.
 - The hop latency bound holds for every dwell that follows at most ten skipped
   plan entries in a row. A longer run of plan errors, or a skipped entry 0
