@@ -76,6 +76,27 @@ $(STROBE_ECO_DB): $(STAMPS)/strobe_eco
 	  $(call layout,flow/strobe_eco.tcl,$(@D)/strobe_eco.log)
 	@cat $(@D)/summary.txt
 
+# cones with a net that no new cell drives must stop the stage, before it changes the layout
+STROBE_BAD_CONES := tests/cases/strobe_cones/missing_driver.tcl
+STROBE_BAD_NET := _048572_
+STROBE_ECO_BAD := $(STROBE)/eco_bad
+
+.PHONY: strobe-eco-bad
+strobe-eco-bad: $(STROBE_START)
+	@rm -rf $(STROBE_ECO_BAD) && mkdir -p $(STROBE_ECO_BAD)
+	@if ( IN_DB=$(STROBE_START) OUT_DB=$(STROBE_ECO_BAD)/strobe_eco.odb OUT_DIR=$(STROBE_ECO_BAD) CONES=$(STROBE_BAD_CONES) \
+	  $(call layout,flow/strobe_eco.tcl,$(STROBE_ECO_BAD)/strobe_eco.log) ) > /dev/null; then \
+	  echo "$(STROBE_BAD_CONES): the ECO stage passed, but must stop"; echo "strobe_eco_bad: 0 passed, 1 failed"; exit 1; \
+	fi
+	@if ! grep -q "cone net $(STROBE_BAD_NET) has no driver" $(STROBE_ECO_BAD)/strobe_eco.log || \
+	  test -e $(STROBE_ECO_BAD)/strobe_eco.odb; then \
+	  tail -20 $(STROBE_ECO_BAD)/strobe_eco.log; echo "$(STROBE_BAD_CONES): stopped for another reason than $(STROBE_BAD_NET)"; \
+	  echo "strobe_eco_bad: 0 passed, 1 failed"; exit 1; \
+	fi
+	@grep -h 'has no driver' $(STROBE_ECO_BAD)/strobe_eco.log | head -1
+	@echo "$(STROBE_BAD_CONES): refused as expected"
+	@echo "strobe_eco_bad: 1 passed, 0 failed"
+
 # DEF, netlist and parasitics of the ECO layout, as the release's final stage writes them
 STROBE_FINAL := $(STROBE)/final
 STROBE_FINAL_DB := $(STROBE_FINAL)/final.odb

@@ -635,7 +635,8 @@ inputs is swept. New cells start at the mean place of the cells that they
 connect, get the release's slew limit and buffers, and are legalized with
 every start cell held, in room cleared of fill cells. Hold is repaired only if
 the changed inputs miss their aim. Only the changed nets are routed again,
-antennas are repaired in up to three rounds, and the gaps are filled. A port
+antennas are repaired in up to three rounds, whose cells are placed with the
+start cells held as well, and the gaps are filled. A port
 that the release left unread gets an input buffer, as the flow gives every
 input.
 
@@ -678,9 +679,12 @@ corner, which the early clock and delay cells on the input pins provide.
 The memories' Liberty views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in
 a library whose load unit is 1 pF, a limit of 6.4e-26 F that no net can meet.
 Read as farads, the value is 0.064 pF, the largest load of the output delay
-tables, which is the limit the design keeps. The largest extracted load on a
-memory output of the final layout is 0.011 pF at the slow corner. Sign-off's
-electrical check passes these pins, and the flow's repairs leave them out.
+tables, which is the limit the design keeps. The kit's view of the 256x32
+memory gives 0.064 pF directly. The largest load on a memory output, extracted
+wire and pins at the slow corner, is 0.0237 pF in sign-off's parasitics of
+releases 1.1 and 1.2 (0.0238 pF by the flow's extraction), on ``A_DOUT[1]`` of
+beam state memory 1 (``make memory-loads``). Sign-off's electrical check passes
+these pins, and the flow's repairs leave them out.
 
 Floorplan
 ---------

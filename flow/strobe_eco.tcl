@@ -256,7 +256,8 @@ foreach name $moved_names {
         }
     }
 }
-# only cells that the start lacks move, hold buffers too; the start cells get their status back afterwards
+# only cells that the start lacks move, hold buffers and antenna diodes too; the start cells get their status
+# back afterwards
 proc place_new_cells {} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -329,7 +330,7 @@ while 1 {
     if {$round > 3} { error "antenna violations left after $round rounds, see $env(OUT_DIR)/antenna.rpt" }
     note "antenna round $round: $antennas nets"
     repair_antennas $env(ANTENNA_CELL)
-    detailed_placement
+    place_new_cells
 }
 
 filler_placement $env(FILL_CELLS)
