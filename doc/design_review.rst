@@ -7,7 +7,8 @@ fault below was kept only where a failing case could show it. The plan was then
 fixed, and the specification carries each fix.
 A second reading of the plan and the requirements gave six more cases, entered
 below as SR-1 to SR-6. SR-7 and SR-8 were found by the testbench after the RTL freeze, and SR-9 in
-release 1.1, whose fix is the functional ECO of release 1.2.
+release 1.1, whose fix is the functional ECO of release 1.2. SR-10 comes from the power table of
+release 1.2, and release 1.3 carries its fix.
 The last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
@@ -116,4 +117,9 @@ SR-9   A byte store to ``GUARD`` (``wdata`` 0x40404040, ``wstrb``  serious   A w
        was meant, because ``wstrb`` was ignored. A partial store             request to the core, so nothing changes. Release    and a plan entry's last word, each followed
        to a staging word corrupted its other bytes, and one to a             1.2, an ECO on the routed release 1.1 database.     by a full write; fails on release 1.1's
        record's last word committed the corrupted record.                                                                        RTL)
+SR-10  Sign-off's power check put 234.8 mW into a sustained        moderate  Release 1.3's lane adds a register after every      ``lane-compare`` (release 1.2's lane
+       dwell of release 1.2, of which 122.8 mW went to the                   group of four taps and keeps a shared history of    beside release 1.3's, from reset, loads
+       correlator's 11,239 registers, all clocked in every cycle             each phase's products, with each tap's earlier      96 cycles apart or more), equivalence
+       of a dwell (R12 record). One partial sum per tap and                  sign for products from before a load: 7,421         of the final netlist, the locked
+       part kept 10,600 of them.                                             registers, the same output in every cycle.          testbench on RTL and both netlists
 =====  ==========================================================  ========  ==================================================  ==========================================

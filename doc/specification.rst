@@ -654,6 +654,81 @@ The ECO's sign-off configuration compares the final layout with the release's
 the cells added, removed, resized and moved and the nets routed again, from
 the patch's own cones (runs, R11 record).
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the power of a sustained dwell at the same clock, outline,
+pins and function as release 1.2. In release 1.2 the correlator's registers
+take 122.8 of the 234.8 mW that sign-off's power check gives the dwell, and
+the correlator with its share of the clock tree 188.2 mW (R12 record). Its
+lanes keep one partial sum for every tap of each phase and part, and every one
+of those 10,456 registers is clocked in every cycle of a dwell.
+
+Release 1.3 is a new layout from synthesis. Its RTL is release 1.2's patched
+copy with one more patch, ``lp/rtl.patch``, which rebuilds the correlator lane
+(SR-10). Its flow is the release flow with the settings of
+``flow/lp_config.mk`` on top, built under ``build/lp`` by ``lp.mk``. The
+frozen RTL, scripts and settings of releases 1.1 and 1.2 are not touched, so
+both still rebuild byte for byte.
+
+Lane structure
+~~~~~~~~~~~~~~
+
+A lane of release 1.3 adds a register after every group of four taps. Group g
+holds taps 4g to 4g + 3, and the register that it feeds is g cycles from the
+lane's output. Tap t = 4g + i therefore adds the product that is
+a(t) = 3g + i cycles old, and each phase keeps its last products in a
+history of 66 registers of 10 bits, which both parts of the phase share. Every
+term still reaches the output t cycles after its product, as in release 1.2,
+where a register followed every tap and the product was delayed by one cycle
+for each segment of 16 taps.
+
+===========================  ============  ============
+Registers of the correlator  Release 1.2   Release 1.3
+===========================  ============  ============
+partial and output sums      10,600        2,860
+product delay and history    300           3,940
+products                     60            60
+tap signs                    264           525
+segment loads and count      15            36
+total                        11,239        7,421
+===========================  ============  ============
+
+The whole design synthesizes to 83,275 cells and 11,791 flops, against 95,155
+and 15,609 for release 1.2. The outline is kept, so the starting utilization
+falls from 62.96% to 54.4%.
+
+Signs
+~~~~~
+
+Each term takes the signs of the dwell of its product (Correlation). A segment
+of 16 taps loads new signs s cycles after the lane's pattern load, where s is
+its index, so in release 1.2 a product met the signs of its own dwell in every
+segment. In release 1.3 tap t adds its term a(t) cycles after the product
+arrived, which can be after its segment's load for a product that arrived
+before it. Each tap of such an age therefore keeps the sign that it held
+before the last load, and a countdown that starts at 66 in the cycle after a
+pattern load and falls by one in each lane cycle selects it. Tap t takes the
+earlier sign while the countdown c satisfies 67 - a(t) <= c <= 66 - s, which
+are the cycles in which its product arrived before the load and its segment
+has already loaded.
+
+Pattern loads come at least 96 lane cycles apart, because every dwell stays
+open for at least 96 cycles (Hop plan entries) and the lanes are clocked in
+every open cycle. A product older than the last load but one is then never in
+the history of 66, so one earlier sign is enough, and the lane's output equals
+release 1.2's in every cycle from reset. A closer pair of loads would give
+other sums only in the cycles after the second load. Each register holds a
+true partial sum of its taps and of the groups behind it, within the widths of
+release 1.2's sums, so the modular additions give the exact value.
+
+The equality is sequential, so equivalence cannot show it. ``make
+lane-compare`` runs release 1.2's lane beside release 1.3's for each lag, from
+reset, with random samples, codes, clock stops, resets and loads 96 cycles
+apart or more, and fails on the first cycle in which the outputs differ.
+Release 1.3's final netlist is proved equal to its own RTL, and the locked
+testbench runs on that RTL and on both netlists in sign-off.
+
 Physical plan
 =============
 
