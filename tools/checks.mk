@@ -17,6 +17,9 @@ SIM_MODELS = +define+FUNCTIONAL $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behaviora
   $(CELL_MODEL_DIR)/sg13g2_udp.v -v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 SIMULATE = $(SIMULATOR) sim --threads $(CHECK_THREADS) $(SIM_MODELS)
 
+# $(call simulate_rtl,FILES,TOP,PLUSARGS): a bench on RTL alone, without the kit's models
+simulate_rtl = $(SIMULATOR) sim --threads $(CHECK_THREADS) $(1) --top $(2) $(3)
+
 .PHONY: reset-xcheck-rtl reset-xcheck-netlist scan-shift scan-shift-bad
 
 # $(call need_files,NAME,FILES)

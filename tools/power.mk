@@ -31,8 +31,8 @@ POWER_SIMULATE = $(SIMULATOR) sim --threads $(POWER_THREADS) -initreg random:1 $
 # $(call power_fail,NAME,MESSAGE)
 power_fail = { echo "$(1): $(2)"; echo "$(1): 0 passed, 1 failed"; exit 1; }
 
-# $(call power_window,DIR,DESIGN,SPEF,NETLIST,WINDOW,BOUNDS,FROM,TO): the workload run up to the end of the
-# window, its pin activity and its power, in a subshell that exits 1 on the first step that fails
+# $(call power_window,DIR,DESIGN,SPEF,NETLIST,WINDOW,BOUNDS,FROM,TO[,SCRIPT]): the workload run up to the end
+# of the window, its pin activity and its power, in a subshell that exits 1 on the first step that fails
 power_window = \
   $(POWER_SIMULATE) $(4) $(BENCH_FILES) $(POWER_DUMP) --top $(BENCH_TOP) --top power_dump +test=workload \
     +activity_vcd=$(1)/$(5).nets.vcd +activity_from_ns=$(7) +activity_to_ns=$(8) > $(1)/$(5).sim.log 2>&1 || \
@@ -43,7 +43,8 @@ power_window = \
     { cat $(1)/$(5).activity.log; echo "$(5) window: no pin activity"; exit 1; }; \
   rm -f $(1)/$(5).nets.vcd; \
   POWER_DESIGN=$(2) POWER_SPEF=$(3) SDC=$(FUNC_SDC) ACTIVITY=$(1)/$(5).vcd POWER_REPORT=$(1)/$(5).json \
-    $(LAYOUT) -exit -no_init -no_splash -threads $(POWER_THREADS) -log $(1)/$(5).power.log scripts/idle_power.tcl \
+    $(LAYOUT) -exit -no_init -no_splash -threads $(POWER_THREADS) -log $(1)/$(5).power.log \
+    $(or $(9),scripts/idle_power.tcl) \
     > /dev/null 2>&1 || { tail -n 20 $(1)/$(5).power.log; echo "$(5) window: no power report"; exit 1; }; \
   rm -f $(1)/$(5).vcd
 
@@ -111,3 +112,68 @@ power-groups:
 	  echo $$engine; grep -A3 '^D and Q' $(POWER_DIR)/groups/$$engine.log || \
 	    { tail -n 20 $(POWER_DIR)/groups/$$engine.log; exit 1; }; \
 	done
+
+# the dwell's power by unit, group, register, clock gate and net, on one layout by the router's engine and
+# by sign-off's power check, whose run of the same layout is given (a whole run, or one with --only power)
+POWER_TABLE_DIR ?= $(BUILD)/power_table
+POWER_TABLE_NETLIST ?= $(BUILD)/strobe/final/$(TOP).v
+POWER_TABLE_SPEF ?= $(BUILD)/strobe/final/$(TOP).spef
+POWER_TABLE_SIGNOFF ?= $(BUILD)/signoff_strobe
+POWER_TABLE_BENCH ?= $(BUILD)/strobe/source/tb
+POWER_TABLE_LIBS = $(subst slow_1p08V_125C,typ_1p20V_25C,$(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES))
+POWER_TABLE_SIGNOFF_FILES := report.json power/instances.tsv activity/activity.tcl parasitics/typ_1p20V_25C.spef
+
+# the bench files that the design description names, from the given folder
+power-table power-table-bad: BENCH_FILES := $(addprefix $(POWER_TABLE_BENCH)/,$(notdir $(BENCH_FILES)))
+power-table power-table-bad: POWER_DUMP := $(POWER_TABLE_BENCH)/power_dump.sv
+
+.PHONY: power-table power-table-bad
+
+# $(call power_table_report,SIGNOFF_INSTANCES,OUTPUT): both engines' tables from the own engine's results
+# in $(POWER_TABLE_DIR)/own and the sign-off run
+power_table_report = python3 scripts/power_table.py --netlist $(POWER_TABLE_DIR)/own/$(notdir $(POWER_TABLE_NETLIST)) \
+  --liberty $(POWER_TABLE_LIBS) --own $(POWER_TABLE_DIR)/own --own-spef $(POWER_TABLE_DIR)/own/$(notdir $(POWER_TABLE_SPEF)) \
+  --signoff $(POWER_TABLE_SIGNOFF) $(if $(1),--signoff-instances $(1)) --tsv $(2).tsv > $(2).rst
+
+power-table:
+	@own=$(POWER_TABLE_DIR)/own; rm -rf $$own; mkdir -p $$own; \
+	for file in $(POWER_TABLE_NETLIST) $(POWER_TABLE_SPEF) $(BENCH_FILES) $(POWER_DUMP) \
+	  $(addprefix $(POWER_TABLE_SIGNOFF)/,$(POWER_TABLE_SIGNOFF_FILES)); do \
+	  test -r $$file || $(call power_fail,power_table,$$file cannot be read); \
+	done; \
+	cp $(POWER_TABLE_NETLIST) $(POWER_TABLE_SPEF) $$own/; \
+	netlist=$$own/$(notdir $(POWER_TABLE_NETLIST)); spef=$$own/$(notdir $(POWER_TABLE_SPEF)); \
+	$(POWER_SIMULATE) $$netlist $(BENCH_FILES) --top $(BENCH_TOP) +test=workload > $$own/workload.log 2>&1 || \
+	  { grep -v warning $$own/workload.log | tail -n 5; $(call power_fail,power_table,the workload run failed on $$netlist); }; \
+	python3 scripts/idle_power.py windows --log $$own/workload.log > $$own/windows.txt || \
+	  { cat $$own/windows.txt; $(call power_fail,power_table,no windows from $$own/workload.log); }; \
+	read window bounds from to < $$own/windows.txt; \
+	( $(call power_window,$$own,$$netlist,$$spef,$$netlist,dwell,$$bounds,$$from,$$to,scripts/power_table.tcl) ) || \
+	  $(call power_fail,power_table,the dwell could not be priced); \
+	if $(call power_table_report,,$(POWER_TABLE_DIR)/power_table); then \
+	  cat $(POWER_TABLE_DIR)/power_table.rst; echo "power_table: 1 passed, 0 failed"; \
+	else \
+	  cat $(POWER_TABLE_DIR)/power_table.rst; echo "power_table: 0 passed, 1 failed"; exit 1; \
+	fi
+
+# each case edits sign-off's instance table into that of another layout, which the table must refuse; it
+# uses the own engine's results of the last power-table run
+power-table-bad:
+	@test -f $(POWER_TABLE_DIR)/own/dwell.instances.tsv || \
+	  $(call power_fail,power_table_bad,no own results in $(POWER_TABLE_DIR)/own: run make power-table first)
+	@for case in tests/cases/power_table/*/; do \
+	  case=$${case%/}; name=$$(basename $$case); bad=$(POWER_TABLE_DIR)/bad/$$name; rm -rf $$bad; mkdir -p $$bad; \
+	  awk -F'\t' 'NR == FNR { if ($$1 == "-") drop[$$2] = 1; else { sub(/^[+]\t/, ""); add[++count] = $$0 }; next } \
+	    !($$1 in drop) { print } END { for (row = 1; row <= count; row++) print add[row] }' \
+	    $$case/edits.tsv $(POWER_TABLE_SIGNOFF)/power/instances.tsv > $$bad/instances.tsv || \
+	    $(call power_fail,power_table_bad,$$case cannot be applied to $(POWER_TABLE_SIGNOFF)/power/instances.tsv); \
+	  if $(call power_table_report,$$bad/instances.tsv,$$bad/power_table); then \
+	    echo "$$case: passed, but must fail"; echo "power_table_bad: 0 passed, 1 failed"; exit 1; \
+	  fi; \
+	  if ! grep -q "^$$(cat $$case/refused)" $$bad/power_table.rst; then \
+	    tail -n 5 $$bad/power_table.rst; echo "$$case: refused for another reason than $$(cat $$case/refused)"; \
+	    echo "power_table_bad: 0 passed, 1 failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$bad/power_table.rst; echo "$$case: refused as expected"; \
+	done; \
+	echo "power_table_bad: 1 passed, 0 failed"
