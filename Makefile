@@ -1,6 +1,14 @@
 include flow/config.mk
 include tools/tools.mk
 
+# a variant of the flow reads flow/VARIANT_config.mk over the release's settings and draws its pictures as
+# doc/figures/VARIANT_*.png; the make that runs it also sets BUILD and DESIGN_JSON
+FLOW_VARIANT ?=
+ifneq ($(FLOW_VARIANT),)
+include flow/$(FLOW_VARIANT)_config.mk
+endif
+FIGURES := doc/figures/$(if $(FLOW_VARIANT),$(FLOW_VARIANT)_)
+
 DESIGN_JSON ?= design.json
 TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -11,7 +19,7 @@ STAMPS := $(BUILD)/stamps
 FUNC_SDC := constraints/func.sdc
 export NETLIST := $(BUILD)/synth/$(TOP).v
 PLACED_DEF := $(BUILD)/detail_place/$(TOP).def
-PICTURE := doc/figures/placed.png
+PICTURE := $(FIGURES)placed.png
 
 OPENROAD ?= openroad
 
@@ -129,7 +137,7 @@ endef
 GLOBAL_ROUTE_DEF := $(BUILD)/global_route/$(TOP).def
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 CONGESTION_PICTURE := $(BUILD)/global_route/congestion.png
-LAYOUT_PICTURE := doc/figures/layout.png
+LAYOUT_PICTURE := $(FIGURES)layout.png
 
 $(eval $(call picture,placed,$(PLACED_DEF),$(PICTURE),800,,))
 # congestion as the wires' bounding boxes spread it, since the viewer cannot read the router's global routes
@@ -199,15 +207,19 @@ correlation: $(BUILD)/final/final.odb
 	@python3 scripts/spef_ratio.py $(BUILD)/final/$(TOP).spef $(CORRELATION_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
 # floorplan and scan targets held against the placed design
+FLOORPLAN_CHECK_OPTIONS ?=
+
 check-floorplan: $(BUILD)/detail_place/detail_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --sizes $(BUILD)/floorplan/floorplan_sizes.rst
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --sizes $(BUILD)/floorplan/floorplan_sizes.rst \
+	  $(FLOORPLAN_CHECK_OPTIONS)
 
 # the check must refuse a layout that breaks the targets
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/check_floorplan
 	@for case in tests/cases/floorplan/*.def; do \
 	  out=$(BUILD)/check_floorplan/$$(basename $$case .def).txt; \
-	  if python3 scripts/check_floorplan.py --def $$case --sizes $${case%.def}.sizes.rst > $$out 2>&1; then \
+	  if python3 scripts/check_floorplan.py --def $$case --sizes $${case%.def}.sizes.rst $(FLOORPLAN_CHECK_OPTIONS) \
+	    > $$out 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
 	  echo "$$case: refused as expected"; grep '^FAIL' $$out; \
@@ -228,3 +240,4 @@ include tools/power.mk
 include ci.mk
 include handoff.mk
 include eco.mk
+include lp.mk

@@ -39,6 +39,31 @@ route-gate-bad:
 	  echo "route gate passed a bad layout"; exit 1; fi
 	@echo "route_gate_bad: 1 passed, 0 failed"
 
+# load on every memory read data output at the slow corner, by default on release 1.1's final layout. The
+# flow's own SPEF is scaled as the flow reads it, and a sign-off SPEF carries its corner's factor in its unit
+# (MEMORY_LOADS_SCALE=1). The kit's view of the 256x32 memory gives A_DOUT 0.064 pF, and the two others'
+# 6.4e-14 in a 1 pF unit is read as the same value.
+MEMORY_LOADS_SPEF := $(BUILD)/final/$(TOP).spef
+MEMORY_LOADS_SCALE := $(SLOW_CAP_SCALE)
+MEMORY_LOAD_LIMIT := 0.064
+MEMORY_LOADS = python3 scripts/memory_loads.py --liberty $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES) --limit $(MEMORY_LOAD_LIMIT)
+
+.PHONY: memory-loads memory-loads-bad
+memory-loads:
+	$(MEMORY_LOADS) --spef $(MEMORY_LOADS_SPEF) --scale $(MEMORY_LOADS_SCALE)
+
+# a read data net with 0.066 pF of wire and pins must be refused
+memory-loads-bad:
+	@mkdir -p $(BUILD)/memory_loads
+	@if $(MEMORY_LOADS) --spef tests/cases/memory_loads/over_limit.spef > $(BUILD)/memory_loads/over_limit.txt 2>&1; then \
+	  cat $(BUILD)/memory_loads/over_limit.txt; echo "memory loads passed a load over the limit"; \
+	  echo "memory_loads_bad: 0 passed, 1 failed"; exit 1; fi
+	@if ! grep -q '^FAIL worst _000255_ ' $(BUILD)/memory_loads/over_limit.txt; then \
+	  cat $(BUILD)/memory_loads/over_limit.txt; echo "memory loads refused the case for another reason"; \
+	  echo "memory_loads_bad: 0 passed, 1 failed"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/memory_loads/over_limit.txt
+	@echo "memory_loads_bad: 1 passed, 0 failed"
+
 # each case is a pair of reports that the sign-off ratio must refuse, for the reason its file names
 .PHONY: idle-power-signoff-bad
 idle-power-signoff-bad:
@@ -57,14 +82,16 @@ idle-power-signoff-bad:
 	echo "idle_power_signoff_bad: 1 passed, 0 failed"
 
 # the whole sign-off, its power run over the dark interval and the project's own checks on the final layout
-# of release 1.1, then the same on the strobe ECO's layout of release 1.2. Each dark run starts only after
-# its whole run, which takes about 30 GB of the machine's 48 GB, and the two whole runs go one after the other.
+# of release 1.1, then the same on the strobe ECO's layout of release 1.2 and on release 1.3's layout. Each
+# dark run starts only after its whole run, which takes about 30 GB of the machine's 48 GB, and the whole
+# runs go one after the other.
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 .PHONY: signoff own-checks
 signoff: signoff-run own-checks
 	$(MAKE) signoff-dark
 	$(MAKE) idle-power-signoff
 	$(MAKE) strobe-signoff
+	$(MAKE) lp-signoff
 
 own-checks: final
 	$(MAKE) check-floorplan route-gate equivalence idle-power idle-power-bad idle-power-signoff-bad

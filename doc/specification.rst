@@ -813,6 +813,18 @@ and the beam-state unit hang on ungated branches. Synthesis infers further gates
 for register banks with an enable. ``axi_clk`` has its own tree, balanced to the
 core tree.
 
+The tree is built of buffers alone, at most 8 loads to a buffer. In releases
+1.1 and 1.2 the tree builder chose the cell that drives each cluster of sinks
+itself, and chose ``sg13g2_buf_4`` for most of them. In release 1.3 every
+cluster of sinks is driven by ``sg13g2_buf_2``. A cluster is at most 8 clock
+pins of about 3 fF and a short wire, well within the smaller buffer's reach
+and the clock slew limit, and ``sg13g2_buf_2`` takes about half the internal
+energy of ``sg13g2_buf_4`` at each edge and presents less input capacitance to
+the level above, which then needs fewer and smaller buffers. The tree's shape,
+its gates and their places are those of release 1.2. On the R13 trial layouts
+this took the clock network from 29.6 to 26.0 mW in sign-off's figure, for
+0.021 ns of setup slack (R13 record).
+
 The block grid has Metal1 rails, horizontal Metal5 stripes and vertical
 TopMetal1 stripes, which are also the block's power pins. TopMetal2 is left to
 the chip. Metal5 stripes cross every SRAM to reach its ``VDD!``, ``VDDARRAY!`` and

@@ -120,7 +120,7 @@ checks on the ECO layout in the same run::
 
     all targets met                         (floorplan targets, starting utilization 62.96%)
     route_gate: 10 passed, 0 failed         (route-overflow listed, as in release 1.1)
-    eqcheck_strobe: proved equal (status 0) in 619 s
+    equivalence of the ECO netlist: proved equal (status 0) in 619 s
 
     idle_power: dark 10.939 mW is 5.70% of dwell 191.973 mW, within the limit of 15%
     reset_xcheck: 16 passed, 0 failed       (patched RTL, and ECO netlist)

@@ -196,7 +196,7 @@ Nets
 
 No data net carries much. The twenty with the most switching power in
 sign-off's figure carry 8.4 to 12.0 uW each, on wires of 74 to 195 fF. Eleven
-of them lead to the output ports, and the two engines agree on each within
+of them go to the output ports, and the two engines agree on each within
 0.3 uW. The data nets' switching, formed from capacitance and activity,
 is 41.957 mW on sign-off's side against 41.992 mW in its instance table, which
 also counts the output ports' loads.

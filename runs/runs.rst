@@ -19,4 +19,6 @@ R08     0383dd7   whole sign-off     +0.277      0          +0.093    0         
 R09     1fd554f   whole sign-off     +0.243      0          +0.118    2           0          66.5%       release 1.1, SIGNOFF PASS
 R10     5087da1   power check        n/a         n/a        n/a       n/a         n/a        n/a         idle power 5.70% own, 6.01% by sign-off
 R11     1f74c4a   ECO, sign-off      +0.243      0          +0.118    2           0          66.5%       release 1.2 (strobe ECO), SIGNOFF PASS
+R12     d5d385d   power table        n/a         n/a        n/a       n/a         n/a        n/a         dwell power by unit, correlator 80.1%
+R13     3fcf8f3   trial sign-off     +0.145      0          +0.109    2           0          1.582 mm2   levers: lanes, sink buffers; 169.9 mW
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================

@@ -10,6 +10,9 @@ from collections import defaultdict
 # targets of the specification
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
+# the outline that the RTL freeze fixed, which later netlists of the same block keep
+FROZEN_CORE = (2404.32, 1602.72)
+FROZEN_DIE = (2444.64, 1648.08)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 16
@@ -173,6 +176,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--sizes", required=True, help="sizes written by the floorplan stage")
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="hold the frozen outline, in which a smaller netlist starts below the target utilization")
     arguments = parser.parse_args()
 
     settings = {}
@@ -209,8 +214,19 @@ def main():
     # outline and starting utilization
     utilization = (sizes["scan_cell_area_um2"] + sizes["macro_area_um2"]) / (
         sizes["core_width_um"] * sizes["core_height_um"])
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"starting utilization {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f} +- 1 point)")
+    if arguments.frozen_outline:
+        check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+              f"starting utilization {100 * utilization:.2f}% in the frozen outline "
+              f"(at most {100 * UTILIZATION:.0f} + 1 points)")
+        check(abs(sizes["core_width_um"] - FROZEN_CORE[0]) < 0.005 and
+              abs(sizes["core_height_um"] - FROZEN_CORE[1]) < 0.005,
+              f"core {sizes['core_width_um']:.2f} x {sizes['core_height_um']:.2f} um "
+              f"(frozen {FROZEN_CORE[0]} x {FROZEN_CORE[1]})")
+        check(abs((die[2] - die[0]) - FROZEN_DIE[0]) < 0.005 and abs((die[3] - die[1]) - FROZEN_DIE[1]) < 0.005,
+              f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um (frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]})")
+    else:
+        check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"starting utilization {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f} +- 1 point)")
     rows = design["rows"]
     check(len(rows) > 0, f"{len(rows)} placement rows")
     core = die

@@ -26,6 +26,16 @@ step() {
   fi
 }
 
+# background_step NAME COMMAND...: a step of a job beside the flow, judged later by background_result
+background_step() {
+  local name=$1
+  shift
+  "$@" > "$log/$name.log" 2>&1
+  local status=$?
+  echo "$status" > "$log/$name.rc"
+  return "$status"
+}
+
 # background_result NAME: the end of the log of a job that ran beside the flow, and its status
 background_result() {
   echo "== $1"
@@ -41,20 +51,35 @@ background_result() {
 # the reference model's vectors must be the committed ones
 step vectors make vectors-check
 
-# the strobe ECO's patched copy of the RTL and bench
+# the strobe ECO's patched copy of the RTL and bench, and release 1.3's on top of it
 step strobe_source make strobe-source
+step lp_source make lp-source
 
-# function checks of the release and then of the ECO run beside the flow, and the ECO's synthesis too
+# function checks of release 1.1, the ECO and release 1.3, one after the other beside the flow, and the
+# ECO's synthesis too
 ( signoff run signoff/godollo_bhs.toml --only lock,design,bench,coverage,mutants --out build/signoff_function \
     > "$log/signoff_function.log" 2>&1; echo $? > "$log/signoff_function.rc"
   signoff run signoff/godollo_bhs_strobe.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff_strobe_function > "$log/signoff_strobe_function.log" 2>&1
-  echo $? > "$log/signoff_strobe_function.rc" ) &
+  echo $? > "$log/signoff_strobe_function.rc"
+  signoff run signoff/godollo_bhs_lp.toml --only lock,design,bench,coverage,mutants \
+    --out build/lp/signoff_function > "$log/signoff_lp_function.log" 2>&1
+  echo $? > "$log/signoff_lp_function.rc" ) &
 function_job=$!
 ( make strobe-synth > "$log/strobe_synth.log" 2>&1; echo $? > "$log/strobe_synth.rc" ) &
 synth_job=$!
 
 step flow make ci-flow
+
+# release 1.3's flow through detailed routing and its routing gate, beside the release's checks once the
+# release's own flow is done; then its lane checks, where their make file exists
+( background_step lp_flow make lp-route && background_step lp_route_gate make lp-route-gate
+  if [ -f lp/checks.mk ]; then
+    background_step lp_lane_compare make lane-compare
+    background_step lp_gate_properties make gate-properties
+  fi ) &
+lp_job=$!
+
 step floorplan_targets make check-floorplan
 step floorplan_refuses_bad make check-floorplan-bad
 step early_signoff make early-signoff
@@ -67,17 +92,29 @@ step scan_shift make scan-shift
 step scan_shift_refuses_bad make scan-shift-bad
 step handoff_checks_refuse_bad make handoff-checks-bad
 step idle_power_signoff_refuses_bad make idle-power-signoff-bad
+step memory_loads_refuses_bad make memory-loads-bad
+step clock_slew_refuses_bad make clock-slew-bad
 
 # the ECO stage on the release's routed database, its timing and its routing gate; its equivalence, own
 # checks and whole sign-off run in make signoff alone
 wait "$synth_job"
 background_result strobe_synth
 step strobe_eco make strobe-eco
+step strobe_eco_refuses_bad make strobe-eco-bad
 step strobe_route_gate make strobe-route-gate
+
+wait "$lp_job"
+background_result lp_flow
+background_result lp_route_gate
+if [ -f lp/checks.mk ]; then
+  background_result lp_lane_compare
+  background_result lp_gate_properties
+fi
 
 wait "$function_job"
 background_result signoff_function
 background_result signoff_strobe_function
+background_result signoff_lp_function
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

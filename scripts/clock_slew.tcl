@@ -1,0 +1,99 @@
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# the typical corner is named after the slow views, and its wires are the extraction's own
+set corner $env(CORNER)
+switch $corner {
+    slow { set scale $env(SLOW_CAP_SCALE) }
+    typical { set scale 1.0 }
+    default { error "corner $corner is neither slow nor typical" }
+}
+foreach lib [concat $env(SLOW_LIB_FILES) $env(SLOW_MACRO_LIB_FILES)] {
+    if {$corner eq "typical"} {
+        set lib [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
+    }
+    read_liberty $lib
+}
+read_db $env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+
+# a copy of the extracted wires with its capacitance unit scaled as the flow's timing does, in the report's
+# folder since the layout's folder may be shared
+set file [open $env(SPEF)]
+set text [read $file]
+close $file
+if {![regexp {\n\*C_UNIT ([0-9.eE+-]+) ([A-Z]+)} $text -> unit_value unit]} {
+    error "$env(SPEF) has no capacitance unit"
+}
+regsub {\n\*C_UNIT [^\n]*} $text "\n*C_UNIT [expr {$unit_value * $scale}] $unit" text
+set copy [file join [file dirname $env(REPORT)] $corner.spef]
+set file [open $copy w]
+puts -nonewline $file $text
+close $file
+unset text
+read_spef $copy
+
+# drivers whose nets the file leaves without wires
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> driver]} {
+        dict set unannotated $driver 1
+    }
+}
+
+proc kind {pin} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} { return memory }
+    if {[get_property $cell is_clock_gate]} { return [expr {[get_property $pin is_clock] ? "gate" : "other"}] }
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return buffer }
+    if {[get_property $pin is_register_clock]} { return register }
+    if {[llength [get_pins -of_objects $cell -filter "direction==output"]] == 0} { return diode }
+    return other
+}
+
+# the tree from each clock's source port: buffers and clock gates pass the clock on, and every input pin
+# that a clock net reaches is reported
+set report [open $env(REPORT) w]
+puts $report "# clock tree pins at the $corner corner on the extracted wires of $env(IN_DB)"
+puts $report "# pin\tkind\tcell\tclock\tslew_ns"
+set pins 0
+set seen {}
+foreach clock [all_clocks] {
+    set front [get_nets -of_objects [get_property $clock sources]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set name [get_full_name $net]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            set drivers [concat [get_pins -of_objects $net -filter "direction==output"] \
+                [get_ports -quiet -of_objects $net -filter "direction==input"]]
+            foreach driver $drivers {
+                if {[dict exists $unannotated [get_full_name $driver]]} {
+                    puts $report "unannotated\t$name"
+                }
+            }
+            foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+                set kind [kind $pin]
+                set cell [get_cells -of_objects $pin]
+                puts $report [format "%s\t%s\t%s\t%s\t%.4f" [get_full_name $pin] $kind [get_property $cell ref_name] \
+                    [get_name $clock] [get_property $pin slew_max]]
+                incr pins
+                if {$kind ni {buffer gate}} continue
+                foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                    set output_net [get_nets -quiet -of_objects $output]
+                    if {$output_net ne ""} { lappend next $output_net }
+                }
+            }
+        }
+        set front $next
+    }
+}
+close $report
+file delete $copy
+puts "clock_slew: $pins pins written to $env(REPORT)"

@@ -77,6 +77,7 @@ NumPy. `build/` holds everything that is built.
 | `make strobe-signoff` | the ECO's half of `make signoff` |
 | `make handoff`, `make strobe-handoff` | the hand-off views of release 1.1's or 1.2's layout and sign-off run, with their checks and manifest |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
+| `make power-table` | the dwell's power by unit, group, register, clock gate and net on a layout, by the own check's engine and from a sign-off run of the same layout (`POWER_TABLE_DIR`, `POWER_TABLE_NETLIST`, `POWER_TABLE_SPEF`, `POWER_TABLE_SIGNOFF`, `POWER_TABLE_BENCH`); `make power-table-bad` must see it refuse another layout's table |
 | `make vectors` | the reference model's test vectors in `tests/cases/` |
 
 ## Documents
