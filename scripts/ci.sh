@@ -71,8 +71,8 @@ synth_job=$!
 
 step flow make ci-flow
 
-# release 1.3's flow through detailed routing and the timing ECO, and its routing gate, beside the release's checks once the
-# release's own flow is done; then its lane checks, where their make file exists
+# release 1.3's flow through detailed routing and the timing ECO, and its routing gate, beside the release's
+# checks once the release's own flow is done; then its lane checks, where their make file exists
 ( background_step lp_flow make lp-route && background_step lp_route_gate make lp-route-gate
   if [ -f lp/checks.mk ]; then
     background_step lp_lane_compare make lane-compare
