@@ -18,7 +18,7 @@ SIM_MODELS = +define+FUNCTIONAL $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behaviora
 SIMULATE = $(SIMULATOR) sim --threads $(CHECK_THREADS) $(SIM_MODELS)
 
 # $(call simulate_rtl,FILES,TOP,PLUSARGS): a bench on RTL alone, without the kit's models
-simulate_rtl = $(SIMULATOR) sim --threads $(CHECK_THREADS) $(1) --top $(2) $(3)
+simulate_rtl = $(SIMULATOR) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(1) --top $(2) $(3)
 
 .PHONY: reset-xcheck-rtl reset-xcheck-netlist scan-shift scan-shift-bad
 
