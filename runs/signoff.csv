@@ -20,6 +20,27 @@ godollo_bhs,setup_slack_ns,0.243211
 godollo_bhs,synth_cells,94892
 godollo_bhs,timed_endpoints,95353
 godollo_bhs,wire_length_um,4.89314e+06
+godollo_bhs_lp,bench_cycles,8619
+godollo_bhs_lp,bench_dark_end_ns,43450
+godollo_bhs_lp,bench_dark_start_ns,24700
+godollo_bhs_lp,bench_dwell_end_ns,24075
+godollo_bhs_lp,bench_dwell_start_ns,2425
+godollo_bhs_lp,bench_header_latency_cycles,7
+godollo_bhs_lp,bench_hop_latency_cycles,0
+godollo_bhs_lp,bench_samples_per_cycle,2
+godollo_bhs_lp,cell_area_um2,1.60817e+06
+godollo_bhs_lp,core_area_um2,3.85345e+06
+godollo_bhs_lp,die_area_um2,4.02896e+06
+godollo_bhs_lp,excepted_endpoints,12
+godollo_bhs_lp,exceptions,8
+godollo_bhs_lp,hold_slack_ns,0.109219
+godollo_bhs_lp,max_delays_ns,18.75
+godollo_bhs_lp,period_ns,6.25
+godollo_bhs_lp,power_mw,169.899
+godollo_bhs_lp,setup_slack_ns,0.144865
+godollo_bhs_lp,synth_cells,83275
+godollo_bhs_lp,timed_endpoints,72557
+godollo_bhs_lp,wire_length_um,4.55448e+06
 godollo_bhs_strobe,bench_cycles,8619
 godollo_bhs_strobe,bench_dark_end_ns,43450
 godollo_bhs_strobe,bench_dark_start_ns,24700
