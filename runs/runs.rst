@@ -21,5 +21,5 @@ R10     5087da1   power check        n/a         n/a        n/a       n/a       
 R11     1f74c4a   ECO, sign-off      +0.243      0          +0.118    2           0          66.5%       release 1.2 (strobe ECO), SIGNOFF PASS
 R12     d5d385d   power table        n/a         n/a        n/a       n/a         n/a        n/a         dwell power by unit, correlator 80.1%
 R13     3fcf8f3   trial sign-off     +0.145      0          +0.109    2           0          1.582 mm2   levers: lanes, sink buffers; 169.9 mW
-======  ========  =================  ==========  =========  ========  ==========  =========  ====R14     6eb64c2   whole sign-off     +0.145      0          +0.109    2           0          1.608 mm2   release 1.3, SIGNOFF PASS, 169.9 mW
-======  ======================================
+R14     6eb64c2   whole sign-off     +0.145      0          +0.109    2           0          1.608 mm2   release 1.3, SIGNOFF PASS, 169.9 mW
+======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================
