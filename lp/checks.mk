@@ -68,6 +68,23 @@ lane-compare-bad:
 	  $(call lane_refused,$(LANE_SPACING_CASE),$(LANE_BAD_DIR)/spacing,$(LANE_NEW_FILE),$$(cat $(LANE_SPACING_CASE))) ) || failed=$$((failed + 1)); \
 	if [ $$failed -eq 0 ]; then echo "lane_compare_bad: 1 passed, 0 failed"; else echo "lane_compare_bad: 0 passed, 1 failed"; exit 1; fi
 
+# sign-off's lane survivors of release 1.3 change the lane's sums only in windows that end within 66
+# cycles of a load, which no detection reads; the lane comparison must catch each at the lane's output
+LANE_SURVIVORS := $(sort $(wildcard tests/cases/lane_survivors/*.sed))
+LANE_SURVIVOR_DIR ?= $(CHECKS_DIR)/lane_survivors
+
+.PHONY: lane-survivors
+lane-survivors: $(if $(and $(LP_DESIGN),$(filter $(LP_SOURCE)/%,$(LANE_NEW_FILE))),$(LP_DESIGN))
+	@$(call need_files,lane_survivors,$(LANE_NEW_FILE) $(LANE_REFERENCE_FILE) $(LANE_BENCH) $(LANE_SURVIVORS))
+	@failed=0; \
+	for case in $(LANE_SURVIVORS); do \
+	  dir=$(LANE_SURVIVOR_DIR)/$$(basename $$case .sed); \
+	  ( $(call lane_reference,$$dir) && sed -f $$case $(LANE_NEW_FILE) > $$dir/mutant_lane.sv && \
+	    ! cmp -s $(LANE_NEW_FILE) $$dir/mutant_lane.sv ) || { echo "$$case: no mutant lane"; failed=1; continue; }; \
+	  ( $(call lane_refused,$$case,$$dir,$$dir/mutant_lane.sv,) ) || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "lane_survivors: 1 passed, 0 failed"; else echo "lane_survivors: 0 passed, 1 failed"; exit 1; fi
+
 # root clock gates: each gated clock stays low while its gate's conditions are low, proved on the whole
 # top with the prover's model of the kit's clock gate, one task for each gate
 
