@@ -517,8 +517,9 @@ on their ports with a common origin and paths between them are timed as
 synchronous, with no synchronizer. The two trees are balanced to the same
 insertion delay. A transfer between the domains is a request toggle held until
 an acknowledge toggle returns, so it never depends on which core edge an AXI
-edge meets. ``axi_clk`` is gated while the bus is idle, no transfer is pending
-and ``irq`` already shows the core's interrupt state.
+edge meets. ``axi_clk`` is gated while the bus is idle, no transfer is pending,
+``irq`` already shows the core's interrupt state and both resets are released
+as the slave sees them. While either domain is in reset, the gate stays open.
 
 Resets
 ------

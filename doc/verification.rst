@@ -251,19 +251,71 @@ Mutant      Change                                                      Disposit
                                                                         DETECTION_COUNT reads 11 instead of 0.
 ==========  ==========================================================  =============================================
 
-None of the survivors is proved equivalent. A comparison of mutant 13 with the
-RTL by sequential equivalence checking found no answer within 600 s, so the
-survivors stand as unproved.
+None of the survivors is proved equivalent by sign-off. Both are settled by
+properties of the project's own, which SymbiYosys proves on the RTL
+(``make gate-properties`` and ``make survivor-26``):
 
-The output gate of mutant 13 is not asserted in the testbench. Sign-off's
-design check refuses a testbench that reaches inside the design, and a probe
-bound to the clock-gate cell, which caught the mutant on the RTL and on the
-mutated copy, was refused by it. The closed gate therefore holds only where
-idle power is measured, in the idle power check on the final netlist.
+- Mutant 13. On the whole top of release 1.2, with the kit's clock gate
+  modelled as a latch open while the clock is low and an AND, each of the five
+  root gates is proved to keep its clock low through the next high phase after
+  a low phase in which its conditions were low: the output gate while the
+  dwell enable, the FIFO's nonempty flag and ``scan_en`` are low, the gates of
+  the front end, the lanes and the peak detector while the dwell enable and
+  ``scan_en`` are low, and the AXI gate while the bus is idle, no transfer is
+  pending, ``irq`` equals the core's interrupt, both resets are released and
+  ``scan_en`` is low. The memories are black boxes with free outputs, and
+  neither reset nor start state is assumed. The five proofs take about 75 s,
+  and each fails at step 2 on a copy that holds every gate open
+  (``gate-properties-bad``). Mutant 13 opens the output gate in those cycles,
+  which changes power only.
+- Mutant 26 of release 1.2 (27 of release 1.1). Release 1.2's lane 3 and the
+  mutant, each with its own peak detector, sharing the front end's tags and
+  loading the working code and threshold at the hop, are proved to give the
+  same peak detector outputs in every cycle, from a reset in the first cycle
+  and with the 96-cycle rule as an assumption (1-induction, 17 minutes; not in
+  CI). The mutant changes the lane's sums only for window ends 23 and 24
+  cycles into a dwell after a touching window, and detection starts at 89. A
+  copy in which tap 25 keeps its reset sign is refused in 20 s
+  (``survivor-26-bad``). Plain bounded checking reached only step 43 of the
+  95 that a detection needs, and PDR gave no answer in 47 minutes.
 
-No proof or test has been tried for mutant 27 since release 1.1. The
-specification's 96-cycle rule bounds every opened window from below, but the
-argument that the tap cannot reach a detection is not proved by a formal tool.
+Release 1.3
+-----------
+
+Release 1.3 keeps the bench as release 1.2 has it, locked. Its lane is checked
+against release 1.2's by a bench of its own, ``lp/lane_compare_tb.sv``
+(``make lane-compare``). It places release 1.2's lane, renamed, beside release
+1.3's for each lag and compares ``correlation`` in every cycle, X included,
+for 300,000 cycles a seed in three phases: loads 96 cycles apart or more with
+clock stops, resets, random codes and samples of every amplitude, small
+samples with the lagged sample as a delay line, and loads exactly 96 cycles
+apart. Five seeds pass in about 20 s. ``lane-compare-bad`` must see it refuse
+release 1.2's lane with segment 2's sign load one cycle late and release 1.3's
+lane with loads 60 cycles apart, since the new lane differs for loads 65
+cycles apart or less. The locked bench passes on release 1.3's RTL and both
+netlists in sign-off (R14).
+
+In R14 the runs catch 27 of 30 mutants and 19 of 20 control mutants on release
+1.3's RTL (bars 26 and 14), with coverage at 99.68% of lines and 99.44% of
+branches. Four survive:
+
+==========  ==========================================================  =============================================
+Mutant      Change                                                      Disposition
+==========  ==========================================================  =============================================
+13          the output gate's enable held high                          as in release 1.2, settled by the root gate
+                                                                        properties
+25          lane 3 tap 25 loads its sign on the inverted segment load   caught by ``lane-survivors``, 6 lane edges
+                                                                        after a load
+28          lane 1 tap 49's earlier sign held at 1                      caught by ``lane-survivors``, 49 lane edges
+                                                                        after a load
+106         lane 2 tap 36 takes its earlier sign in every cycle         caught by ``lane-survivors``, 13 lane edges
+                                                                        after a load
+==========  ==========================================================  =============================================
+
+Each lane survivor changes the lane's sums only in windows that end within 66
+cycles of a pattern load, where detection is suppressed, and ``make
+lane-survivors`` shows the lane comparison refusing each. No port-level test
+or proof of the three was tried.
 
 Not checked
 ===========
@@ -276,7 +328,9 @@ Not checked
   the interface leaves free.
 - Access latencies of the AXI port beyond the bounds above.
 - The output stage's clock gate, which the testbench cannot see, so mutant 13
-  survives.
-- Whether lane 2 tap 25's sign can reach a detection between a hop and its
-  segment's load, so mutant 27 survives.
+  survives sign-off's draw; the gate properties settle it on the RTL.
+- Scan capture of release 1.2's mutant 26: the proof holds scan off, and a
+  capture in the two cycles in which the tap differs would show on the
+  netlist's ``scan_out``.
+- Release 1.3's lane survivors 25, 28 and 106 at the ports.
 - Start values of unreset registers beyond the three random starts.
