@@ -8,21 +8,27 @@ supplies are vertical TopMetal1 stripes, and TopMetal2 is left to the chip. The
 ports and their function are given in the interface specification. This
 document gives what the chip needs to place, connect, time and test the macro.
 
-This document is for release 1.2, the whole sign-off run R11 of commit 1f74c4a,
-which ended in SIGNOFF PASS, and the hand-off views built from it. Release 1.2
-is release 1.1's layout (run R09, commit 1fd554f) with the strobe ECO: a write
-whose ``s_axi_wstrb`` is not 4'b1111 is answered with ``SLVERR`` and changes
-nothing, and 34 cells near the north-east corner read the strobes. Pins,
-outline, clock tree and the placement of every other cell are release 1.1's.
-Figures marked R11 were measured on release 1.2. Those marked R09 were
-measured on release 1.1 and apply unchanged: where R11 measured them too
-(power, IR drop, scan chains, slack), it read the same values.
+This document is for release 1.3, the whole sign-off run R14 of commit
+6eb64c2, which ended in SIGNOFF PASS, and the hand-off views built from it in
+a clean clone of commit 2f493cd. Release 1.3 has release 1.2's function, pins,
+pin order and outline, and a new layout inside them that takes the dwell's
+power from 234.8 to 169.9 mW. It can take release 1.2's place in the chip's
+floorplan, but its timing models, clock insertion delays and parasitics are
+its own. Release 1.2 is release 1.1's layout (run R09, commit 1fd554f) with the
+strobe ECO: a write whose ``s_axi_wstrb`` is not 4'b1111 is answered with
+``SLVERR`` and changes nothing. Figures marked R14 were measured on release
+1.3, those marked R11 on release 1.2, and those marked R09 on release 1.1,
+which release 1.2 repeats where R11 measured them too.
 
 Views
 =====
 
-``make strobe-handoff`` writes release 1.2's views into ``build/strobe/handoff/``
-in the same way, from the ECO's final database and sign-off run.
+``make lp-handoff`` writes release 1.3's views into ``build/lp/handoff/``, and
+``make strobe-handoff`` release 1.2's into ``build/strobe/handoff/``, in the same
+way, from each release's final database and sign-off run. Release 1.2's views
+were written again from the clean commit 6eb64c2, which holds R11's record, so
+that their manifest names it; every view equals R11's but for the GDS's date
+stamps (R14 record).
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database of the layout that ``make signoff`` judges, and then runs the checks
 of `Checks of the views`_. It reads the layout and the sign-off run as plain
@@ -62,7 +68,8 @@ The router writes gate and diffusion areas into the abstract. The hand-off
 script sums them again over each pin's net in the final DEF from the cells'
 and macros' LEFs, takes the largest figure that a cell pin lists on any layer,
 and refuses the abstract where the two differ. Where the router writes none,
-the script adds them. On release 1.2's layout the router's 322 figures agreed (317 on
+the script adds them. On release 1.3's layout the router's 320 figures agreed, on
+release 1.2's its 322 (317 on
 release 1.1's, before the strobe pins were connected).
 
 Pins
@@ -88,8 +95,8 @@ Scan                    south   Metal2  ``scan_mode``, ``scan_en``,            x
 ======================  ======  ======  =====================================  ==================
 
 ``s_axi_awprot`` and ``s_axi_arprot`` are not connected inside the block and
-carry no gate area, but must still be driven or tied by the chip. In release
-1.2 ``s_axi_wstrb`` has an input buffer on each bit and is timed like the other
+carry no gate area, but must still be driven or tied by the chip. In releases
+1.2 and 1.3 ``s_axi_wstrb`` has an input buffer on each bit and is timed like the other
 write-data inputs; in release 1.1 it was unconnected.
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are driven low by tie cells.
 
@@ -111,6 +118,8 @@ database with parasitics, in a session with one corner alone.
 Corner             core_clk    axi_clk     core_clk registers, range,     Source
                                            derates included
 =================  ==========  ==========  =============================  ================
+slow_1p08V_125C    1.681 ns    1.697 ns    0.405-1.875 ns                 R14
+fast_1p32V_m40C    0.771 ns    0.708 ns    0.221-0.871 ns                 R14
 slow_1p08V_125C    1.766 ns    1.758 ns    0.454-1.946 ns                 R11 means, R09 range
 fast_1p32V_m40C    0.815 ns    0.726 ns    0.235-0.916 ns                 R11 means, R09 range
 =================  ==========  ==========  =============================  ================
@@ -131,12 +140,15 @@ uncertainty and the 5% derates.
 Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
                    setup         hold          setup         hold
 =================  ============  ============  ============  ============  ========================
-slow_1p08V_125C    1.772 ns      0.558 ns      1.359 ns      0.779 ns      -0.779 to +0.558 ns
-fast_1p32V_m40C    4.451 ns      0.263 ns      4.359 ns      0.204 ns      -0.204 to +0.263 ns
+slow_1p08V_125C    2.987 ns      0.473 ns      1.734 ns      0.735 ns      -0.735 to +0.473 ns (R14)
+fast_1p32V_m40C    4.811 ns      0.214 ns      4.472 ns      0.199 ns      -0.199 to +0.214 ns (R14)
+slow_1p08V_125C    1.772 ns      0.558 ns      1.359 ns      0.779 ns      -0.779 to +0.558 ns (R11)
+fast_1p32V_m40C    4.451 ns      0.263 ns      4.359 ns      0.204 ns      -0.204 to +0.263 ns (R11)
 =================  ============  ============  ============  ============  ========================
 
-The chip must therefore hold d between -0.204 and +0.263 ns (R11, as in R09)
-at both corners. The ECO's new paths from ``core_clk`` into the write response
+The chip must therefore hold d between -0.199 and +0.214 ns for release 1.3
+(R14) and between -0.204 and +0.263 ns for release 1.2 (R11, as in R09) at
+both corners. The ECO's new paths from ``core_clk`` into the write response
 set the slow corner's core-to-axi setup figure (1.772 ns, 3.454 ns in R09),
 and the longer loads on the request registers take 0.23 ns from the
 axi-to-core setup figure; neither comes near the allowed skew.
@@ -217,6 +229,8 @@ supply.
 =======  ==================  ===================  ==============================  ======
 Rail     Block's drop        Share of 2% used     Share left to the chip          Run
 =======  ==================  ===================  ==============================  ======
+VDD      1.01 mV             0.084%               1.92%                           R14
+VSS      1.00 mV             0.083%               1.92%                           R14
 VDD      1.28 mV             0.11%                1.89%                           R09
 VSS      1.04 mV             0.09%                1.91%                           R09
 =======  ==================  ===================  ==============================  ======
@@ -242,6 +256,8 @@ lockup latch.
 ========  ==========  ==================================  ===========
 Chains    Clock       Flops                               Source
 ========  ==========  ==================================  ===========
+0 to 14   core_clk    779 or 780 each                     R14
+15        axi_clk     96                                  R14
 0 to 14   core_clk    1,034 or 1,035 each, 15,513 in all  R09
 15        axi_clk     96                                  R09
 ========  ==========  ==================================  ===========
@@ -272,22 +288,38 @@ interface specification, which is the only way to test them.
 Power
 =====
 
-The figures are taken over the testbench's workload window at the typical
-corner (1.2 V, 25 C) with extracted parasitics. Activity comes from a
-simulation without cell delays, so glitch power is left out.
+The chip's power budget should carry **169.9 mW** for release 1.3 in a
+sustained dwell (234.8 mW for releases 1.1 and 1.2). This is sign-off's power
+check at the typical corner (1.2 V, 25 C) on its own extraction of the final
+layout, over the testbench's workload dwell (2,425 to 24,075 ns, two samples
+in every 160 MHz cycle), memories and clock tree included. Activity comes
+from a simulation without cell delays, so glitch power is left out.
 
-===================================  ===========  ======
-Figure                               Value        Run
-===================================  ===========  ======
-total, workload window               234.8 mW     R09
-internal                             172.7 mW     R09
-switching                            62.1 mW      R09
-leakage                              0.03 mW      R09
-clock network                        37.7 mW      R09
-memories                             8.1 mW       R09
-sustained dwell, standard cells      192.0 mW     R09 layout, own check
-dark interval, standard cells        10.9 mW      R09 layout, own check
-===================================  ===========  ======
+The project's own check prices the same dwell at 146.2 mW (200.1 mW for
+release 1.2). The engines agree within 0.7 mW on the clock network,
+combinational logic and memories, and differ in the registers' internal
+power. Sign-off's engine adds the unconditional internal power group of a
+flop's clock pin to its conditional groups, so that a flop which holds its
+value pays its clock energy twice. The own check's engine applies the
+unconditional group only to the states that no condition names (R10). Which
+reading of the Liberty views is right has not been settled against a
+reference, so the budget takes the higher figure.
+
+===================================  ===========  ===========  ===========
+Figure                               Release 1.3  Release 1.2  Run
+===================================  ===========  ===========  ===========
+dwell, sign-off                      169.9 mW     234.8 mW     R14, R11
+registers                            93.6 mW      140.4 mW     R14, R11
+clock network                        26.0 mW      37.7 mW      R14, R11
+combinational                        42.2 mW      48.6 mW      R14, R11
+memories                             8.1 mW       8.1 mW       R14, R11
+leakage                              0.02 mW      0.03 mW      R14, R09
+dwell, own check                     146.2 mW     200.1 mW     R14, R12
+dark interval, standard cells,       13.6 mW      13.6 mW      R14, R10
+sign-off
+dark interval, standard cells, own   10.9 mW      10.9 mW      R14, R10
+idle ratio, sign-off and own         8.42, 7.92%  6.01, 5.70%  R14, R10
+===================================  ===========  ===========  ===========
 
 Checks of the views
 ===================
@@ -299,7 +331,7 @@ fails. ``make handoff-checks-bad`` shows each of them refusing a bad input from
 ======================================  ================================================  ==========================
 Check                                   Reads                                             Present layout
 ======================================  ================================================  ==========================
-``scripts/handoff_check_lef.py``        abstract, final DEF and netlist: macro name and   15 passed
+``scripts/handoff_check_lef.py``        abstract, final DEF and netlist: macro name and   15 passed (R14 and R11)
                                         size against the die, signal pins, directions,
                                         layers and shapes, supply pins, obstructions,
                                         antenna figures
@@ -326,9 +358,10 @@ output, late        at most T + L - max
 output, early       at least L - min
 ==================  ====================
 
-The smallest margins of release 1.2 are 0.489 ns of hold on ``s_axi_araddr[13]``
-at the slow corner and 0.197 ns of hold on the same port at the fast one (R11;
-0.196 ns in R09). Ports with no
+The smallest margins of release 1.3 are 0.427 ns of hold on ``s_axi_awvalid``
+at the slow corner and 0.186 ns of hold on the same port at the fast one
+(R14). Those of release 1.2 are 0.489 ns of hold on ``s_axi_araddr[13]`` at
+the slow corner and 0.197 ns at the fast one (R11; 0.196 ns in R09). Ports with no
 arc must be held constant in the mode (``scan_mode``, ``scan_en``) or listed as
 unread or constant in the sign-off configuration (``s_axi_awprot``,
 ``s_axi_arprot``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``; ``s_axi_wstrb`` too in
@@ -349,10 +382,10 @@ driver. The chip adds its own.                            to add
 The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.25 ns
 driver than ``sg13g2_buf_4`` uses up the margin.          at the budget's driver (R09), about 1.7 ns
                                                           at a 2.5 ns transition (estimated on R07)
-The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.204 to +0.263 ns (R09, fast)
+The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.199 to +0.214 ns (R14, fast)
 narrow at the fast corner.
 Mode shift has no timing model.                           50 ns, timed from the shift SDC
-The IR drop is the block's alone, with ideal supplies on  0.11% of 2% (R09)
+The IR drop is the block's alone, with ideal supplies on  0.084% of 2% (R14), 0.11% (R09)
 every pin shape.
-Power leaves out glitches.                                zero-delay activity (R09)
+Power leaves out glitches.                                zero-delay activity (R14, R09)
 ========================================================  =============================================

@@ -2,6 +2,65 @@
 Godollo-BHS release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 lowers the power of a sustained dwell from 234.8 to 169.9 mW in
+sign-off's figure, at the same clock, outline, pins and function as release
+1.2. It is a new layout from synthesis, signed off at 160 MHz at the slow
+corner: the whole sign-off run of the release (run R14, commit 6eb64c2) ends
+in SIGNOFF PASS, and the project's own checks passed on the same layout.
+
+Changes from release 1.2
+------------------------
+
+- The correlator lane adds a register after every four taps instead of every
+  tap, and keeps a history of each phase's products that both parts share
+  (SR-10). A tap whose product arrived before a pattern load takes the sign
+  that it held before the load. The correlator drops from 11,239 to 7,421
+  registers, and the design from 95,155 cells and 15,609 flops to 83,275 and
+  11,791. The lane's output is release 1.2's in every cycle, given the
+  96-cycle rule.
+- Every cluster of clock sinks is driven by ``sg13g2_buf_2``, where the tree
+  builder chose ``sg13g2_buf_4`` for most of them.
+- Dwell power: 169.9 mW by sign-off's power check (registers 93.6, clock
+  network 26.0, combinational 42.2, memories 8.1 mW) and 146.2 mW by the own
+  check, against 234.8 and 200.1 mW for release 1.2. The goal was 211.3 mW.
+- Setup slack at the slow corner is +0.145 ns (+0.243 in release 1.2), and
+  hold at the fast corner +0.109 ns (+0.118).
+- Pins, pin order and outline are release 1.2's, held by a frozen table in
+  ``signoff/godollo_bhs_lp.toml``. The starting utilization of the frozen
+  outline falls to 54.43%.
+- Releases 1.1 and 1.2 are unchanged. Release 1.3's RTL is release 1.2's
+  patched copy with ``lp/rtl.patch``, and its flow is the release flow with
+  ``flow/lp_config.mk`` over it, built by ``make lp-final``.
+- New checks of the project's own: the lane comparison against release 1.2's
+  lane, proofs of the five root clock gates and of release 1.2's survivor 26,
+  the clock slew at every pin of the tree, and the memories' output loads.
+
+Checked
+-------
+
+R14 ran in a clean clone of commit 6eb64c2: releases 1.1 and 1.2 rebuilt
+byte for byte, release 1.3 from synthesis, the whole sign-off with
+``--record`` (29 checks passed, frozen and the power goal among them),
+equivalence of the final netlist to release 1.3's RTL (proved in 216 s), the
+floorplan targets in the frozen outline, the routing gate after the timing
+ECO, clock slew (registers 104.5 ps at the typical corner, every tree pin at
+most 274.7 ps at the slow corner), four-state reset and scan shift through all
+16 chains, and idle power by the own check (7.92%). In the same clone,
+release 1.2's views were written again from a clean commit, and repeat R11's
+checks and files.
+
+Not checked or open
+-------------------
+
+- Sign-off's survivors 25, 28 and 106 on the lane change its sums only within
+  66 cycles of a pattern load, where detection is suppressed. The lane
+  comparison catches each, but no port-level test or proof of them was tried.
+- Glitch power and corners other than the typical one.
+- Global route ends 2 tracks over on 2 gcell edges, as in release 1.1.
+
 Release 1.2
 ===========
 

@@ -51,6 +51,37 @@ Sign-off's power check gives 169.899 mW for the dwell: registers 93.616,
 clock network 26.005, combinational 42.180 and memories 8.098 mW. That is
 64.9 mW or 27.7% below release 1.2, and 41.4 mW under the goal.
 
+Both engines
+------------
+
+``make power-table`` on the final netlist and SPEF, with R14's sign-off run
+beside it, gives the dwell by group in both engines. The figures equal those
+of the second trial layout of R13 to the microwatt.
+
+==============  ============  ============  ============  ============
+Group           Sign-off,     Sign-off,     Own check,    Own check,
+                release 1.2   release 1.3   release 1.2   release 1.3
+==============  ============  ============  ============  ============
+registers       140.387       93.616        104.873       69.380
+clock network   37.712        26.005        38.473        26.622
+combinational   48.644        42.180        48.627        42.107
+memories        8.098         8.098         8.098         8.098
+total (mW)      234.841       169.899       200.071       146.207
+==============  ============  ============  ============  ============
+
+Idle power
+----------
+
+``make lp-signoff-dark lp-idle-power-signoff`` ran sign-off's power check
+over the dark interval (``signoff/godollo_bhs_lp_dark.toml``) and formed the
+ratio from the standard cells' power of the two runs::
+
+    idle_power_signoff: dark 13.631 mW is 8.42% of dwell 161.801 mW, within the limit of 15%
+
+The own check gives 7.92% (10.938 of 138.110 mW). The dark interval costs what
+it cost in release 1.2 (13.635 and 10.939 mW), since the lanes are gated off
+there, and the ratio rises because the dwell falls.
+
 Own checks
 ==========
 
@@ -89,5 +120,3 @@ Not checked
 ===========
 
 - Glitch power and corners other than the typical one.
-- The idle power ratio by sign-off's engine is formed from the dark run that
-  followed (see the release notes).
