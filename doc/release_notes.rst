@@ -48,9 +48,13 @@ equivalence of the final netlist to release 1.3's RTL (proved in 216 s), the
 floorplan targets in the frozen outline, the routing gate after the timing
 ECO, clock slew (registers 104.5 ps at the typical corner, every tree pin at
 most 274.7 ps at the slow corner), four-state reset and scan shift through all
-16 chains, and idle power by the own check (7.92%). In the same clone,
-release 1.2's views were written again from a clean commit, and repeat R11's
-checks and files.
+16 chains, and idle power by the own check (7.92%) and by sign-off's (8.42%).
+In the same clone, release 1.2's views were written again from a clean commit,
+and repeat R11's checks and files. Release 1.3's views were written in a clean
+clone of commit 2f493cd, which holds R14's record, and passed their checks
+(LEF 15, ports 8 and budgets 23 at each corner). ``signoff run --release`` on
+the same layout passed the release bars (31 checks, the lock and the record
+included).
 
 Not checked or open
 -------------------

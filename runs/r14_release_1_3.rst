@@ -116,6 +116,30 @@ repeat R11's: LEF 15 passed, ports 8 and budgets 23 at each corner. Every view
 is byte for byte R11's, but for the GDS, whose 495 date stamps differ and
 nothing else.
 
+Hand-off views
+==============
+
+The views were written in a clean clone of commit 2f493cd, which holds R14's
+record: ``make strobe-final`` (DEFs byte for byte R09's and R11's), ``make
+lp-final`` (DEF byte for byte R14's), then ``make lp-handoff RUN=R14
+LP_SIGNOFF_OUT=<R14's sign-off folder>``. The manifest names commit
+2f493cdf60d9 with nothing modified, and every check passed: LEF 15 (320 of
+the router's antenna figures agree with the cells' LEF), ports 8 and budgets
+23 at each corner. The smallest margin is 0.186 ns of hold on
+``s_axi_awvalid`` at the fast corner, and the skew allowed between ``clk`` and
+``s_axi_aclk`` is -0.199 to +0.214 ns.
+
+Release bars
+============
+
+``signoff run signoff/godollo_bhs_lp.toml --release -j 6`` in the work tree,
+started at commit 2f493cd (the commits made during the run changed documents
+and the project's own checks only), on release 1.3's layout (DEF byte for byte R14's) with the
+recorded figures committed, passed 31 checks in 49 minutes, the lock and the
+record among them::
+
+    SIGNOFF PASS godollo_bhs_lp: 31 passed; not applicable: rebuilt, levels, faults
+
 Not checked
 ===========
 

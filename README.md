@@ -7,55 +7,62 @@ two complex samples per cycle, and hands the demodulator an aligned sample
 stream and a 64-bit burst descriptor. It is one flat hard macro, `godollo_bhs`,
 on IHP SG13G2 with eight SRAMs, timed at 160 MHz at the slow corner.
 
-![Routed layout](doc/figures/layout.png)
+![Routed layout of release 1.3](doc/figures/lp_layout.png)
 
-The picture shows the final layout of the release run R09 (commit 1fd554f),
-which release 1.2 keeps but for the ECO's 34 cells near the north-east corner:
-hop plan memories on the north edge, header capture and history on the south
-edge, the beam-state memories as a second south row with their pins facing
-the middle band, and the logic in the middle band.
+The picture shows release 1.3's final layout, signed off in run R14 (commit
+6eb64c2): hop plan memories on the north edge, header capture and history on
+the south edge, the beam-state memories as a second south row with their pins
+facing the middle band, and the logic in the middle band. The macros and pins
+stand where releases 1.1 and 1.2 have them ([release 1.1's
+layout](doc/figures/layout.png), R09).
 
 ## Status
 
-Two releases are signed off, each from one whole sign-off run that ends in
+Three releases are signed off, each from one whole sign-off run that ends in
 **SIGNOFF PASS**, with the project's own checks passed on the same layout:
 
 | Release | Layout | Run, commit | Sign-off |
 |---|---|---|---|
 | 1.1 | the frozen design, from synthesis | R09, 1fd554f | 28 passed; `--release` 30 passed |
 | 1.2 | release 1.1's routed database with the strobe ECO (a write with a partial `wstrb` is refused with SLVERR) | R11, 1f74c4a | 29 passed; `--release` 31 passed |
+| 1.3 | release 1.2's function, a new layout from synthesis for lower power: the correlator lanes with a register every four taps, and the smallest buffer at the clock tree's sink clusters | R14, 6eb64c2 | 29 passed, the 211.3 mW goal and release 1.2's pins and outline among them; `--release` 31 passed |
 
 Release 1.2 is a functional ECO: `rtl/`, `tb/`, `design.json`, the flow's
 scripts, the constraints and `signoff/godollo_bhs.toml` keep release 1.1's
 content, the RTL and bench changes are patches in `eco/`, and the ECO stage
 copies the changed logic cones into the routed database (34 cells added, 13
 removed, none moved, 82 nets routed again). `signoff/godollo_bhs_strobe.toml`
-signs it off with a `[frozen]` table against release 1.1's layout. One item of
-the project's own stays listed in `tb/pending` (the locked list, whose row `*` is narrowed to this item): global route leaves 2
-tracks over the adjusted capacity on 2 gcell edges (see Open items).
+signs it off with a `[frozen]` table against release 1.1's layout.
 
-The figures below are release 1.1's (R09) and release 1.2's (R11), which are
-equal where one value is given.
+Release 1.3 takes the dwell's power from 234.8 to 169.9 mW in sign-off's
+figure (200.1 to 146.2 mW by the own check). Its RTL is release 1.2's patched
+copy with `lp/rtl.patch`, its flow the release flow with `flow/lp_config.mk`
+over it, and `signoff/godollo_bhs_lp.toml` signs it off with the power goal
+and a `[frozen]` table of pins, pin order and outline against release 1.2's
+layout. Releases 1.1 and 1.2 still rebuild byte for byte. The testbench is
+locked. One item of the project's own stays listed in `tb/pending` (the locked
+list, whose row `*` is narrowed to it): global route leaves 2 tracks over the
+adjusted capacity on 2 gcell edges (see Open items).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.243 ns worst setup | R09, 1fd554f; R11, 1f74c4a |
-| Hold, fast corner, func and shift | 50 ps uncertainty | +0.118 ns | R09; R11 |
-| Shift mode | 50 ns | +34.75 ns setup, +0.118 ns hold | R09; R11 |
-| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | R09; R11 (bench, gatesim) |
-| Hop latency | at most 5 cycles | 1 cycle in the ticks run, 0 in the other runs, on RTL and both netlists | R09; R11 (bench, gatesim) |
-| Throughput | 2.0 samples per cycle | 2.0 in the workload run | R09; R11 (bench) |
-| Static IR drop | at most 2% per rail | 0.11%, fed over the TopMetal1 pins | R09; R11 |
-| Idle power | at most 15% of dwell power | 5.70% by the own check (10.9 of 192.0 mW) and 6.01% by sign-off's power check (13.6 of 226.7 mW), standard cells, typical corner, extracted wires | R09 layout (R10); R11 |
-| Dwell power | none | 234.8 mW, memories and clock tree included (sign-off, typical corner) | R09; R11 |
-| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,892 cells, 15,609 flops after synthesis; the patched RTL 95,155 | R09; R11 |
-| Outline | 3:2 at 62% starting utilization; die at most 4,029,000 um2 | core 2404.32 x 1602.72 um (62.96%), die 2444.64 x 1648.08 um (4,028,962 um2) | R09; R11 |
-| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | R09; R11 (own check) |
-| DRC, LVS, antennas, routing | clean | clean | R09; R11 |
-| Global route | no overflow | 2 tracks over on 2 edges, free tracks left (the ECO routes incrementally on it) | R09; R11 |
-| Coverage | 90% lines and branches | 99.68% lines, 99.43% branches | R09; R11 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (1.1); 28 of 30, 20 of 20 (1.2) | R09; R11 |
-| ECO size (release 1.2) | goals from the patch's cones: at most 58 added, 32 removed, 0 moved, 106 nets | 34 added, 13 removed, 0 resized or moved, 82 nets routed again | R11 |
+| Target | Specification | 1.1 (R09, 1fd554f) | 1.2 (R11, 1f74c4a) | 1.3 (R14, 6eb64c2) |
+|---|---|---|---|---|
+| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.243 ns worst setup | +0.243 ns | +0.145 ns |
+| Hold, fast corner, func and shift | 50 ps uncertainty | +0.118 ns | +0.118 ns | +0.109 ns |
+| Shift mode | 50 ns | +34.75 ns setup, +0.118 ns hold | same | +34.75 ns setup, +0.109 ns hold |
+| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | same | same |
+| Hop latency | at most 5 cycles | 1 cycle in the ticks run, 0 in the others, on RTL and both netlists | same | same |
+| Throughput | 2.0 samples per cycle | 2.0 in the workload run | same | same |
+| Static IR drop | at most 2% per rail | 0.11%, fed over the TopMetal1 pins | 0.11% | 0.084% |
+| Dwell power | release 1.3: at most 211.3 mW (sign-off) | 234.8 mW by sign-off, 200.1 mW by the own check | 234.8 mW, 200.1 mW (R12) | 169.9 mW, 146.2 mW |
+| Idle power | at most 15% of dwell power, by both engines | 5.70% own, 6.01% sign-off (R10) | 5.70%, 6.01% | 7.92% own, 8.42% sign-off |
+| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,892 cells, 15,609 flops after synthesis | 95,155 cells | 83,275 cells, 11,791 flops |
+| Outline | 3:2 at 62% starting utilization, fixed at the RTL freeze; die at most 4,029,000 um2 | core 2404.32 x 1602.72 um (62.96%), die 2444.64 x 1648.08 um (4,028,962 um2) | same | same outline (54.43%) |
+| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | same | 15 core chains of 779 or 780 flops and one AXI chain |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean |
+| Global route | no overflow | 2 tracks over on 2 edges, free tracks left | same (the ECO routes incrementally) | 2 tracks over on 2 edges |
+| Coverage | 90% lines and branches | 99.68% lines, 99.43% branches | same | 99.68%, 99.44% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
+| ECO size (release 1.2) | goals from the patch's cones: at most 58 added, 32 removed, 0 moved, 106 nets | n/a | 34 added, 13 removed, 0 resized or moved, 82 nets | n/a |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check. The IR drop is the block's own with its pins as ideal sources; the
@@ -72,10 +79,14 @@ NumPy. `build/` holds everything that is built.
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make route` | synthesis to detailed routing, with timing and congestion reports |
 | `make final` | the ECO stage, final DEF, netlist, SPEF, GDS and layout picture |
-| `make signoff` | for release 1.1 and then for the strobe ECO of release 1.2: the whole sign-off run, sign-off's power check over the dark interval and the project's own checks (`SIGNOFF_FLAGS=--record` records the whole runs) |
+| `make signoff` | for release 1.1, the strobe ECO of release 1.2 and release 1.3 in turn: the whole sign-off run, sign-off's power check over the dark interval and the project's own checks (`SIGNOFF_FLAGS=--record` records the whole runs) |
 | `make strobe-final` | the strobe ECO alone: patched copy, its synthesis, the ECO stage on release 1.1's routed database, DEF, netlist, SPEF, GDS and the picture of the changed region |
 | `make strobe-signoff` | the ECO's half of `make signoff` |
-| `make handoff`, `make strobe-handoff` | the hand-off views of release 1.1's or 1.2's layout and sign-off run, with their checks and manifest |
+| `make lp-final` | release 1.3 alone: patched copy, synthesis to the final layout under `build/lp`, with its pictures `doc/figures/lp_*.png` |
+| `make lp-signoff` | release 1.3's third of `make signoff`; `make lp-own-checks` runs its own checks alone |
+| `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one) |
+| `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree, and the load on every memory output, of a final layout |
+| `make handoff`, `make strobe-handoff`, `make lp-handoff` | the hand-off views of release 1.1's, 1.2's or 1.3's layout and sign-off run, with their checks and manifest |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
 | `make power-table` | the dwell's power by unit, group, register, clock gate and net on a layout, by the own check's engine and from a sign-off run of the same layout (`POWER_TABLE_DIR`, `POWER_TABLE_NETLIST`, `POWER_TABLE_SPEF`, `POWER_TABLE_SIGNOFF`, `POWER_TABLE_BENCH`); `make power-table-bad` must see it refuse another layout's table |
 | `make vectors` | the reference model's test vectors in `tests/cases/` |
@@ -99,22 +110,26 @@ NumPy. `build/` holds everything that is built.
 ## Continuous integration
 
 `make ci` checks the vectors, runs sign-off's function checks (lock, design,
-bench, coverage, mutants) on release 1.1 and then on the ECO's patched copy,
-runs the flow at full size through detailed routing with early sign-off, the
-floorplan targets, the routing gate, equivalence of the placed netlist and the
-reset and scan checks, and then the ECO's synthesis, the ECO stage and its
-routing gate. It leaves out what `make signoff` adds: the whole sign-off runs
-of both layouts, sign-off's dark-interval power runs, and the own checks on
-the final layouts, among them the equivalence of the ECO's netlist (about 10
-minutes more).
+bench, coverage, mutants) on release 1.1, the ECO's patched copy and release
+1.3's copy, runs the flow at full size through detailed routing with early
+sign-off, the floorplan targets, the routing gate, equivalence of the placed
+netlist and the reset and scan checks, and then the ECO's synthesis, the ECO
+stage and its routing gate. Beside them it runs release 1.3's flow through
+detailed routing and the timing ECO with its routing gate, the lane
+comparison, the lane survivors and the root clock gates' proofs. Each check of
+the project's own is also shown refusing its bad input. CI leaves out what
+`make signoff` adds: the whole sign-off runs of the three layouts, sign-off's
+dark-interval power runs, and the own checks on the final layouts, among them
+the equivalence of the ECO's and release 1.3's final netlists (about 10
+minutes each), and the 17-minute proof of release 1.2's survivor 26.
 
 ## Open items
 
 - Global route ends 2 tracks over the adjusted capacity on 2 gcell edges, one
   above the north mouth of the gap between the beam state memories and one in
-  the correlator (162 before the closure work, 0 on the RTL of 0383dd7);
-  detailed routing is clean. Listed in `tb/pending` (the locked list, whose row `*` is narrowed to this item), with four attempts
-  in the R06 and R08 records.
+  the correlator (162 before the closure work, 0 on the RTL of 0383dd7), in
+  releases 1.1 and 1.3; detailed routing is clean. Listed in `tb/pending`,
+  with four attempts in the R06 and R08 records.
 - The hop latency bound holds for every dwell that follows at most ten skipped
   plan entries in a row. A longer run of plan errors, or a skipped entry 0
   fetched at its tick, can delay the next dwell (specification, Hop plan
@@ -122,18 +137,23 @@ minutes more).
   entries 0 at a tick, but no plan that shows the delay.
 - The memories' Liberty views give `A_DOUT` a capacitance limit of 6.4e-14 in
   a 1 pF unit, which no net meets; read as farads it is 0.064 pF, and the
-  largest extracted load on a memory output is 0.011 pF at the slow corner
-  (measured on R07's layout).
-- Mutant survivors 13 (the output gate's enable held high) and 27 (a lane's
-  sign load, drawn as 26 on release 1.2's RTL) are not proved unobservable. 13
-  changes no output, and sign-off refuses a bench that looks inside the design
-  to assert the gate; no proof or test of 27 was tried. Release 1.2's bench
-  catches 109 and 110 of release 1.1 (plan reads during a fetch, a core reset
-  on a candidate cycle).
-- Sign-off's power check puts 34.8 mW more into the dwell's standard cells than
-  the own check (226.7 against 192.0 mW), all in register internal power: its
-  engine adds the unconditional internal power group of a flop's clock pin to
-  the conditional ones (R10 record). Both idle power ratios are within 15%.
-- Release 1.2's stage ran only on release 1.1's layout; `make signoff` runs
-  both halves, but R11 ran the ECO's half alone, on a release layout rebuilt
-  byte for byte equal to R09's.
+  largest load on a memory output at the slow corner is 0.0237 pF, wire and
+  pins, on the layouts of releases 1.1 and 1.2 (`make memory-loads`).
+- Release 1.3's lane equals release 1.2's only while pattern loads come at
+  least 66 lane cycles apart; the 96-cycle rule keeps them at least 96 apart.
+  The equality is shown by simulation (`make lane-compare`), not proved.
+- Sign-off's mutant survivors on release 1.3's lane (25, 28, 106) change its
+  sums only within 66 cycles of a pattern load, where detection is
+  suppressed. The lane comparison catches each; no port-level test or proof
+  was tried. Survivor 13 (the output gate) is settled by the root gate
+  properties, and release 1.2's survivor 26 is proved to change no peak
+  detector output.
+- Sign-off's power check puts more into the dwell's registers than the own
+  check (93.6 against 69.4 mW in release 1.3, 140.4 against 104.9 mW in
+  release 1.2): its engine adds the unconditional internal power group of a
+  flop's clock pin to the conditional ones (R10 record). Which reading of
+  Liberty is right is not settled; the integration notes give sign-off's
+  figure for the chip's budget.
+- In release 1.3, detailed routing ends 0.011 ns short on one retention path
+  at the slow corner, which the flow's timing ECO repairs; the routing gate
+  judges the database after that stage (R14 record).
