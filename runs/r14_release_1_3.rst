@@ -140,6 +140,16 @@ record among them::
 
     SIGNOFF PASS godollo_bhs_lp: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 1.3's third of make signoff
+===================================
+
+After these, ``make lp-signoff`` ran in the clean clone of the views, pulled to
+commit f21ef42, as ``make signoff`` calls it: the whole sign-off (SIGNOFF PASS,
+30 checks, the record compared 23 of 23), the own checks with the routing gate
+after the timing ECO (equivalence proved in 568 s), the dark run and the
+ratio (8.42%), in 59.8 minutes, with the same figures as above. The halves of
+releases 1.1 and 1.2 were not run again in this session.
+
 Not checked
 ===========
 
