@@ -8,5 +8,6 @@ export PNR_THREADS := 6
 FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 
 # clock tree: sink clusters of at most 8 clock pins are driven by the smallest buffer, which halves the
-# internal power of the tree's last level against the builder's own choice of buf_4
-export CTS_OPTIONS := -max_skew 0.15 -sink_clustering_buffer sg13g2_buf_2
+# internal power of the tree's last level against the builder's own choice of buf_4. The option follows the
+# tools' own ones, which their make include sets.
+export CTS_OPTIONS += -sink_clustering_buffer sg13g2_buf_2
