@@ -52,12 +52,15 @@ lp-route-gate: lp-route lp-route-reports-gate
 lp-route-reports-gate:
 	python3 scripts/route_gate.py --pending tb/pending $(LP_ROUTE_REPORTS)
 
-# clock slew: registers' clock pins at the typical corner against the specification's limit, and every pin of
-# the tree at the slow corner against the flow's, on the extracted wires of a final layout
+# clock slew at every pin of the tree, at the slow and the fast corner, on the extracted wires of a final
+# layout against the flow's slew limit. The registers' clock pins against the specification's limit at the
+# typical corner are sign-off's, in its clocks check. Spare cells keep their clock pin off the tree, and
+# the check lists them and fails where one is on a clock net.
 CLOCK_SLEW_FINAL ?= $(BUILD)/final
 CLOCK_SLEW_DIR ?= $(BUILD)/checks/clock_slew
-CLOCK_SLEW_LIMITS := signoff/$(TOP).limits.toml
-CLOCK_SLEW_CORNERS := typical slow
+CLOCK_SLEW_CORNERS := slow fast
+CLOCK_SLEW_SPARES := spare_*
+CLOCK_SLEW = python3 scripts/clock_slew.py --max-slew-ns $(MAX_SLEW)
 
 .PHONY: clock-slew clock-slew-bad
 clock-slew:
@@ -65,23 +68,22 @@ clock-slew:
 	@rm -rf $(CLOCK_SLEW_DIR) && mkdir -p $(CLOCK_SLEW_DIR)
 	@for corner in $(CLOCK_SLEW_CORNERS); do \
 	  ( CORNER=$$corner IN_DB=$(CLOCK_SLEW_FINAL)/final.odb SPEF=$(CLOCK_SLEW_FINAL)/$(TOP).spef SDC=$(FUNC_SDC) \
-	    REPORT=$(CLOCK_SLEW_DIR)/$$corner.tsv $(call layout,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/$$corner.log) ) || \
+	    SPARE_CELLS='$(CLOCK_SLEW_SPARES)' REPORT=$(CLOCK_SLEW_DIR)/$$corner.tsv \
+	    $(call layout,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/$$corner.log) ) || \
 	    { echo "clock_slew: no $$corner report"; echo "clock_slew: 0 passed, 1 failed"; exit 1; }; \
 	done
-	@python3 scripts/clock_slew.py --typical $(CLOCK_SLEW_DIR)/typical.tsv --slow $(CLOCK_SLEW_DIR)/slow.tsv \
-	  --limits $(CLOCK_SLEW_LIMITS) --max-slew-ns $(MAX_SLEW)
+	@$(CLOCK_SLEW) --slow $(CLOCK_SLEW_DIR)/slow.tsv --fast $(CLOCK_SLEW_DIR)/fast.tsv
 
-# each case is a pair of reports that the check must refuse, for the reason its file names
+# each case is a pair of reports that the check must refuse for the reason its file names, and for no other
 clock-slew-bad:
 	@mkdir -p $(CLOCK_SLEW_DIR)/bad
 	@for case in tests/cases/clock_slew/*; do \
-	  name=$$(basename $$case); out=$(CLOCK_SLEW_DIR)/bad/$$name.txt; \
-	  if python3 scripts/clock_slew.py --typical $$case/typical.tsv --slow $$case/slow.tsv \
-	    --limits $(CLOCK_SLEW_LIMITS) --max-slew-ns $(MAX_SLEW) > $$out 2>&1; then \
+	  name=$$(basename $$case); out=$(CLOCK_SLEW_DIR)/bad/$$name.txt; reason=$$(cat $$case/refused); \
+	  if $(CLOCK_SLEW) --slow $$case/slow.tsv --fast $$case/fast.tsv > $$out 2>&1; then \
 	    cat $$out; echo "$$case: passed, but must fail"; echo "clock_slew_bad: 0 passed, 1 failed"; exit 1; \
 	  fi; \
-	  if ! grep -q "^$$(cat $$case/refused)" $$out; then \
-	    cat $$out; echo "$$case: refused for another reason than $$(cat $$case/refused)"; \
+	  if ! grep -q "^$$reason" $$out || grep '^FAIL' $$out | grep -v -q "^$$reason"; then \
+	    cat $$out; echo "$$case: refused for another reason than $$reason"; \
 	    echo "clock_slew_bad: 0 passed, 1 failed"; exit 1; \
 	  fi; \
 	  grep '^FAIL' $$out | head -n 3; echo "$$case: refused as expected"; \

@@ -826,6 +826,22 @@ its gates and their places are those of release 1.2. On the R13 trial layouts
 this took the clock network from 29.6 to 26.0 mW in sign-off's figure, for
 0.021 ns of setup slack (R13 record).
 
+The slew at every register's clock pin must stay within 150 ps at the typical
+corner, which sign-off's clocks check measures (102.3 ps on release 1.3, R14).
+``make clock-slew`` covers what that check does not: every pin of the tree
+(buffers, clock gates, register and memory clock pins) at the slow and the
+fast corner, on the final layout's extracted wires, against ``MAX_SLEW``. Cells
+named ``spare_*`` have their clock pin tied low and are not part of the tree.
+The check lists their clock pins apart and fails if one of them is on a clock
+net.
+
+============  ========  ========  ==================================================
+Corner        Pins      Worst     Worst pin (release 1.3, R14 layout)
+============  ========  ========  ==================================================
+slow          14,810    274.7 ps  ``A_CLK`` of beam state memory 0
+fast          14,810    166.9 ps  ``clkbuf_leaf_0_clk/A`` (``sg13g2_buf_8``)
+============  ========  ========  ==================================================
+
 The block grid has Metal1 rails, horizontal Metal5 stripes and vertical
 TopMetal1 stripes, which are also the block's power pins. TopMetal2 is left to
 the chip. Metal5 stripes cross every SRAM to reach its ``VDD!``, ``VDDARRAY!`` and

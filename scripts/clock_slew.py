@@ -1,95 +1,111 @@
 #!/usr/bin/env python3
-"""Fails when a register's clock pin is over the clock slew limit at the typical corner, or a pin of the clock
-tree over the flow's slew limit at the slow corner."""
+"""Fails when a pin of the clock tree is over the flow's slew limit at the slow or the fast corner, when a
+spare cell's clock pin is on a clock net, or when a corner's report is missing or unread."""
 
 import argparse
+import re
 import sys
-import tomllib
 from pathlib import Path
 
 KINDS = ("buffer", "gate", "register", "memory", "other")
-
-# sign-off's bar where the limits file leaves it: 150 ps, and 60 ps on asap7
-DEFAULT_LIMIT_PS = 150
-KIT_LIMIT_PS = {"asap7": 60}
-
-
-def limit_ps(path):
-    limits = tomllib.loads(Path(path).read_text())
-    value = limits.get("limits", {}).get("clock_slew_ps")
-    if value is None:
-        return KIT_LIMIT_PS.get(limits.get("kit"), DEFAULT_LIMIT_PS)
-    if isinstance(value, dict):
-        return value.get(limits.get("kit"), value.get("*", DEFAULT_LIMIT_PS))
-    return value
+HEADER = re.compile(r"# clock tree pins at the (\w+) corner on the extracted wires of (\S+)$")
 
 
 def read_report(path):
-    pins = []
-    unannotated = []
-    unread = []
-    layout = None
+    report = {"corner": None, "layout": None, "pins": [], "spares": [], "unannotated": [], "unread": [],
+              "end": None}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if line.startswith("# clock tree pins"):
-            layout = line.rsplit(" ", 1)[-1]
-            continue
-        if not line.strip() or line.startswith("#"):
-            continue
         fields = line.split("\t")
-        if len(fields) == 2 and fields[0] == "unannotated":
-            unannotated.append(fields[1])
+        header = HEADER.match(line)
+        if header:
+            report["corner"], report["layout"] = header.groups()
+        elif fields[0] == "# end" and len(fields) == 3 and all(field.isdigit() for field in fields[1:]):
+            report["end"] = (int(fields[1]), int(fields[2]))
+        elif not line.strip() or line.startswith("#"):
             continue
-        try:
-            pin, kind, cell, clock, slew = fields
-            pins.append((pin, kind, cell, clock, float(slew) * 1000))
-        except ValueError:
-            unread.append(f"{path}:{number}: {line.strip()}")
-            continue
-        if kind not in KINDS + ("diode",):
-            unread.append(f"{path}:{number}: unknown kind {kind}")
-    return layout, pins, unannotated, unread
+        elif fields[0] == "unannotated" and len(fields) == 2:
+            report["unannotated"].append(fields[1])
+        elif fields[0] == "spare" and len(fields) == 6:
+            report["spares"].append(dict(zip(("pin", "cell", "net", "driver", "clocks"), fields[1:])))
+        elif len(fields) == 5 and fields[1] in KINDS + ("diode", "spare"):
+            try:
+                slew = float(fields[4]) * 1000
+            except ValueError:
+                report["unread"].append(f"{path}:{number}: {line.strip()}")
+                continue
+            report["pins"].append(dict(zip(("pin", "kind", "cell", "clock"), fields[:4]), slew=slew))
+        else:
+            report["unread"].append(f"{path}:{number}: {line.strip()}")
+    return report
 
 
-def judge(path, corner, limit, kinds, failures):
-    """Prints the report's worst pins by kind and adds a failure for each judged pin over the limit."""
+def judge(path, corner, limit, failures):
+    """Prints the report's worst pins by kind and the spare cells' clock pins, and adds a failure for each pin
+    over the limit and each fault of the report."""
+    def fail(text):
+        failures.append(f"{corner} corner: {text}")
+
     if not Path(path).is_file():
-        failures.append(f"report {path} is missing")
+        fail(f"report {path} is missing")
         return
-    layout, pins, unannotated, unread = read_report(path)
-    print(f"{corner} corner: {layout or 'no layout named'}, {', '.join(kinds)} judged against {limit:.0f} ps")
-    failures += [f"unread {text}" for text in unread]
-    failures += [f"unannotated clock net {net}: its slew would be read without wires" for net in unannotated]
+    report = read_report(path)
+    if report["corner"] != corner:
+        fail(f"report {path} names the {report['corner'] or 'no'} corner")
+    if report["end"] is None:
+        fail(f"report {path} has no end line, so it was cut short")
+    elif not report["unread"] and report["end"] != (len(report["pins"]), len(report["spares"])):
+        fail(f"report {path} ends with {report['end'][0]} pins and {report['end'][1]} spare clock pins, "
+             f"but holds {len(report['pins'])} and {len(report['spares'])}")
+    for text in report["unread"]:
+        fail(f"unread line {text}")
+    for net in report["unannotated"]:
+        fail(f"unannotated clock net {net}: its slew would be read without wires")
+
+    print(f"{corner} corner: {report['layout'] or 'no layout named'}, every tree pin against {limit:.0f} ps")
 
     # diodes sit on the memories' clock nets but are no part of the tree
-    tree = [pin for pin in pins if pin[1] != "diode"]
+    tree = [pin for pin in report["pins"] if pin["kind"] in KINDS]
     print(f"  {'kind':10} {'pins':>6} {'worst ps':>9}  worst pin")
     for kind in KINDS:
-        group = [pin for pin in tree if pin[1] == kind]
+        group = [pin for pin in tree if pin["kind"] == kind]
         if group:
-            worst = max(group, key=lambda pin: pin[4])
-            print(f"  {kind:10} {len(group):6} {worst[4]:9.1f}  {worst[0]} ({worst[2]}, {worst[3]})")
+            worst = max(group, key=lambda pin: pin["slew"])
+            print(f"  {kind:10} {len(group):6} {worst['slew']:9.1f}  {worst['pin']} ({worst['cell']}, {worst['clock']})")
     for kind in ("register", "buffer"):
-        if not any(pin[1] == kind for pin in tree):
-            failures.append(f"{corner} corner: no {kind} pin in the report")
+        if not any(pin["kind"] == kind for pin in tree):
+            fail(f"no {kind} pin in the report")
 
-    judged = [pin for pin in tree if pin[1] in kinds]
-    over = sorted((pin for pin in judged if pin[4] > limit), key=lambda pin: -pin[4])
-    for pin, kind, cell, clock, slew in over:
-        failures.append(f"slew {slew:.1f} ps over {limit:.0f} ps at {pin} ({kind}, {cell}, {clock}, {corner} corner)")
-    print(f"  {len(over)} of {len(judged)} judged pins over the limit")
+    over = sorted((pin for pin in tree if pin["slew"] > limit), key=lambda pin: -pin["slew"])
+    for pin in over:
+        fail(f"slew {pin['slew']:.1f} ps over {limit:.0f} ps at {pin['pin']} ({pin['kind']}, {pin['cell']}, "
+             f"{pin['clock']})")
+    print(f"  {len(over)} of {len(tree)} tree pins over the limit")
+
+    # spare cells are left out of the tree, and their clock pins must stay off every clock net
+    spares = report["spares"]
+    print(f"  {len(spares)} clock pins of spare cells left out")
+    for spare in spares:
+        print(f"    {spare['pin']} ({spare['cell']}) on {spare['net']}, driven by {spare['driver']}, "
+              f"clocks {spare['clocks']}")
+        if spare["clocks"] != "-":
+            fail(f"spare clock pin {spare['pin']} ({spare['cell']}) is on a clock net ({spare['net']}, "
+                 f"{spare['clocks']})")
+    listed = {spare["pin"] for spare in spares}
+    for pin in report["pins"]:
+        if pin["kind"] == "spare" and pin["pin"] not in listed:
+            fail(f"spare cell pin {pin['pin']} ({pin['cell']}) is on a clock net of {pin['clock']}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--typical", required=True, help="the router's report of the tree's pins, typical corner")
-    parser.add_argument("--slow", required=True, help="the same at the slow corner")
-    parser.add_argument("--limits", required=True, help="the specification's limits file")
+    parser.add_argument("--slow", required=True, help="the router's report of the tree's pins, slow corner")
+    parser.add_argument("--fast", required=True, help="the same at the fast corner")
     parser.add_argument("--max-slew-ns", type=float, required=True, help="the flow's slew limit")
     arguments = parser.parse_args()
 
     failures = []
-    judge(arguments.typical, "typical", limit_ps(arguments.limits), ("register",), failures)
-    judge(arguments.slow, "slow", arguments.max_slew_ns * 1000, KINDS, failures)
+    judge(arguments.slow, "slow", arguments.max_slew_ns * 1000, failures)
+    judge(arguments.fast, "fast", arguments.max_slew_ns * 1000, failures)
 
     for text in failures:
         print(f"FAIL {text}")

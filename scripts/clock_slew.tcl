@@ -4,25 +4,28 @@ foreach lef $env(MACRO_LEFS) {
     read_lef $lef
 }
 
-# the typical corner is named after the slow views, and its wires are the extraction's own
+# one corner a session, with its own views and sign-off's factor on the extracted capacitance
 set corner $env(CORNER)
 switch $corner {
-    slow { set scale $env(SLOW_CAP_SCALE) }
-    typical { set scale 1.0 }
-    default { error "corner $corner is neither slow nor typical" }
-}
-foreach lib [concat $env(SLOW_LIB_FILES) $env(SLOW_MACRO_LIB_FILES)] {
-    if {$corner eq "typical"} {
-        set lib [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
+    slow {
+        set libs [concat $env(SLOW_LIB_FILES) $env(SLOW_MACRO_LIB_FILES)]
+        set scale $env(SLOW_CAP_SCALE)
     }
+    fast {
+        set libs [concat $env(FAST_LIB_FILES) $env(FAST_MACRO_LIB_FILES)]
+        set scale $env(FAST_CAP_SCALE)
+    }
+    default { error "corner $corner is neither slow nor fast" }
+}
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 
-# a copy of the extracted wires with its capacitance unit scaled as the flow's timing does, in the report's
-# folder since the layout's folder may be shared
+# a copy of the extracted wires with the corner's factor in its capacitance unit, in the report's folder
+# since the layout's folder may be shared
 set file [open $env(SPEF)]
 set text [read $file]
 close $file
@@ -48,6 +51,7 @@ foreach line [split $annotation "\n"] {
 
 proc kind {pin} {
     set cell [get_cells -of_objects $pin]
+    if {[string match $::env(SPARE_CELLS) [get_full_name $cell]]} { return spare }
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} { return memory }
     if {[get_property $cell is_clock_gate]} { return [expr {[get_property $pin is_clock] ? "gate" : "other"}] }
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return buffer }
@@ -57,7 +61,7 @@ proc kind {pin} {
 }
 
 # the tree from each clock's source port: buffers and clock gates pass the clock on, and every input pin
-# that a clock net reaches is reported
+# that a clock net reaches is reported. A spare cell's pin is reported but never followed.
 set report [open $env(REPORT) w]
 puts $report "# clock tree pins at the $corner corner on the extracted wires of $env(IN_DB)"
 puts $report "# pin\tkind\tcell\tclock\tslew_ns"
@@ -70,7 +74,7 @@ foreach clock [all_clocks] {
         foreach net $front {
             set name [get_full_name $net]
             if {[dict exists $seen $name]} continue
-            dict set seen $name 1
+            dict set seen $name [get_name $clock]
             set drivers [concat [get_pins -of_objects $net -filter "direction==output"] \
                 [get_ports -quiet -of_objects $net -filter "direction==input"]]
             foreach driver $drivers {
@@ -94,6 +98,37 @@ foreach clock [all_clocks] {
         set front $next
     }
 }
+
+# spare cells: each clock pin of a register or clock gate, its net and driver, and the clocks that reach it
+puts $report "# spare\tpin\tcell\tnet\tdriver\tclocks"
+set spares 0
+foreach cell [get_cells -quiet $env(SPARE_CELLS)] {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {![get_property $pin is_register_clock] && ![get_property $pin is_clock]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        set net_name -
+        set driver -
+        set clocks {}
+        if {$net ne ""} {
+            set net_name [get_full_name $net]
+            set driver_pins [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver_pins]} {
+                set driver [get_property [get_cells -of_objects [lindex $driver_pins 0]] ref_name]
+            } elseif {[llength [get_ports -quiet -of_objects $net]]} {
+                set driver port
+            }
+            if {[dict exists $seen $net_name]} { lappend clocks [dict get $seen $net_name] }
+        }
+        foreach clock [get_property $pin clocks] {
+            lappend clocks [get_name $clock]
+        }
+        set clocks [lsort -unique $clocks]
+        puts $report [format "spare\t%s\t%s\t%s\t%s\t%s" [get_full_name $pin] [get_property $cell ref_name] \
+            $net_name $driver [expr {[llength $clocks] ? [join $clocks ,] : "-"}]]
+        incr spares
+    }
+}
+puts $report "# end\t$pins\t$spares"
 close $report
 file delete $copy
-puts "clock_slew: $pins pins written to $env(REPORT)"
+puts "clock_slew: $pins pins and $spares spare clock pins written to $env(REPORT)"
