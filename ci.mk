@@ -39,12 +39,14 @@ route-gate-bad:
 	  echo "route gate passed a bad layout"; exit 1; fi
 	@echo "route_gate_bad: 1 passed, 0 failed"
 
-# load on every memory read data output at the slow corner, by default on release 1.1's final layout. The
-# flow's own SPEF is scaled as the flow reads it, and a sign-off SPEF carries its corner's factor in its unit
-# (MEMORY_LOADS_SCALE=1). The kit's view of the 256x32 memory gives A_DOUT 0.064 pF, and the two others'
-# 6.4e-14 in a 1 pF unit is read as the same value.
-MEMORY_LOADS_SPEF := $(BUILD)/final/$(TOP).spef
-MEMORY_LOADS_SCALE := $(SLOW_CAP_SCALE)
+# load on every memory read data output at the slow corner, wire and pins, with the pins nearest the limit,
+# by default on the final layout of the make's build folder. The flow's own SPEF is scaled as the flow reads
+# it, and a sign-off SPEF carries its corner's factor in its unit (MEMORY_LOADS_SCALE=1). The kit's view of
+# the 256x32 memory gives A_DOUT 0.064 pF, and the two others' 6.4e-14 in a 1 pF unit is read as the same
+# value.
+MEMORY_LOADS_FINAL ?= $(BUILD)/final
+MEMORY_LOADS_SPEF ?= $(MEMORY_LOADS_FINAL)/$(TOP).spef
+MEMORY_LOADS_SCALE ?= $(SLOW_CAP_SCALE)
 MEMORY_LOAD_LIMIT := 0.064
 MEMORY_LOADS = python3 scripts/memory_loads.py --liberty $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES) --limit $(MEMORY_LOAD_LIMIT)
 
@@ -58,7 +60,7 @@ memory-loads-bad:
 	@if $(MEMORY_LOADS) --spef tests/cases/memory_loads/over_limit.spef > $(BUILD)/memory_loads/over_limit.txt 2>&1; then \
 	  cat $(BUILD)/memory_loads/over_limit.txt; echo "memory loads passed a load over the limit"; \
 	  echo "memory_loads_bad: 0 passed, 1 failed"; exit 1; fi
-	@if ! grep -q '^FAIL worst _000255_ ' $(BUILD)/memory_loads/over_limit.txt; then \
+	@if ! grep -q '^FAIL worst u_beam_state\.u_state_ram_1\.u_macro/A_DOUT\[1\] ' $(BUILD)/memory_loads/over_limit.txt; then \
 	  cat $(BUILD)/memory_loads/over_limit.txt; echo "memory loads refused the case for another reason"; \
 	  echo "memory_loads_bad: 0 passed, 1 failed"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/memory_loads/over_limit.txt

@@ -285,6 +285,48 @@ Macro pins                                              Tied to
 Every memory can be written and read through the AXI memory windows of the
 interface specification, which is the only way to test them.
 
+Memory outputs
+==============
+
+The load on every memory read data pin (``A_DOUT``) must stay within 64 fF at
+the slow corner (the specification, section Memories, gives how the views'
+limit is read). These nets lie wholly inside the block, so the chip adds
+nothing to them. The table gives the five pins nearest the limit in each release, by the
+load of extracted wire and pins at the slow corner (``make memory-loads``).
+The flow's figure is its own extraction with sign-off's factor of 1.12, and
+sign-off's figure is the same script on sign-off's slow-corner extraction.
+
+========  ========================================  ==============  ==========  ==========
+Release   Memory instance                           Pin             Flow's      Sign-off's
+                                                                    extraction  extraction
+========  ========================================  ==============  ==========  ==========
+1.3       ``u_beam_state.u_history_ram_1.u_macro``  ``A_DOUT[16]``  36.16 fF    35.74 fF
+1.3       ``u_beam_state.u_history_ram_1.u_macro``  ``A_DOUT[15]``  32.53 fF    32.01 fF
+1.3       ``u_beam_state.u_history_ram_1.u_macro``  ``A_DOUT[5]``   31.39 fF    31.14 fF
+1.3       ``u_beam_state.u_history_ram_1.u_macro``  ``A_DOUT[14]``  29.72 fF    31.11 fF
+1.3       ``u_beam_state.u_history_ram_1.u_macro``  ``A_DOUT[20]``  29.66 fF    29.33 fF
+1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[1]``   23.82 fF    23.70 fF
+1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[0]``   21.24 fF    21.27 fF
+1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[3]``   20.88 fF    20.84 fF
+1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[2]``   19.49 fF    19.32 fF
+1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[4]``   17.96 fF    18.09 fF
+2.0       to be filled
+========  ========================================  ==============  ==========  ==========
+
+The release 1.3 figures were measured on the R14 layout and its sign-off
+extraction. The flow's extraction reads the same load on every memory output
+of releases 1.1 (R09) and 1.2 (R11), since the ECO left these nets as they
+were. The sign-off figures of those rows are from R11's extraction.
+On sign-off's extraction the script gives exactly the figure of sign-off's
+electrical check (35.74 fF in R14, 23.7 fF in R11), so both count the same
+wire and pins at the same corner.
+
+Release 1.3's worst load is higher than release 1.2's because its layout is
+new. The net of history memory 1's ``A_DOUT[16]`` has 32.6 fF of wire (32.2 fF
+in sign-off's extraction), against 20.6 fF on beam state memory 1's
+``A_DOUT[1]`` in releases 1.1 and 1.2. Every pin keeps at least 27.8 fF of
+margin.
+
 Power
 =====
 

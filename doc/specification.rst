@@ -756,10 +756,9 @@ The memories' Liberty views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in
 a library whose load unit is 1 pF, a limit of 6.4e-26 F that no net can meet.
 Read as farads, the value is 0.064 pF, the largest load of the output delay
 tables, which is the limit the design keeps. The kit's view of the 256x32
-memory gives 0.064 pF directly. The largest load on a memory output, extracted
-wire and pins at the slow corner, is 0.0237 pF in sign-off's parasitics of
-releases 1.1 and 1.2 (0.0238 pF by the flow's extraction), on ``A_DOUT[1]`` of
-beam state memory 1 (``make memory-loads``). Sign-off's electrical check passes
+memory gives 0.064 pF directly. The integration notes, section Memory outputs,
+give each release's largest loads on these pins, extracted wire and pins at
+the slow corner (``make memory-loads``). Sign-off's electrical check passes
 these pins, and the flow's repairs leave them out.
 
 Floorplan

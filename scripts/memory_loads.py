@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Load on every memory read data output of an extracted layout, wire and pins, against the views' limit."""
+"""Load on every memory read data output of an extracted layout, wire and pins, against the views' limit, with
+the pins nearest it."""
 
 import argparse
 import os
@@ -7,6 +8,7 @@ import re
 import sys
 
 UNITS = {"ff": 1e-3, "pf": 1.0}
+FF_PER_PF = 1000
 
 
 def pin_capacitances(paths):
@@ -153,7 +155,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="factor on the file's capacitance unit")
     parser.add_argument("--pin", default="A_DOUT", help="memory output pin, without its bit index")
     parser.add_argument("--limit", type=float, required=True, help="largest load allowed, in pF")
-    parser.add_argument("--show", type=int, default=5, help="nets listed, largest first")
+    parser.add_argument("--show", type=int, default=5, help="pins listed, nearest the limit first")
     args = parser.parse_args()
 
     for path in [args.spef] + args.liberty:
@@ -166,19 +168,23 @@ def main():
         sys.exit(f"memory_loads: {args.spef}: no net is driven by a {args.pin} pin")
     for net in nets:
         net["load"] = net["wire"] + net["pins"]
-    nets.sort(key=lambda net: -net["load"])
+        net["margin"] = args.limit - net["load"]
+        net["driver"] = plain(" ".join(net["drivers"]))
+    nets.sort(key=lambda net: net["margin"])
 
     print(f"memory_loads: {args.spef}")
-    print(f"memory_loads: {len(nets)} nets driven by {args.pin}, capacitance unit scaled by {args.scale:g}")
-    print(f"{'net':<40} {'driver':<56} {'wire pF':>8} {'pins pF':>8} {'load pF':>8}")
+    print(f"memory_loads: {len(nets)} nets driven by {args.pin}, capacitance unit scaled by {args.scale:g}, "
+          f"limit {args.limit * FF_PER_PF:.2f} fF")
+    print(f"{'memory':<40} {'pin':<12} {'net':<12} {'wire fF':>8} {'pins fF':>8} {'load fF':>8} {'margin fF':>10}")
     for net in nets[:args.show]:
-        print(f"{plain(net['name']):<40} {plain(' '.join(net['drivers'])):<56} "
-              f"{net['wire']:8.4f} {net['pins']:8.4f} {net['load']:8.4f}")
-    over = [net for net in nets if net["load"] > args.limit]
+        memory, _, pin = net["driver"].rpartition("/")
+        print(f"{memory:<40} {pin:<12} {plain(net['name']):<12} {net['wire'] * FF_PER_PF:8.2f} {net['pins'] * FF_PER_PF:8.2f} "
+              f"{net['load'] * FF_PER_PF:8.2f} {net['margin'] * FF_PER_PF:10.2f}")
+    over = [net for net in nets if net["margin"] < 0]
     worst = nets[0]
     verdict = "FAIL" if over else "PASS"
-    print(f"{verdict} worst {plain(worst['name'])} {worst['load']:.4f} pF against {args.limit:g} pF, "
-          f"{len(over)} of {len(nets)} nets over the limit")
+    print(f"{verdict} worst {worst['driver']} {worst['load'] * FF_PER_PF:.2f} fF against {args.limit * FF_PER_PF:.2f} fF "
+          f"({worst['load'] / args.limit:.0%} of the limit), {len(over)} of {len(nets)} nets over the limit")
     print(f"memory_loads: {0 if over else 1} passed, {1 if over else 0} failed")
     return 1 if over else 0
 

@@ -85,7 +85,7 @@ NumPy. `build/` holds everything that is built.
 | `make lp-final` | release 1.3 alone: patched copy, synthesis to the final layout under `build/lp`, with its pictures `doc/figures/lp_*.png` |
 | `make lp-signoff` | release 1.3's third of `make signoff`; `make lp-own-checks` runs its own checks alone |
 | `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one) |
-| `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree, and the load on every memory output, of a final layout |
+| `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree at the slow and the fast corner, and the load on every memory output with the pins nearest their limit, of a final layout (`CLOCK_SLEW_FINAL`, `MEMORY_LOADS_FINAL`) |
 | `make handoff`, `make strobe-handoff`, `make lp-handoff` | the hand-off views of release 1.1's, 1.2's or 1.3's layout and sign-off run, with their checks and manifest |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
 | `make power-table` | the dwell's power by unit, group, register, clock gate and net on a layout, by the own check's engine and from a sign-off run of the same layout (`POWER_TABLE_DIR`, `POWER_TABLE_NETLIST`, `POWER_TABLE_SPEF`, `POWER_TABLE_SIGNOFF`, `POWER_TABLE_BENCH`); `make power-table-bad` must see it refuse another layout's table |
@@ -136,9 +136,18 @@ minutes each), and the 17-minute proof of release 1.2's survivor 26.
   entries). The ticks run reaches ten skipped entries in a row and skipped
   entries 0 at a tick, but no plan that shows the delay.
 - The memories' Liberty views give `A_DOUT` a capacitance limit of 6.4e-14 in
-  a 1 pF unit, which no net meets; read as farads it is 0.064 pF, and the
-  largest load on a memory output at the slow corner is 0.0237 pF, wire and
-  pins, on the layouts of releases 1.1 and 1.2 (`make memory-loads`).
+  a 1 pF unit, which no net meets. Read as farads it is 0.064 pF (64 fF). The
+  table gives the largest load on a memory output at the slow corner, wire
+  and pins, by sign-off's extraction and by the flow's (`make memory-loads`).
+  The integration notes (Memory outputs) list the five pins nearest the limit
+  in each release.
+
+  | Release | Memory pin | Sign-off's extraction | Flow's extraction |
+  |---|---|---|---|
+  | 1.1 (R09) | beam state memory 1, `A_DOUT[1]` | 23.70 fF, on release 1.2's equal net | 23.82 fF |
+  | 1.2 (R11) | beam state memory 1, `A_DOUT[1]` | 23.70 fF | 23.82 fF |
+  | 1.3 (R14) | history memory 1, `A_DOUT[16]` | 35.74 fF | 36.16 fF |
+  | 2.0 | to be filled | to be filled | to be filled |
 - Release 1.3's lane equals release 1.2's only while pattern loads come at
   least 66 lane cycles apart; the 96-cycle rule keeps them at least 96 apart.
   The equality is shown by simulation (`make lane-compare`), not proved.
