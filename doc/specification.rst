@@ -756,10 +756,9 @@ The memories' Liberty views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in
 a library whose load unit is 1 pF, a limit of 6.4e-26 F that no net can meet.
 Read as farads, the value is 0.064 pF, the largest load of the output delay
 tables, which is the limit the design keeps. The kit's view of the 256x32
-memory gives 0.064 pF directly. The largest load on a memory output, extracted
-wire and pins at the slow corner, is 0.0237 pF in sign-off's parasitics of
-releases 1.1 and 1.2 (0.0238 pF by the flow's extraction), on ``A_DOUT[1]`` of
-beam state memory 1 (``make memory-loads``). Sign-off's electrical check passes
+memory gives 0.064 pF directly. The integration notes, section Memory outputs,
+give each release's largest loads on these pins, extracted wire and pins at
+the slow corner (``make memory-loads``). Sign-off's electrical check passes
 these pins, and the flow's repairs leave them out.
 
 Floorplan
@@ -825,6 +824,22 @@ the level above, which then needs fewer and smaller buffers. The tree's shape,
 its gates and their places are those of release 1.2. On the R13 trial layouts
 this took the clock network from 29.6 to 26.0 mW in sign-off's figure, for
 0.021 ns of setup slack (R13 record).
+
+The slew at every register's clock pin must stay within 150 ps at the typical
+corner, which sign-off's clocks check measures (102.3 ps on release 1.3, R14).
+``make clock-slew`` covers what that check does not: every pin of the tree
+(buffers, clock gates, register and memory clock pins) at the slow and the
+fast corner, on the final layout's extracted wires, against ``MAX_SLEW``. Cells
+named ``spare_*`` have their clock pin tied low and are not part of the tree.
+The check lists their clock pins apart and fails if one of them is on a clock
+net.
+
+============  ========  ========  ==================================================
+Corner        Pins      Worst     Worst pin (release 1.3, R14 layout)
+============  ========  ========  ==================================================
+slow          14,810    274.7 ps  ``A_CLK`` of beam state memory 0
+fast          14,810    166.9 ps  ``clkbuf_leaf_0_clk/A`` (``sg13g2_buf_8``)
+============  ========  ========  ==================================================
 
 The block grid has Metal1 rails, horizontal Metal5 stripes and vertical
 TopMetal1 stripes, which are also the block's power pins. TopMetal2 is left to
