@@ -45,7 +45,12 @@ lane-compare:
 
 # Each bad case must be refused for a lane's correlation: the release lane with one segment's sign load a
 # cycle late, and the new lane with loads closer than the 96-cycle rule allows, since it keeps a single
-# earlier sign for products older than a load.
+# earlier sign for products older than a load. The new lane runs there without its load spacing assertion,
+# which would otherwise stop the run at the second load, before the sums differ.
+
+# $(call lane_unchecked,OUTPUT): the new lane less its assertion
+lane_unchecked = sed '/^ *assert (.*load_countdown_q/,/;$$/d' $(LANE_NEW_FILE) > $(1) && \
+  ! cmp -s $(LANE_NEW_FILE) $(1) && ! grep -q 'load spacing:' $(1)
 
 # $(call lane_refused,NAME,DIR,NEW_FILE,PLUSARGS)
 lane_refused = log=$(2)/seed_1.log; \
@@ -64,9 +69,40 @@ lane-compare-bad:
 	  ! cmp -s $(LANE_REFERENCE_FILE) $(LANE_BAD_DIR)/late/late_lane.sv ) || \
 	  { echo "$(LANE_BAD_CASE): no broken lane"; failed=1; }; \
 	[ $$failed -ne 0 ] || ( $(call lane_refused,$(LANE_BAD_CASE),$(LANE_BAD_DIR)/late,$(LANE_BAD_DIR)/late/late_lane.sv,) ) || failed=1; \
-	( $(call lane_reference,$(LANE_BAD_DIR)/spacing) && \
-	  $(call lane_refused,$(LANE_SPACING_CASE),$(LANE_BAD_DIR)/spacing,$(LANE_NEW_FILE),$$(cat $(LANE_SPACING_CASE))) ) || failed=$$((failed + 1)); \
+	unchecked=$(LANE_BAD_DIR)/spacing/unchecked_lane.sv; \
+	( $(call lane_reference,$(LANE_BAD_DIR)/spacing) && $(call lane_unchecked,$$unchecked) ) || \
+	  { echo "$(LANE_SPACING_CASE): no new lane without its assertion"; unchecked=; failed=$$((failed + 1)); }; \
+	[ -z "$$unchecked" ] || ( $(call lane_refused,$(LANE_SPACING_CASE),$(LANE_BAD_DIR)/spacing,$$unchecked,$$(cat $(LANE_SPACING_CASE))) ) || \
+	  failed=$$((failed + 1)); \
 	if [ $$failed -eq 0 ]; then echo "lane_compare_bad: 1 passed, 0 failed"; else echo "lane_compare_bad: 0 passed, 1 failed"; exit 1; fi
+
+# The new lane's load spacing assertion must stop every run whose loads come closer than its product history,
+# before the sums differ and with the spacing that the case sets: 60 lane cycles, and 65, one short of the
+# history of lags 1 and 2.
+LANE_SPACING_CASES := $(sort $(wildcard tests/cases/lane_compare/spacing_check_*.plusargs))
+LANE_SPACING_DIR ?= $(CHECKS_DIR)/lane_spacing_bad
+
+.PHONY: lane-spacing-bad
+lane-spacing-bad: $(if $(and $(LP_DESIGN),$(filter $(LP_SOURCE)/%,$(LANE_NEW_FILE))),$(LP_DESIGN))
+	@$(call need_files,lane_spacing_bad,$(LANE_NEW_FILE) $(LANE_REFERENCE_FILE) $(LANE_BENCH) $(LANE_SPACING_CASES))
+	@[ -n "$(LANE_SPACING_CASES)" ] || \
+	  { echo "lane_spacing_bad: no case in tests/cases/lane_compare"; echo "lane_spacing_bad: 0 passed, 1 failed"; exit 1; }
+	@failed=0; \
+	for case in $(LANE_SPACING_CASES); do \
+	  dir=$(LANE_SPACING_DIR)/$$(basename $$case .plusargs); log=$$dir/seed_1.log; \
+	  spacing=$$(sed -n 's/^+load_spacing=\([0-9][0-9]*\)$$/\1/p' $$case); \
+	  [ -n "$$spacing" ] || { echo "$$case: no load spacing"; failed=1; continue; }; \
+	  $(call lane_reference,$$dir) || { echo "$$case: no reference lane"; failed=1; continue; }; \
+	  if $(call lane_run,$$dir,$(LANE_NEW_FILE),1,$$(cat $$case)); then \
+	    tail -n 15 $$log; echo "$$case: passed, but must fail"; failed=1; continue; \
+	  fi; \
+	  if grep -q 'lag [0-9]: correlation' $$log || \
+	     ! grep -q "load spacing: lane of lag [0-9] loaded $$spacing lane cycles after its last load" $$log; then \
+	    tail -n 15 $$log; echo "$$case: refused for another reason than the load spacing assertion"; failed=1; continue; \
+	  fi; \
+	  grep -m 1 -o 'load spacing:.*' $$log; echo "$$case: refused as expected"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "lane_spacing_bad: 1 passed, 0 failed"; else echo "lane_spacing_bad: 0 passed, 1 failed"; exit 1; fi
 
 # sign-off's lane survivors of release 1.3 change the lane's sums only in windows that end within 66
 # cycles of a load, which no detection reads; the lane comparison must catch each at the lane's output

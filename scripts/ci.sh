@@ -77,6 +77,7 @@ step flow make ci-flow
   if [ -f lp/checks.mk ]; then
     background_step lp_lane_compare make lane-compare
     background_step lp_lane_compare_refuses_bad make lane-compare-bad
+    background_step lp_lane_spacing_refuses_bad make lane-spacing-bad
     background_step lp_lane_survivors make lane-survivors
     background_step lp_gate_properties make gate-properties
     background_step lp_gate_properties_refuse_bad make gate-properties-bad
@@ -113,6 +114,7 @@ background_result lp_route_gate
 if [ -f lp/checks.mk ]; then
   background_result lp_lane_compare
   background_result lp_lane_compare_refuses_bad
+  background_result lp_lane_spacing_refuses_bad
   background_result lp_lane_survivors
   background_result lp_gate_properties
   background_result lp_gate_properties_refuse_bad
