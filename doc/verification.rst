@@ -291,9 +291,32 @@ clock stops, resets, random codes and samples of every amplitude, small
 samples with the lagged sample as a delay line, and loads exactly 96 cycles
 apart. Five seeds pass in about 20 s. ``lane-compare-bad`` must see it refuse
 release 1.2's lane with segment 2's sign load one cycle late and release 1.3's
-lane with loads 60 cycles apart, since the new lane differs for loads 65
-cycles apart or less. The locked bench passes on release 1.3's RTL and both
-netlists in sign-off (R14).
+lane, less its load spacing assertion, with loads 60 cycles apart, since the
+new lane differs for loads 65 cycles apart or less. The locked bench passes on
+release 1.3's RTL and both netlists in sign-off (R14).
+
+Release 1.3's lane also checks its own load spacing. An immediate assertion
+beside the countdown in ``lp/rtl.patch`` stops the simulation with a fatal
+error that starts with ``load spacing:`` when a pattern load comes while the
+countdown is above 1, that is fewer lane cycles after the previous load than
+the lane's product history, which is 66 for lags 1 and 2 and 65 for lag 3
+(Specification, Signs). Loads exactly that far apart give release 1.2's sums,
+as five seeds of the lane comparison show with ``+load_spacing=66``. The
+assertion is armed by the lane's first reset, because the bench's runs from
+random register values can hold any countdown and load before it.
+
+The assertion is for simulation only. It sits under ``ifndef SYNTHESIS``,
+which synthesis defines, and release 1.3's synthesized netlist is the same
+file as before it (sha256 ``f3ecb5bac16b6c1e``). It is part of every RTL run
+of the locked bench in sign-off and of every run of ``make lane-compare``. It
+is not part of sign-off's mutant runs, which simulate sign-off's own reading
+of the RTL without assertions and keep R14's figures and survivors. It adds
+one line to coverage, which the runs reach (1,570 of 1,575 lines, 710 of 714
+branches). ``make lane-spacing-bad`` must see the lane comparison stopped by
+the assertion, before any correlation differs and with the spacing of the
+case, for loads 60 and 65 cycles apart
+(``tests/cases/lane_compare/spacing_check_*.plusargs``). CI runs it with the
+other lane checks.
 
 In R14 the runs catch 27 of 30 mutants and 19 of 20 control mutants on release
 1.3's RTL (bars 26 and 14), with coverage at 99.68% of lines and 99.44% of
@@ -333,4 +356,7 @@ Not checked
   capture in the two cycles in which the tap differs would show on the
   netlist's ``scan_out``.
 - Release 1.3's lane survivors 25, 28 and 106 at the ports.
+- The dwell predictor's spacing of pattern loads at 96 lane cycles or more,
+  which is not proved. The lane's assertion stops a simulation at a closer
+  load.
 - Start values of unreset registers beyond the three random starts.

@@ -84,7 +84,7 @@ NumPy. `build/` holds everything that is built.
 | `make strobe-signoff` | the ECO's half of `make signoff` |
 | `make lp-final` | release 1.3 alone: patched copy, synthesis to the final layout under `build/lp`, with its pictures `doc/figures/lp_*.png` |
 | `make lp-signoff` | release 1.3's third of `make signoff`; `make lp-own-checks` runs its own checks alone |
-| `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one) |
+| `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one); `make lane-spacing-bad` must see the lane's load spacing assertion stop the comparison |
 | `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree, and the load on every memory output, of a final layout |
 | `make handoff`, `make strobe-handoff`, `make lp-handoff` | the hand-off views of release 1.1's, 1.2's or 1.3's layout and sign-off run, with their checks and manifest |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
@@ -141,7 +141,10 @@ minutes each), and the 17-minute proof of release 1.2's survivor 26.
   pins, on the layouts of releases 1.1 and 1.2 (`make memory-loads`).
 - Release 1.3's lane equals release 1.2's only while pattern loads come at
   least 66 lane cycles apart; the 96-cycle rule keeps them at least 96 apart.
-  The equality is shown by simulation (`make lane-compare`), not proved.
+  The equality is shown by simulation (`make lane-compare`), not proved. An
+  assertion in the lane stops the locked bench's RTL runs and the lane
+  comparison at a closer load. That the dwell predictor keeps loads 96 lane
+  cycles apart is not proved.
 - Sign-off's mutant survivors on release 1.3's lane (25, 28, 106) change its
   sums only within 66 cycles of a pattern load, where detection is
   suppressed. The lane comparison catches each; no port-level test or proof
