@@ -69,9 +69,16 @@ $(eval $(call layout_stage,macros,$(BUILD)/scan_swap/scan_swap.odb,,MACRO_HALO C
 $(eval $(call layout_stage,pins,$(BUILD)/macros/macros.odb,,MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
 $(eval $(call layout_stage,grid,$(BUILD)/pins/pins.odb,,))
 $(eval $(call layout_stage,global_place,$(BUILD)/grid/grid.odb,$(FUNC_SDC) flow/parasitics.tcl $(ESTIMATE_HOOK), \
-  PLACE_DENSITY PLACE_SEED ROUTING_LAYERS EXTRACTION_RULES VIA_RESISTANCE))
+  PLACE_DENSITY PLACE_SEED ROUTING_LAYERS EXTRACTION_RULES VIA_RESISTANCE $(if $(PLACE_ROUTABILITY_TARGET),PLACE_ROUTABILITY_TARGET)))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.odb,,SCAN_CHAINS SCAN_CHAIN_LIMIT SCAN_AXI_CHAIN))
-$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,$(FUNC_SDC) flow/parasitics.tcl \
+# a variant that sets SPARE_UNITS adds spare cells to the stitched placement, ahead of detailed placement
+SPARE_UNITS ?=
+DETAIL_PLACE_INPUT := $(BUILD)/$(if $(SPARE_UNITS),spares/spares,scan_stitch/scan_stitch).odb
+ifneq ($(SPARE_UNITS),)
+$(eval $(call layout_stage,spares,$(BUILD)/scan_stitch/scan_stitch.odb,,SPARE_UNITS SPARE_GROUP_REGISTERS \
+  SPARE_GROUP_MIN SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT))
+endif
+$(eval $(call layout_stage,detail_place,$(DETAIL_PLACE_INPUT),$(FUNC_SDC) flow/parasitics.tcl \
   $(ESTIMATE_HOOK),ROUTING_LAYERS PLACE_SEED EXTRACTION_RULES VIA_RESISTANCE))
 
 # later stages time both corners, with both Liberty sets, and estimate wires as extraction will
@@ -241,3 +248,4 @@ include ci.mk
 include handoff.mk
 include eco.mk
 include lp.mk
+include v2.mk

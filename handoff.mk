@@ -30,8 +30,11 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_LATENCY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).clocks.txt)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+# a layout with spare cells names them by pattern, and its views list them with their places
+HANDOFF_SPARES ?=
+HANDOFF_SPARE_LIST := $(if $(HANDOFF_SPARES),$(HANDOFF)/$(TOP)_spares.tsv)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
-  $(HANDOFF_LATENCY) $(HANDOFF_SDC)
+  $(HANDOFF_LATENCY) $(HANDOFF_SDC) $(HANDOFF_SPARE_LIST)
 
 handoff: handoff-checks
 
@@ -39,6 +42,10 @@ handoff: handoff-checks
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/$(TOP)_spares.tsv: $(HANDOFF)/$(TOP).v $(HANDOFF_FINAL)/$(TOP).def scripts/spares.py
+	python3 scripts/spares.py check --pattern '$(HANDOFF_SPARES)' --lef $(SC_LEF) --netlist $< \
+	  --def $(HANDOFF_FINAL)/$(TOP).def --list $@
 
 # abstract and netlists in one session; the abstract then gets its antenna figures
 $(HANDOFF_WORK)/abstract.lef $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) flow/handoff_lef.tcl

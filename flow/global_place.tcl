@@ -4,7 +4,13 @@ read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_routing_layers -signal $env(ROUTING_LAYERS)
 
-global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+# a variant may aim the cells' swelling at a share of the routing capacity below all of it
+set routability {}
+if {[info exists env(PLACE_ROUTABILITY_TARGET)] && $env(PLACE_ROUTABILITY_TARGET) ne ""} {
+    set routability [list -routability_target_rc_metric $env(PLACE_ROUTABILITY_TARGET)]
+}
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED) \
+    {*}$routability
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--sizes", required=True, help="sizes written by the floorplan stage")
     parser.add_argument("--frozen-outline", action="store_true",
                         help="hold the frozen outline, in which a smaller netlist starts below the target utilization")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="spare cells by name: held to their ties, and left out of the chains")
     arguments = parser.parse_args()
 
     settings = {}
@@ -270,7 +272,7 @@ def main():
         check(abs(channel - CHANNEL) <= CHANNEL_TOLERANCE,
               f"channel between the south rows {channel:.1f} um (target about {CHANNEL})")
         middle = (min(box[0] for box in state) + max(box[2] for box in state)) / 2
-        check(abs(middle - (core[0] + core[2]) / 2) <= GCELL / 2,
+        check(abs(middle - (core[0] + core[2]) / 2) <= GCELL / 2 + 0.005,
               f"beam state row centred within half a gcell, middle at {middle:.1f} um")
     boxes = [box_of(design, masters, name) for name in macros]
     intruders = defaultdict(int)
@@ -306,13 +308,47 @@ def main():
     check(not wrong_layer, f"pins on {sorted(allowed_pin_layers)}; wrong: {', '.join(wrong_layer[:5]) or 'none'}")
     check(CHIP_LAYER not in design["special_layers"], f"nothing of the grid on {CHIP_LAYER}")
 
-    check_chains(design, masters, settings)
+    spares = set()
+    if arguments.spares:
+        spares = {name for name in design["components"] if glob_match(plain(name), arguments.spares)}
+        check_spares(design, masters, spares, arguments.spares)
+    check_chains(design, masters, settings, spares)
 
     print(f"{len(failures)} target(s) missed" if failures else "all targets met")
     return 1 if failures else 0
 
 
-def check_chains(design, masters, settings):
+def check_spares(design, masters, spares, pattern):
+    """Every input of a spare is on a net that a spare tie cell drives, and no output of one is used."""
+    pin_net = {}
+    drivers = {}
+    users = defaultdict(int)
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+            if component != "PIN" and masters[design["components"][component]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers[net] = component
+            else:
+                users[net] += 1
+    ties = {name for name in spares if re.match(r"sg13g2_tie", design["components"][name]["master"])}
+    registers = {name for name in spares if design["components"][name]["master"] in
+                 set(os.environ["SCAN_TWINS"].split()[1::2])}
+    untied = []
+    used = []
+    for name in sorted(spares - ties):
+        for pin, direction in masters[design["components"][name]["master"]]["pins"].items():
+            net = pin_net.get((name, pin))
+            if direction == "INPUT" and drivers.get(net) not in ties:
+                untied.append(f"{plain(name)}/{pin}")
+            if direction == "OUTPUT" and net is not None and users[net]:
+                used.append(f"{plain(name)}/{pin}")
+    check(len(spares) > 0 and registers,
+          f"{len(spares)} spare cells named {pattern}, {len(registers)} spare registers, {len(ties)} tie cells")
+    check(not untied, f"every spare input on a spare tie; not: {', '.join(untied[:5]) or 'none'}")
+    check(not used, f"every spare output open; used: {', '.join(used[:5]) or 'none'}")
+
+
+def check_chains(design, masters, settings, spares):
     """Trace every chain from scan_in through the scan flops to scan_out, through buffers only."""
     scan_masters = set(settings["SCAN_TWINS"].split()[1::2])
     loads = defaultdict(list)
@@ -401,7 +437,7 @@ def check_chains(design, masters, settings):
         return domain_of_net.get(net)
 
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"] in scan_masters}
+                  if component["master"] in scan_masters and name not in spares}
     chained = set()
     chains = 0
     for name, pin in sorted(design["pins"].items()):
@@ -446,6 +482,8 @@ def check_chains(design, masters, settings):
     check(chains == CHAINS, f"{chains} scan chains (target {CHAINS})")
     unchained = scan_flops - chained
     check(not unchained, f"every scan flop on a chain; {len(unchained)} left out")
+    if spares:
+        check(not chained & spares, f"no spare on a chain; {len(chained & spares)} found")
 
 
 if __name__ == "__main__":

@@ -72,8 +72,11 @@ synth_job=$!
 step flow make ci-flow
 
 # release 1.3's flow through detailed routing and the timing ECO, and its routing gate, beside the release's
-# checks once the release's own flow is done; then its lane checks, where their make file exists
+# checks once the release's own flow is done; then release 2.0's flow through detailed routing with its
+# floorplan check and routing gate, and the spare cells' bad cases; then the lane checks
 ( background_step lp_flow make lp-route && background_step lp_route_gate make lp-route-gate
+  background_step v2_flow make v2-route && background_step v2_route_gate make v2-route-reports-gate
+  background_step v2_spares_refuse_bad make v2-spares-bad
   if [ -f lp/checks.mk ]; then
     background_step lp_lane_compare make lane-compare
     background_step lp_lane_compare_refuses_bad make lane-compare-bad
@@ -111,6 +114,9 @@ step strobe_route_gate make strobe-route-gate
 wait "$lp_job"
 background_result lp_flow
 background_result lp_route_gate
+background_result v2_flow
+background_result v2_route_gate
+background_result v2_spares_refuse_bad
 if [ -f lp/checks.mk ]; then
   background_result lp_lane_compare
   background_result lp_lane_compare_refuses_bad
