@@ -84,9 +84,9 @@ idle-power-signoff-bad:
 	echo "idle_power_signoff_bad: 1 passed, 0 failed"
 
 # the whole sign-off, its power run over the dark interval and the project's own checks on the final layout
-# of release 1.1, then the same on the strobe ECO's layout of release 1.2 and on release 1.3's layout. Each
-# dark run starts only after its whole run, which takes about 30 GB of the machine's 48 GB, and the whole
-# runs go one after the other.
+# of release 1.1, then the same on the strobe ECO's layout of release 1.2, on release 1.3's layout and on
+# release 2.0's. Each dark run starts only after its whole run, which takes about 30 GB of the machine's
+# 48 GB, and the whole runs go one after the other.
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 .PHONY: signoff own-checks
 signoff: signoff-run own-checks
@@ -94,6 +94,7 @@ signoff: signoff-run own-checks
 	$(MAKE) idle-power-signoff
 	$(MAKE) strobe-signoff
 	$(MAKE) lp-signoff
+	$(MAKE) v2-signoff
 
 own-checks: final
 	$(MAKE) check-floorplan route-gate equivalence idle-power idle-power-bad idle-power-signoff-bad
