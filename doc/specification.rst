@@ -889,3 +889,160 @@ Standard-cell power in a dark interval must be at most 15% of the power in a
 sustained dwell. Both figures come from the testbench's workload run, which
 marks a sustained dwell and a dark interval with FIGURE lines of their start and
 end times.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function in an outline of its own size, with
+spare cells for later fixes in metal. Its RTL is release 1.3's patched copy,
+unchanged. Its flow is release 1.3's with the settings of ``flow/v2_config.mk``
+on top, built under ``build/v2`` by ``v2.mk``, and
+``signoff/godollo_bhs_v2.toml`` signs it off with goals on die area and
+power and a ``[frozen]`` table that keeps release 1.3's pin edges and order.
+Releases 1.1, 1.2 and 1.3 keep their scripts, settings and layouts.
+
+Outline
+~~~~~~~
+
+The rule of Size and area applied to release 1.3's netlist gives the
+outline:
+
+===========================  ===============================================
+Figure                       Release 2.0
+===========================  ===============================================
+cells, flops                 83,275 and 11,791 after synthesis
+cell area at scan size       1,483,942 um2 (floorplan's count from the LEF)
+SRAM area                    613,399 um2
+core at 62% and 3:2          3,382,808 um2, so 398 rows of 3.78 um and 4,701
+                             sites of 0.48 um: 2256.48 x 1504.44 um
+starting utilization         61.78%
+die                          2296.80 x 1549.80 um (3,559,581 um2), with the
+                             supply ring's margins of 20.16 and 22.68 um
+===========================  ===============================================
+
+The die must stay within 3,560,000 um2 (a goal of the sign-off
+configuration). A larger die would mean that the floorplan cannot hold the
+netlist at 62%, which calls for a new floorplan, not a larger figure. The
+spare cells are not counted in the starting utilization.
+
+Floorplan at the smaller outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts place every macro, strip and screen from the core's
+edges and the memories' sizes, found by their instance names, so release
+2.0's places follow from the new outline with the rules of Floorplan:
+
+============================  ===================================================================
+Place                         Release 2.0 (release 1.1 in parentheses)
+============================  ===================================================================
+north edge row, R0            hop plan 0 and 1 from x = 20.16 to 1609.12 um. The row takes 1,589
+                              of the 2,256 um, and the 648 um east of it hold the AXI pins and
+                              the core registers' corner of the middle band (795 um).
+south edge row, MX            capture 0 and 1, history 0 and 1, from x = 20.16 to 2106.40 um.
+                              The 2,086 um row still fits, with 150 um left at the east end for
+                              the scan pins (298 um).
+south second row, MX          beam state 0 and 1 at x = 209.12 and 1296.00 um, y = 298.82 um,
+                              centred, with a gap of 302.4 um (42 gcells) between them. The
+                              channel below is 157.4 um, as before. Each end of the row leaves
+                              169 to 176 um between the halo and the core's edge (245 to 248 um),
+                              so more of the channel's wires pass the gap.
+middle band                   from the beam state memories' halo at y = 437.60 um to the plan
+                              memories' halo at 1388.34 um: 950.7 um high (1,049.0 um), 2.145 mm2.
+                              After detailed placement it holds 1.331 mm2 of cells, a density of
+                              62%. The channel holds 0.135 mm2 and the corner beside the plan
+                              row 0.049 mm2.
+gap strips and screens        50 um strips beside each halo in the gap, the gap between them
+                              filled to 40%, and the corner of the north mouth over the east
+                              memory's pin edge (100 x 86.4 um) filled to 40%, as in release 1.1
+clock root                    the centre of the correlator lanes, placed at 1238.9, 1000.6 um
+============================  ===================================================================
+
+The wires of the gap carry the beam-state unit's retention loop and history
+data between the channel and the middle band. They leave the gap at its north
+mouth and turn east over the east memory's pin edge, where the band's cells
+meet them. In the first layouts of the new outline, single gcell edges were
+one track over there and in the middle band after the tree and the repairs
+(R15 record). The placer therefore swells cells until the wires' demand is at
+most 80% of the routing capacity (``PLACE_ROUTABILITY_TARGET``), which ends
+global routing without overflow.
+
+======================  ========  ===============================================================
+Setting                 Value     Derivation
+======================  ========  ===============================================================
+``SETUP_MARGIN``        0.30 ns   at 62% the worst setup fell by up to 0.17 ns from the tree's
+                                  estimate to detailed routing (R15 record), against 0.10 ns at
+                                  54%, so the repairs after the tree aim at 0.30 ns
+``HOLD_MARGIN``         0.08 ns   input ports' hold at the fast corner fell by up to 0.08 ns from
+                                  the tree to detailed routing
+======================  ========  ===============================================================
+
+Detailed routing then meets setup and hold at the slow corner. A few input
+ports' hold at the fast corner (``in_data`` into the front end's sample
+registers, whose clock arrives about 0.2 ns after the tree's mean) is left to
+the ECO stage, and the routing gate judges the database after it.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells in the base layers, so that a later logic fix
+can be made in the metal and via masks alone. A fix of this block is expected
+to change a decision in one unit: a condition of a state machine, an enable or
+a select of a register bank, the polarity of a flag, or one more register bit
+to delay or hold a control signal. Such a fix needs a few two-input gates, an
+inverter, a multiplexer, an XOR and an AND-OR, and at most one register with its
+enable, close to the logic that it changes, because a fix that crosses the
+block in metal costs timing that the slow corner does not have to spare.
+
+Every spare group holds these cells:
+
+==============================  =====  =====================================================
+Cell                            Count  Use in a fix
+==============================  =====  =====================================================
+``sg13g2_nand2_1``              2      condition terms
+``sg13g2_nor2_1``               2      condition terms
+``sg13g2_inv_2``                2      polarity, or a buffer of a long new wire
+``sg13g2_mux2_1``               1      a select
+``sg13g2_xor2_1``               1      a comparison or a polarity under control
+``sg13g2_a21o_1``               1      AND-OR of a set and hold term
+``sg13g2_sdfrbp_1``             1      a register bit (``register``)
+``sg13g2_mux2_1``               1      the register's enable (``enable``), Q fed back
+``sg13g2_tielo``                4      ties, at most 7 inputs each
+==============================  =====  =====================================================
+
+A unit gets one group for every 1,000 of its registers, rounded up, and at
+least two, so that a unit can take two independent fixes. This gives 8 groups
+in the correlator and 2 in each of the beam-state unit, the dwell predictor,
+the front end, the peak detector, the core registers and the AXI slave: 20
+groups of 15 cells, 300 cells and 4,100 um2, about 0.3% of the cell area. The
+spares are not counted in the starting utilization, which is that of the
+synthesized netlist.
+
+The groups are placed after global placement and scan stitching, ahead of
+detailed placement. A unit's registers are sorted along the longer side of
+their bounding box and cut into as many slices of equal count as the unit has
+groups, and each group is placed at the register nearest the median point of
+its slice. Detailed placement then legalizes them among the design's cells, so
+the groups spread over each unit's region and never form a block.
+
+Every input of a spare is tied low by a tie cell of its own group, and every
+output is left open. The spare register is therefore held in reset with its
+clock low, and has a known state in every simulation. Gates and ties are marked
+do-not-touch, so that no repair resizes or removes them. The register is left
+free, because the tree builder stops on a do-not-touch register. A fix that
+uses a spare register cuts its pins from the tie and connects:
+
+- ``CLK`` to the nearest leaf net of the clock tree of the unit, whose buffer
+  drives at most 8 sinks. A leaf that already drives 8 takes the register only
+  through a spare ``sg13g2_inv_2`` pair, or after moving a sink to another leaf.
+- ``RESET_B`` to the unit's synchronized reset, as every register of the unit.
+- ``SCE`` to ``scan_en``, and ``SCD`` into a scan chain between two registers
+  of the same clock domain, with the chain's length in the scan check raised by
+  one; otherwise ``SCE`` stays tied low and the register is left off the chains.
+- ``D`` to the ``enable`` multiplexer's output, whose inputs are the new data
+  and the register's own ``Q``.
+
+Instances are named ``spare_UNIT_K_CELL`` (for example
+``spare_correlator_3_nand2_a``), their ties ``spare_UNIT_K_tie_N`` and the tie
+nets ``spare_UNIT_K_low_N``. A net must not share a cell's name, because
+sign-off's netlist reader refuses it. The integration notes list the groups by
+region.
