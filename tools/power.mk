@@ -133,7 +133,8 @@ power-table power-table-bad: POWER_DUMP := $(POWER_TABLE_BENCH)/power_dump.sv
 # in $(POWER_TABLE_DIR)/own and the sign-off run
 power_table_report = python3 scripts/power_table.py --netlist $(POWER_TABLE_DIR)/own/$(notdir $(POWER_TABLE_NETLIST)) \
   --liberty $(POWER_TABLE_LIBS) --own $(POWER_TABLE_DIR)/own --own-spef $(POWER_TABLE_DIR)/own/$(notdir $(POWER_TABLE_SPEF)) \
-  --signoff $(POWER_TABLE_SIGNOFF) $(if $(1),--signoff-instances $(1)) --tsv $(2).tsv > $(2).rst
+  --signoff $(POWER_TABLE_SIGNOFF) $(if $(1),--signoff-instances $(1)) $(if $(POWER_TABLE_SPARES),--spares '$(POWER_TABLE_SPARES)') \
+  --tsv $(2).tsv > $(2).rst
 
 power-table:
 	@own=$(POWER_TABLE_DIR)/own; rm -rf $$own; mkdir -p $$own; \
