@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -600,6 +601,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--signoff-instances")
     parser.add_argument("--tsv", required=True)
+    parser.add_argument("--spares", help="spare cells by name, whose registers have no clock and no load")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -663,7 +665,12 @@ def tables(arguments, report):
 
     layout_section(report, design, signoff_start, signoff_end, annotated)
     units_section(report, design, engines, signoff_power)
-    registers_section(report, design, engines)
+    spares = [name for name in design.registers if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)]
+    if arguments.spares:
+        report.text.append(f"Spare registers named {arguments.spares}: {len(spares)}, left out of the registers' "
+                           "table (clock tied low, no load); their cells stay in their units' totals.")
+        report.text.append("")
+    registers_section(report, design, engines, arguments.spares)
     gates_section(report, design, engines)
     clock_section(report, design, engines)
     nets_section(report, design, engines)
@@ -772,7 +779,7 @@ def engine_values(engine_name, value):
     return (value, "") if engine_name == "signoff" else ("", value)
 
 
-def registers_section(report, design, engines):
+def registers_section(report, design, engines, spares=None):
     rows = []
     hold_rows = []
     for engine_name in ENGINES:
@@ -784,6 +791,8 @@ def registers_section(report, design, engines):
         histogram = defaultdict(Counter)
         bin_power = defaultdict(float)
         for name in design.registers:
+            if spares and fnmatch.fnmatchcase(name, spares):
+                continue
             unit = design.unit[name]
             view = design.cell(name)["pins"]
             pins = design.pin_net[name]
