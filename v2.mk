@@ -62,7 +62,8 @@ v2-spares-bad:
 # holds them to their ties and keeps them off the chains, equivalence proves the netlist without them (which
 # v2-spares shows to be cut off from the design), the reset and scan checks run the whole final netlist, in
 # which the spare registers are held in reset and on no chain, and the clock slew check lists their clock
-# pins apart.
+# pins apart. The lane's comparison and its load-spacing assertion run on release 1.3's RTL, which is
+# release 2.0's.
 v2-own-checks: v2-final
 	$(V2_MAKE) check-floorplan check-floorplan-bad route-gate-bad clock-slew clock-slew-bad
 	$(MAKE) v2-route-reports-gate v2-spares v2-spares-bad
@@ -71,6 +72,7 @@ v2-own-checks: v2-final
 	$(V2_MAKE) scan-shift scan-shift-bad SCAN_DESIGN=$(V2_FINAL_NETLIST) CHECK_BENCH_DIR=$(LP_BENCH_DIR)
 	$(V2_MAKE) idle-power idle-power-bad idle-power-signoff-bad POWER_DESIGN=$(V2_FINAL_NETLIST) \
 	  POWER_SPEF=$(V2_FINAL)/$(TOP).spef POWER_DUMP=$(LP_BENCH_DIR)/power_dump.sv
+	$(MAKE) lane-compare lane-spacing-bad
 
 # the whole sign-off of the final layout; never beside another whole run
 V2_SIGNOFF_OUT := $(V2)/signoff

@@ -20,6 +20,10 @@ strobe ECO: a write whose ``s_axi_wstrb`` is not 4'b1111 is answered with
 1.3, those marked R11 on release 1.2, and those marked R09 on release 1.1,
 which release 1.2 repeats where R11 measured them too.
 
+Release 2.0 (R16) has release 1.3's function and pin order in a smaller
+outline, with spare cells for fixes in metal. Section Release 2.0 gives what
+differs for it: outline, pin positions, views, spare cells, clocks and power.
+
 Views
 =====
 
@@ -310,11 +314,15 @@ Release   Memory instance                           Pin             Flow's      
 1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[3]``   20.88 fF    20.84 fF
 1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[2]``   19.49 fF    19.32 fF
 1.1, 1.2  ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[4]``   17.96 fF    18.09 fF
-2.0       to be filled
+2.0       ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[2]``   23.41 fF    23.22 fF
+2.0       ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[3]``   22.66 fF    22.61 fF
+2.0       ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[1]``   21.61 fF    21.54 fF
+2.0       ``u_beam_state.u_history_ram_0.u_macro``  ``A_DOUT[21]``  21.37 fF    20.92 fF
+2.0       ``u_beam_state.u_state_ram_1.u_macro``    ``A_DOUT[0]``   20.23 fF    20.48 fF
 ========  ========================================  ==============  ==========  ==========
 
-The release 1.3 figures were measured on the R14 layout and its sign-off
-extraction. The flow's extraction reads the same load on every memory output
+The release 2.0 figures were measured on the R16 layout and its sign-off
+extraction, the release 1.3 figures on the R14 layout and its. The flow's extraction reads the same load on every memory output
 of releases 1.1 (R09) and 1.2 (R11), since the ECO left these nets as they
 were. The sign-off figures of those rows are from R11's extraction.
 On sign-off's extraction the script gives exactly the figure of sign-off's
@@ -408,6 +416,105 @@ arc must be held constant in the mode (``scan_mode``, ``scan_en``) or listed as
 unread or constant in the sign-off configuration (``s_axi_awprot``,
 ``s_axi_arprot``, ``s_axi_bresp[0]``, ``s_axi_rresp[0]``; ``s_axi_wstrb`` too in
 release 1.1).
+
+Release 2.0
+===========
+
+Release 2.0 has release 1.3's function, ports and pin order in a smaller
+outline: **2296.80 x 1549.80 um** (3,559,581 um2), against release 1.3's
+2444.64 x 1648.08 um. The core is 2256.48 x 1504.44 um, 20.16 um in from the
+west and east edges and 22.68 um from the south and north edges. Everything in
+the sections above holds for it unless this section says otherwise, and its
+figures come from its own whole sign-off run, R16 (commit 9037afb).
+
+Views
+-----
+
+``make v2-handoff`` writes the views into ``build/v2/handoff/`` after ``make
+v2-signoff``, in the same form as release 1.3's, and adds
+``godollo_bhs_spares.tsv``, the list of spare cells with their cells, units
+and places.
+
+Pins
+----
+
+Every pin keeps its edge, layer, shape and order. The positions follow the
+new edges, from the south-west corner of the die (pin centres):
+
+======================  ======  ======  =====================================  ==================
+Interface               Edge    Layer   Ports                                  Position (um)
+======================  ======  ======  =====================================  ==================
+Core clock              west    Metal3  ``clk``                                y 761.04
+Samples                 west    Metal3  ``in_data[39:0]``, ``in_valid``        y 175.56-1318.80
+Core reset, tick        west    Metal3  ``rst_n``, ``sf_tick``                 y 1346.52-1374.24
+Descriptor              east    Metal3  ``desc_data[63:0]``, ``desc_ready``,   y 28.56-817.32
+                                        ``desc_valid``
+Sample stream           east    Metal3  ``out_beam``, ``out_data``,            y 829.50-1521.24
+                                        ``out_sof``, ``out_valid``
+AXI4-Lite, clock, irq   north   Metal2  ``irq``, ``s_axi_*``                   x 1631.52-2274.24
+Scan                    south   Metal2  ``scan_mode``, ``scan_en``,            x 2128.80-2274.24
+                                        ``scan_in[15:0]``, ``scan_out[15:0]``
+======================  ======  ======  =====================================  ==================
+
+Sign-off's frozen check holds the edges and order to release 1.3's final
+layout.
+
+Spare cells
+-----------
+
+The base layers hold 20 groups of spare cells, 300 cells in all, for fixes in
+metal. Each group has two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_2``, two ``sg13g2_mux2_1`` (one of them the register's enable), an
+``sg13g2_xor2_1``, an ``sg13g2_a21o_1``, an ``sg13g2_sdfrbp_1`` register and
+four ``sg13g2_tielo``. Every input is tied low by its group's ties and every
+output is open, so the spare register is held in reset with its clock low. The
+specification (Release 2.0, Spare cells) says how a fix connects a spare
+register's clock, reset and scan pins. The groups lie in their units' regions:
+
+=====================  ======  ==========================================================
+Unit                   Groups  Places of the groups (um, lower left of the group's cells)
+=====================  ======  ==========================================================
+correlator             8       (333, 835), (589, 903), (811, 862), (1012, 1006),
+                               (1329, 1089), (1663, 1164), (1979, 1130), (2170, 930)
+beam-state unit        2       (1153, 518), (1645, 473)
+dwell predictor        2       (1308, 798), (1826, 699)
+front end              2       (150, 563), (659, 253)
+peak detector          2       (2101, 382), (2216, 318)
+core registers         2       (1505, 703), (1567, 567)
+AXI slave              2       (1732, 1482), (1754, 888)
+=====================  ======  ==========================================================
+
+A fix in metal must keep the spares' tie nets of the cells it leaves unused,
+and run the project's own checks again. The spare checks find the cells by
+their names, ``spare_*``.
+
+Clocks and timing
+-----------------
+
+Release 2.0's tree is built as release 1.3's, with its own insertion delay.
+The registers' mean ``core_clk`` arrival is 1.931 ns at the slow corner,
+1.253 ns at the typical and 0.856 ns at the fast corner (R16), and the port
+budgets follow it as for the other releases. Sign-off's port skew on
+``core_clk`` is at most 0.148 ns (slow) and on ``axi_clk`` at most 0.013 ns.
+Setup slack is +0.254 ns at the slow corner and hold slack +0.112 ns at the
+fast corner (R16).
+
+Power
+-----
+
+The chip's power budget should carry **169.7 mW** for release 2.0 in a
+sustained dwell, by the same check, corner and workload as release 1.3's
+figure: registers 93.6, clock network 25.7, combinational 42.2 and memories
+8.1 mW (R16). The own check gives 146.0 mW. In a dark interval the standard
+cells take 12.7 mW by sign-off's check (7.89% of the dwell) and 10.1 mW by
+the own check (7.33%). The static IR drop is 0.106% on VDD and 0.103% on
+VSS.
+
+Memory outputs
+--------------
+
+The largest memory output load is 23.22 fF on ``A_DOUT[2]`` of beam state
+memory 1 at the slow corner (section Memory outputs).
 
 Known limitations
 =================

@@ -340,6 +340,42 @@ cycles of a pattern load, where detection is suppressed, and ``make
 lane-survivors`` shows the lane comparison refusing each. No port-level test
 or proof of the three was tried.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.3's RTL and bench, so sign-off's function checks of
+its configuration repeat release 1.3's: in R16 the bench passed 16 of 16
+runs, coverage 99.68% of lines and 99.44% of branches, and the mutants 27 of
+30 and 19 of 20 with release 1.3's survivors (13, 25, 28 and 106). Gate
+simulation of the final netlist, spare cells included, passed 24 of 24. Its own checks run
+on its final layout and netlist (``make v2-own-checks``), and each finds the
+spare cells by their names, ``spare_*``:
+
+=====================  ===========================================================================
+Check                  Spare cells
+=====================  ===========================================================================
+floorplan and scan     ``--spares 'spare_*'``: counts them, holds every spare input to a spare tie
+targets                and every spare output open, and keeps them off the chains, which the check
+                       traces from ``scan_in`` to ``scan_out``
+spares                 ``make v2-spares``: the same on the final netlist, with the LEF's input pins,
+                       writes the list of spares with their places and the netlist without them;
+                       ``v2-spares-bad`` must see it refuse an open clock pin, a spare output that
+                       drives logic, a tie that holds a cell of the design and a net named like a
+                       cell
+equivalence            the final netlist without the spares, which the spare check has shown to be
+                       cut off from the design, against release 1.3's RTL
+four-state reset       the whole final netlist; the spare registers are held in reset by their ties
+scan shift             the whole final netlist; the spares are on no chain
+clock slew             lists the spares' clock pins apart and fails if one is on a clock net
+=====================  ===========================================================================
+
+In R16 every one of these passed on the final layout: 300 spare cells in 20
+groups, equivalence proved in 362 s, reset 16 of 16, scan shift 16 of 16 and
+clock slew at 14,291 tree pins with the 20 spare clock pins left out.
+Sign-off's structure, equivalence and rtl checks passed with the spares in
+the netlist.
+
+
 Not checked
 ===========
 
@@ -360,3 +396,5 @@ Not checked
   which is not proved. The lane's assertion stops a simulation at a closer
   load.
 - Start values of unreset registers beyond the three random starts.
+- A fix that uses release 2.0's spare cells: no fix was drawn, so the ways
+  to connect a spare register (specification, Spare cells) are untried.

@@ -22,4 +22,6 @@ R11     1f74c4a   ECO, sign-off      +0.243      0          +0.118    2         
 R12     d5d385d   power table        n/a         n/a        n/a       n/a         n/a        n/a         dwell power by unit, correlator 80.1%
 R13     3fcf8f3   trial sign-off     +0.145      0          +0.109    2           0          1.582 mm2   levers: lanes, sink buffers; 169.9 mW
 R14     6eb64c2   whole sign-off     +0.145      0          +0.109    2           0          1.608 mm2   release 1.3, SIGNOFF PASS, 169.9 mW
+R15     9037afb   detailed route     +0.078      0          -0.049    0           0          65.8%       release 2.0's outline, spares, overflow
+R16     9037afb   whole sign-off     +0.254      0          +0.112    0           0          1.615 mm2   release 2.0, SIGNOFF PASS, 169.65 mW
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================

@@ -7,18 +7,18 @@ two complex samples per cycle, and hands the demodulator an aligned sample
 stream and a 64-bit burst descriptor. It is one flat hard macro, `godollo_bhs`,
 on IHP SG13G2 with eight SRAMs, timed at 160 MHz at the slow corner.
 
-![Routed layout of release 1.3](doc/figures/lp_layout.png)
+![Routed layout of release 2.0](doc/figures/v2_layout.png)
 
-The picture shows release 1.3's final layout, signed off in run R14 (commit
-6eb64c2): hop plan memories on the north edge, header capture and history on
-the south edge, the beam-state memories as a second south row with their pins
-facing the middle band, and the logic in the middle band. The macros and pins
-stand where releases 1.1 and 1.2 have them ([release 1.1's
-layout](doc/figures/layout.png), R09).
+The picture shows release 2.0's final layout (run R16): hop plan memories on
+the north edge, header capture and history on the south edge, the beam-state
+memories as a second south row with their pins facing the middle band, and
+the logic in the middle band, in the 2296.80 x 1549.80 um outline that the
+specification's rule gives release 1.3's netlist. Release 1.3's layout, in
+release 1.1's outline, is [here](doc/figures/lp_layout.png) (R14).
 
 ## Status
 
-Three releases are signed off, each from one whole sign-off run that ends in
+Four releases are signed off, each from one whole sign-off run that ends in
 **SIGNOFF PASS**, with the project's own checks passed on the same layout:
 
 | Release | Layout | Run, commit | Sign-off |
@@ -26,6 +26,7 @@ Three releases are signed off, each from one whole sign-off run that ends in
 | 1.1 | the frozen design, from synthesis | R09, 1fd554f | 28 passed; `--release` 30 passed |
 | 1.2 | release 1.1's routed database with the strobe ECO (a write with a partial `wstrb` is refused with SLVERR) | R11, 1f74c4a | 29 passed; `--release` 31 passed |
 | 1.3 | release 1.2's function, a new layout from synthesis for lower power: the correlator lanes with a register every four taps, and the smallest buffer at the clock tree's sink clusters | R14, 6eb64c2 | 29 passed, the 211.3 mW goal and release 1.2's pins and outline among them; `--release` 31 passed |
+| 2.0 | release 1.3's function in the outline that 62% gives its netlist, with 300 spare cells in the base layers | R16, 9037afb | 30 passed, the goals on die area (3,560,000 um2) and power (170.0 mW) and release 1.3's pin order among them |
 
 Release 1.2 is a functional ECO: `rtl/`, `tb/`, `design.json`, the flow's
 scripts, the constraints and `signoff/godollo_bhs.toml` keep release 1.1's
@@ -42,27 +43,37 @@ and a `[frozen]` table of pins, pin order and outline against release 1.2's
 layout. Releases 1.1 and 1.2 still rebuild byte for byte. The testbench is
 locked. One item of the project's own stays listed in `tb/pending` (the locked
 list, whose row `*` is narrowed to it): global route leaves 2 tracks over the
-adjusted capacity on 2 gcell edges (see Open items).
+adjusted capacity on 2 gcell edges in releases 1.1 and 1.3 (see Open items).
 
-| Target | Specification | 1.1 (R09, 1fd554f) | 1.2 (R11, 1f74c4a) | 1.3 (R14, 6eb64c2) |
-|---|---|---|---|---|
-| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.243 ns worst setup | +0.243 ns | +0.145 ns |
-| Hold, fast corner, func and shift | 50 ps uncertainty | +0.118 ns | +0.118 ns | +0.109 ns |
-| Shift mode | 50 ns | +34.75 ns setup, +0.118 ns hold | same | +34.75 ns setup, +0.109 ns hold |
-| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | same | same |
-| Hop latency | at most 5 cycles | 1 cycle in the ticks run, 0 in the others, on RTL and both netlists | same | same |
-| Throughput | 2.0 samples per cycle | 2.0 in the workload run | same | same |
-| Static IR drop | at most 2% per rail | 0.11%, fed over the TopMetal1 pins | 0.11% | 0.084% |
-| Dwell power | release 1.3: at most 211.3 mW (sign-off) | 234.8 mW by sign-off, 200.1 mW by the own check | 234.8 mW, 200.1 mW (R12) | 169.9 mW, 146.2 mW |
-| Idle power | at most 15% of dwell power, by both engines | 5.70% own, 6.01% sign-off (R10) | 5.70%, 6.01% | 7.92% own, 8.42% sign-off |
-| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,892 cells, 15,609 flops after synthesis | 95,155 cells | 83,275 cells, 11,791 flops |
-| Outline | 3:2 at 62% starting utilization, fixed at the RTL freeze; die at most 4,029,000 um2 | core 2404.32 x 1602.72 um (62.96%), die 2444.64 x 1648.08 um (4,028,962 um2) | same | same outline (54.43%) |
-| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | same | 15 core chains of 779 or 780 flops and one AXI chain |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean |
-| Global route | no overflow | 2 tracks over on 2 edges, free tracks left | same (the ECO routes incrementally) | 2 tracks over on 2 edges |
-| Coverage | 90% lines and branches | 99.68% lines, 99.43% branches | same | 99.68%, 99.44% |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
-| ECO size (release 1.2) | goals from the patch's cones: at most 58 added, 32 removed, 0 moved, 106 nets | n/a | 34 added, 13 removed, 0 resized or moved, 82 nets | n/a |
+Release 2.0 is release 1.3's RTL, unchanged, laid out anew in the outline that
+the specification's rule of 62% and 3:2 gives its netlist: a die of 2296.80 x
+1549.80 um, 11.7% smaller than release 1.3's. Its flow is release 1.3's with
+`flow/v2_config.mk` over it, which adds 20 groups of spare cells in the base
+layers after scan stitching, aims the placer at 80% of the routing capacity
+and raises the repairs' margins, and `signoff/godollo_bhs_v2.toml` signs it
+off with goals on die area and power and a `[frozen]` table of release 1.3's
+pin order. Global route ends without overflow, and detailed routing meets
+timing at the slow corner (R15 record).
+
+| Target | Specification | 1.1 (R09, 1fd554f) | 1.2 (R11, 1f74c4a) | 1.3 (R14, 6eb64c2) | 2.0 (R16, 9037afb) |
+|---|---|---|---|---|---|
+| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.243 ns worst setup | +0.243 ns | +0.145 ns | +0.254 ns |
+| Hold, fast corner, func and shift | 50 ps uncertainty | +0.118 ns | +0.118 ns | +0.109 ns | +0.112 ns |
+| Shift mode | 50 ns | +34.75 ns setup, +0.118 ns hold | same | +34.75 ns setup, +0.109 ns hold | +34.71 ns setup, +0.112 ns hold |
+| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | same | same | same |
+| Hop latency | at most 5 cycles | 1 cycle in the ticks run, 0 in the others, on RTL and both netlists | same | same | same |
+| Throughput | 2.0 samples per cycle | 2.0 in the workload run | same | same | same |
+| Static IR drop | at most 2% per rail | 0.11%, fed over the TopMetal1 pins | 0.11% | 0.084% | 0.106% |
+| Dwell power | release 1.3: at most 211.3 mW, release 2.0: at most 170.0 mW (sign-off) | 234.8 mW by sign-off, 200.1 mW by the own check | 234.8 mW, 200.1 mW (R12) | 169.9 mW, 146.2 mW | 169.65 mW (goal 170.0), 146.0 mW |
+| Idle power | at most 15% of dwell power, by both engines | 5.70% own, 6.01% sign-off (R10) | 5.70%, 6.01% | 7.92% own, 8.42% sign-off | 7.33% own, 7.89% sign-off |
+| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,892 cells, 15,609 flops after synthesis | 95,155 cells | 83,275 cells, 11,791 flops | 83,275 cells, 11,791 flops, and 300 spare cells |
+| Outline | 3:2 at 62% starting utilization, fixed at the RTL freeze; die at most 4,029,000 um2; release 2.0: sized anew, die at most 3,560,000 um2 | core 2404.32 x 1602.72 um (62.96%), die 2444.64 x 1648.08 um (4,028,962 um2) | same | same outline (54.43%) | core 2256.48 x 1504.44 um (61.78%), die 2296.80 x 1549.80 um (3,559,581 um2, goal 3,560,000) |
+| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | same | 15 core chains of 779 or 780 flops and one AXI chain | same as 1.3; spares on no chain |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
+| Global route | no overflow | 2 tracks over on 2 edges, free tracks left | same (the ECO routes incrementally) | 2 tracks over on 2 edges | no overflow |
+| Coverage | 90% lines and branches | 99.68% lines, 99.43% branches | same | 99.68%, 99.44% | 99.68%, 99.44% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| ECO size (release 1.2) | goals from the patch's cones: at most 58 added, 32 removed, 0 moved, 106 nets | n/a | 34 added, 13 removed, 0 resized or moved, 82 nets | n/a | n/a |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check. The IR drop is the block's own with its pins as ideal sources; the
@@ -79,14 +90,16 @@ NumPy. `build/` holds everything that is built.
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make route` | synthesis to detailed routing, with timing and congestion reports |
 | `make final` | the ECO stage, final DEF, netlist, SPEF, GDS and layout picture |
-| `make signoff` | for release 1.1, the strobe ECO of release 1.2 and release 1.3 in turn: the whole sign-off run, sign-off's power check over the dark interval and the project's own checks (`SIGNOFF_FLAGS=--record` records the whole runs) |
+| `make signoff` | for release 1.1, the strobe ECO of release 1.2, release 1.3 and release 2.0 in turn: the whole sign-off run, sign-off's power check over the dark interval and the project's own checks (`SIGNOFF_FLAGS=--record` records the whole runs, `--release` holds them to the release bars) |
 | `make strobe-final` | the strobe ECO alone: patched copy, its synthesis, the ECO stage on release 1.1's routed database, DEF, netlist, SPEF, GDS and the picture of the changed region |
 | `make strobe-signoff` | the ECO's half of `make signoff` |
 | `make lp-final` | release 1.3 alone: patched copy, synthesis to the final layout under `build/lp`, with its pictures `doc/figures/lp_*.png` |
 | `make lp-signoff` | release 1.3's third of `make signoff`; `make lp-own-checks` runs its own checks alone |
+| `make v2-final` | release 2.0 alone: release 1.3's patched copy, synthesis, the spare cells and the layout to the final views under `build/v2`, with its pictures `doc/figures/v2_*.png` |
+| `make v2-signoff` | release 2.0's quarter of `make signoff`; `make v2-own-checks` runs its own checks alone, `make v2-spares` checks and lists the spare cells |
 | `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one); `make lane-spacing-bad` must see the lane's load spacing assertion stop the comparison |
 | `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree at the slow and the fast corner, and the load on every memory output with the pins nearest their limit, of a final layout (`CLOCK_SLEW_FINAL`, `MEMORY_LOADS_FINAL`) |
-| `make handoff`, `make strobe-handoff`, `make lp-handoff` | the hand-off views of release 1.1's, 1.2's or 1.3's layout and sign-off run, with their checks and manifest |
+| `make handoff`, `make strobe-handoff`, `make lp-handoff`, `make v2-handoff` | the hand-off views of release 1.1's, 1.2's, 1.3's or 2.0's layout and sign-off run, with their checks and manifest (release 2.0's with the list of spare cells) |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
 | `make power-table` | the dwell's power by unit, group, register, clock gate and net on a layout, by the own check's engine and from a sign-off run of the same layout (`POWER_TABLE_DIR`, `POWER_TABLE_NETLIST`, `POWER_TABLE_SPEF`, `POWER_TABLE_SIGNOFF`, `POWER_TABLE_BENCH`); `make power-table-bad` must see it refuse another layout's table |
 | `make vectors` | the reference model's test vectors in `tests/cases/` |
@@ -115,13 +128,18 @@ bench, coverage, mutants) on release 1.1, the ECO's patched copy and release
 sign-off, the floorplan targets, the routing gate, equivalence of the placed
 netlist and the reset and scan checks, and then the ECO's synthesis, the ECO
 stage and its routing gate. Beside them it runs release 1.3's flow through
-detailed routing and the timing ECO with its routing gate, the lane
-comparison, the lane survivors and the root clock gates' proofs. Each check of
-the project's own is also shown refusing its bad input. CI leaves out what
-`make signoff` adds: the whole sign-off runs of the three layouts, sign-off's
+detailed routing and the timing ECO with its routing gate, then release 2.0's
+flow to the same stage with its floorplan check, its routing gate (which lists
+nothing) and the spare check's bad cases, then the lane comparison, the lane
+survivors and the root clock gates' proofs. Each check of the project's own is
+also shown refusing its bad input. Release 2.0 has release 1.3's RTL and
+bench, so its function checks are release 1.3's. CI leaves out what `make
+signoff` adds: the whole sign-off runs of the four layouts, sign-off's
 dark-interval power runs, and the own checks on the final layouts, among them
-the equivalence of the ECO's and release 1.3's final netlists (about 10
-minutes each), and the 17-minute proof of release 1.2's survivor 26.
+the equivalence of the ECO's, release 1.3's and release 2.0's final netlists
+(3 to 10 minutes each), and the 17-minute proof of release 1.2's survivor 26.
+A clean run took 34.4 minutes beside a whole sign-off run, over the 30-minute
+aim.
 
 ## Open items
 
@@ -129,7 +147,12 @@ minutes each), and the 17-minute proof of release 1.2's survivor 26.
   above the north mouth of the gap between the beam state memories and one in
   the correlator (162 before the closure work, 0 on the RTL of 0383dd7), in
   releases 1.1 and 1.3; detailed routing is clean. Listed in `tb/pending`,
-  with four attempts in the R06 and R08 records.
+  with four attempts in the R06 and R08 records. Release 2.0 ends without
+  overflow, with its placement aimed at 80% of the routing capacity (R15); the
+  frozen releases keep their layouts.
+- Release 2.0's global route depends on the placement: at placement seed 2
+  the same settings gave 58 edges over at the gap's south mouth (R15). Only
+  seed 1 is released and signed off.
 - The hop latency bound holds for every dwell that follows at most ten skipped
   plan entries in a row. A longer run of plan errors, or a skipped entry 0
   fetched at its tick, can delay the next dwell (specification, Hop plan
@@ -147,7 +170,7 @@ minutes each), and the 17-minute proof of release 1.2's survivor 26.
   | 1.1 (R09) | beam state memory 1, `A_DOUT[1]` | 23.70 fF, on release 1.2's equal net | 23.82 fF |
   | 1.2 (R11) | beam state memory 1, `A_DOUT[1]` | 23.70 fF | 23.82 fF |
   | 1.3 (R14) | history memory 1, `A_DOUT[16]` | 35.74 fF | 36.16 fF |
-  | 2.0 | to be filled | to be filled | to be filled |
+  | 2.0 (R16) | beam state memory 1, `A_DOUT[2]` | 23.22 fF | 23.41 fF |
 - Release 1.3's lane equals release 1.2's only while pattern loads come at
   least 66 lane cycles apart; the 96-cycle rule keeps them at least 96 apart.
   The equality is shown by simulation (`make lane-compare`), not proved. An
@@ -168,4 +191,12 @@ minutes each), and the 17-minute proof of release 1.2's survivor 26.
   figure for the chip's budget.
 - In release 1.3, detailed routing ends 0.011 ns short on one retention path
   at the slow corner, which the flow's timing ECO repairs; the routing gate
-  judges the database after that stage (R14 record).
+  judges the database after that stage (R14 record). In release 2.0, detailed
+  routing meets setup (+0.078 ns) and hold at the slow corner, but leaves 20
+  input ports' hold at the fast corner at up to -0.049 ns (the front end's
+  sample registers, clocked 0.2 ns after the tree's mean), which the ECO
+  repairs; its routing gate also reads the database after the ECO (R15).
+- Release 2.0's dwell power is 169.65 mW against its goal of 170.0 mW, a
+  margin of 0.35 mW. The 1.9% shorter signal wires and smaller tree saved
+  0.29 mW on the clock network, while registers and combinational logic
+  stayed within 0.03 mW of release 1.3's (R16). No power lever was tried.
