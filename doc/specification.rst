@@ -899,7 +899,9 @@ unchanged. Its flow is release 1.3's with the settings of ``flow/v2_config.mk``
 on top, built under ``build/v2`` by ``v2.mk``, and
 ``signoff/godollo_bhs_v2.toml`` signs it off with goals on die area and
 power and a ``[frozen]`` table that keeps release 1.3's pin edges and order.
-Releases 1.1, 1.2 and 1.3 keep their scripts, settings and layouts.
+Releases 1.1, 1.2 and 1.3 keep their settings and layouts. The flow scripts
+that release 2.0 shares with them act on its settings only where the variant
+sets them, and the older releases' final DEFs rebuild byte for byte.
 
 Outline
 ~~~~~~~

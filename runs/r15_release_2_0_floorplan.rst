@@ -1,6 +1,6 @@
-============================================
+=============================================
 R15: release 2.0's floorplan and global route
-============================================
+=============================================
 
 R15 is the set of layouts that fixed release 2.0's outline, spare cells and
 placement settings. Each was built from synthesis to detailed routing with
@@ -13,9 +13,11 @@ First layouts
 =============
 
 The first layout (a) had no spare cells. Its placement picture shows the
-middle band filled evenly, with the densest windows at the gap's north mouth,
-in the west part of the band and along the channel, and its congestion map
-shows the turn of the gap's wires over the east beam state memory. Global
+middle band filled evenly, and its congestion map the densest wiring where the
+gap's wires leave its north mouth and turn east over the east beam state
+memory. A count of cell area in 36 um windows of a later placement put the
+densest windows, near 100%, at the same mouth, in the west of the band and
+along the channel. Global
 route ended without overflow, and detailed routing met setup (+0.096 ns)
 and hold.
 
@@ -50,7 +52,7 @@ A      region adjustment 0.15 on Metal2 and Metal3 over      1         n/a      
 B      north-mouth screen 200 x 172.8 um                     5         n/a           n/a
 C      gap 240 um                                            2         n/a           n/a
 D1     A, placement aimed at 90% of the capacity             0         -0.021        +0.049
-D2     D1 at placement seed 2                                58        -0.352        +0.032
+D2     D1 at placement seed 2                                60        -0.352        +0.032
 H1     placement at 90%, ``SETUP_MARGIN`` 0.2                1         +0.136        +0.047
 H2     placement at 80%, ``SETUP_MARGIN`` 0.2                0         -0.041        -0.086
 H3     H1 with a gap of 360 um                               1         +0.189        +0.042
@@ -68,13 +70,14 @@ unchanged), so A cut the halos' capacity by a further 15%. The mouth's edge
 cleared because the wires turned above the halo instead, which is no fix of
 the cause, and the setting was dropped. B's larger screen pushed the band's
 cells into fewer gcells and overflowed inside it. C's narrower gap moved the
-same overflow with the memory's corner. H3's wider gap left one edge over at
-the new mouth, on a column of the TopMetal1 straps' via stacks, whose vertical
-capacity is 9 to 11 tracks.
+same overflow with the memory's corner. H1's last edge (1339.2, 532.8 um),
+just above the north mouth's screen, lies on a column of the TopMetal1 straps'
+via stacks, where a gcell keeps 9 vertical tracks, and H3's wider gap left one
+edge over at its own north mouth.
 
 D2 shows how much the channel's traffic depends on the placement: at seed 2
 the retention loop's registers (``dot_q``) and history data
-(``history_data_0_q``) sat in the channel below the gap, and 58 edges at the
+(``history_data_0_q``) sat in the channel below the gap, and 60 edges at the
 gap's south mouth were over. The placer's routability aim is the lever that
 acts on every such cluster, so it was kept, and the margins were raised to
 win back the timing that the spread cost.

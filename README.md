@@ -150,9 +150,9 @@ aim.
   with four attempts in the R06 and R08 records. Release 2.0 ends without
   overflow, with its placement aimed at 80% of the routing capacity (R15); the
   frozen releases keep their layouts.
-- Release 2.0's global route depends on the placement: at placement seed 2
-  the same settings gave 58 edges over at the gap's south mouth (R15). Only
-  seed 1 is released and signed off.
+- Release 2.0's global route depends on the placement: at placement seed 2,
+  with the placement aimed at 90%, 60 edges were over at the gap's south
+  mouth (R15). The released settings were run at seed 1 alone.
 - The hop latency bound holds for every dwell that follows at most ten skipped
   plan entries in a row. A longer run of plan errors, or a skipped entry 0
   fetched at its tick, can delay the next dwell (specification, Hop plan
