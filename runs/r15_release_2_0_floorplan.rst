@@ -94,5 +94,12 @@ after the tree's mean), which the ECO stage repairs: after it, setup is
 +0.266 ns and hold +0.110 ns. The routing gate therefore reads the database
 after the ECO stage, with no pending entry.
 
-Not done: the seed sensitivity was seen once (D2) and not pursued, and no
-attempt moved the beam state memories off centre.
+After R16, the released settings were run once more at placement seed 2 as
+a probe, to global route and detailed routing: 22 edges were over, 21 of them
+in the channel at the gap's south mouth under the east beam state memory's
+west corner (x 1173 to 1296 um, y 237 to 302 um), and detailed routing ended
+at -0.206 ns. The south mouth is therefore the layout's weak place for other
+placements, as the north mouth was for release 1.1. A density screen at the
+south mouth, like the north one, is the next step for a later layout; it was
+not tried, because it would change the signed-off layout. No attempt moved
+the beam state memories off centre.

@@ -150,9 +150,11 @@ aim.
   with four attempts in the R06 and R08 records. Release 2.0 ends without
   overflow, with its placement aimed at 80% of the routing capacity (R15); the
   frozen releases keep their layouts.
-- Release 2.0's global route depends on the placement: at placement seed 2,
-  with the placement aimed at 90%, 60 edges were over at the gap's south
-  mouth (R15). The released settings were run at seed 1 alone.
+- Release 2.0's global route depends on the placement. At placement seed 2
+  the released settings leave 22 edges over, 21 of them in the channel at the
+  gap's south mouth under the east beam state memory, and detailed routing
+  misses setup by 0.206 ns (R15). A density screen at the south mouth is the
+  next step for a later layout; it was not tried.
 - The hop latency bound holds for every dwell that follows at most ten skipped
   plan entries in a row. A longer run of plan errors, or a skipped entry 0
   fetched at its tick, can delay the next dwell (specification, Hop plan
