@@ -2,6 +2,71 @@
 Godollo-BHS release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.3's function in the outline that the specification's
+rule gives its netlist, with spare cells in the base layers for fixes in
+metal. It is a new layout from synthesis, signed off at 160 MHz at the slow
+corner: the whole sign-off run of the release (run R16, commit 9037afb) ends in
+SIGNOFF PASS,
+and the project's own checks passed on the same layout.
+
+Changes from release 1.3
+------------------------
+
+- The die is 2296.80 x 1549.80 um (3,559,581 um2), 11.7% smaller than
+  release 1.3's 2444.64 x 1648.08 um. The core is sized at 62% starting
+  utilization and 3:2 for release 1.3's netlist (61.78%), and sign-off's goal
+  holds the die to 3,560,000 um2.
+- Pins keep release 1.3's edges, layers, shapes and order, held by a frozen
+  table against release 1.3's final layout. Their positions follow the new
+  edges (integration notes, Release 2.0).
+- The floorplan scripts place the memories, the channel, the gap between the
+  beam state memories, its strips and screens for the new outline. Global
+  route ends without overflow, where releases 1.1 and 1.3 leave 2 tracks
+  over. The placer aims at 80% of the routing capacity, and the repairs after
+  the tree at 0.3 ns of setup and 0.08 ns of hold (R15 record).
+- 20 groups of spare cells (300 cells, 4,100 um2) in the regions of the
+  units: two-input gates, inverters, multiplexers, XOR, AND-OR and a register
+  with its enable, every input tied low (specification, Release 2.0).
+- Dwell power: 169.65 mW by sign-off's power check (registers 93.6, clock
+  network 25.7, combinational 42.2, memories 8.1 mW) and 146.0 mW by the own
+  check, against 169.9 and 146.2 mW for release 1.3. The goal was 170.0 mW.
+- Setup slack at the slow corner is +0.254 ns and hold at the fast corner
+  +0.112 ns; IR drop 0.106%.
+- The RTL, bench and function are release 1.3's. Releases 1.1, 1.2 and 1.3
+  are unchanged and rebuild byte for byte.
+
+Checked
+-------
+
+R16 built release 2.0 from synthesis in the work tree of commit 9037afb and
+ran its whole sign-off with ``--record``: 30 checks passed, the frozen pin
+order and the goals on die area and power among them. The project's own
+checks passed on the same layout: floorplan and scan targets at 62% with the
+spare cells held to their ties, the routing gate with nothing listed (no
+overflow, no router violation, no negative slack after the ECO stage), the
+spare check and its bad cases, equivalence of the final netlist without its
+spares (362 s), four-state reset, scan shift through all 16 chains, clock
+slew at every tree pin at the slow and fast corners, and idle power by the own
+check (7.33%) and by sign-off's (7.89%). Release 1.3's final DEF rebuilt byte for byte
+after the shared flow scripts gained release 2.0's settings.
+
+RELEASE_RUN_NOTE
+
+Not checked or open
+-------------------
+
+- Release 2.0's global route without overflow was reached at placement seed
+  1. At seed 2 the released settings leave 22 edges over at the gap's south
+  mouth (R15).
+- Detailed routing leaves 20 input ports' hold at the fast corner at up to
+  -0.049 ns, which the ECO stage repairs; the routing gate reads the database
+  after that stage.
+- The dwell power meets its goal by 0.35 mW. No power lever was tried.
+- No fix with the spare cells was drawn or checked.
+
 Release 1.3
 ===========
 
