@@ -85,8 +85,12 @@ def main():
                 output[port:port] = extra
             pin = None
         elif pin and words and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            # an area given by layer counts what that layer reaches, so the pin's whole area is the largest
             slot = 0 if words[0] == "ANTENNAGATEAREA" else 1
-            written[pin][slot] += float(words[1])
+            if "LAYER" in words:
+                written[pin][slot] = max(written[pin][slot], float(words[1]))
+            else:
+                written[pin][slot] += float(words[1])
             written[pin][slot + 2] = True
         elif words[:1] == ["OBS"]:
             obstruction = True
