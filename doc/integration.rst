@@ -433,7 +433,10 @@ Views
 ``make v2-handoff`` writes the views into ``build/v2/handoff/`` after ``make
 v2-signoff``, in the same form as release 1.3's, and adds
 ``godollo_bhs_spares.tsv``, the list of spare cells with their cells, units
-and places.
+and places. The released views were written in a clean clone of commit
+bf8dc24 from R16's sign-off run (R17 record). Their checks passed (LEF 15,
+ports 8 and budgets 23 at each corner), and the smallest budget margin is
++0.190 ns, the hold of ``s_axi_rready`` at the fast corner.
 
 Pins
 ----
