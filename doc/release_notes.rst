@@ -53,7 +53,15 @@ slew at every tree pin at the slow and fast corners, and idle power by the own
 check (7.33%) and by sign-off's (7.89%). Release 1.3's final DEF rebuilt byte for byte
 after the shared flow scripts gained release 2.0's settings.
 
-RELEASE_RUN_NOTE
+Release 2.0's views were written in a clean clone of commit bf8dc24, which
+holds R16's record, from R16's sign-off run (R17): the rebuilt final DEF is
+byte-equal to R16's, and the checks passed (LEF 15, ports 8 and budgets 23 at
+each corner), with the list of spare cells among the 13 files.
+In a clean clone of commit 5ae14b3 beside the locked limits, ``signoff run
+--release`` on the rebuilt layout (final DEF byte-equal to R16's) passed the
+release bars (31 checks, the lock, the frozen pin order and the record among
+them), and the own checks passed again. A first such run failed only frozen,
+because release 1.3's DEF, its start, had not been built (R17).
 
 Not checked or open
 -------------------

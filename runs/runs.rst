@@ -24,4 +24,5 @@ R13     3fcf8f3   trial sign-off     +0.145      0          +0.109    2         
 R14     6eb64c2   whole sign-off     +0.145      0          +0.109    2           0          1.608 mm2   release 1.3, SIGNOFF PASS, 169.9 mW
 R15     9037afb   detailed route     +0.078      0          -0.049    0           0          65.8%       release 2.0's outline, spares, overflow
 R16     9037afb   whole sign-off     +0.254      0          +0.112    0           0          1.615 mm2   release 2.0, SIGNOFF PASS, 169.65 mW
+R17     5ae14b3   release sign-off   +0.254      0          +0.112    0           0          1.615 mm2   release 2.0 clean, --release 31 passed
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================

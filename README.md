@@ -26,7 +26,7 @@ Four releases are signed off, each from one whole sign-off run that ends in
 | 1.1 | the frozen design, from synthesis | R09, 1fd554f | 28 passed; `--release` 30 passed |
 | 1.2 | release 1.1's routed database with the strobe ECO (a write with a partial `wstrb` is refused with SLVERR) | R11, 1f74c4a | 29 passed; `--release` 31 passed |
 | 1.3 | release 1.2's function, a new layout from synthesis for lower power: the correlator lanes with a register every four taps, and the smallest buffer at the clock tree's sink clusters | R14, 6eb64c2 | 29 passed, the 211.3 mW goal and release 1.2's pins and outline among them; `--release` 31 passed |
-| 2.0 | release 1.3's function in the outline that 62% gives its netlist, with 300 spare cells in the base layers | R16, 9037afb | 30 passed, the goals on die area (3,560,000 um2) and power (170.0 mW) and release 1.3's pin order among them |
+| 2.0 | release 1.3's function in the outline that 62% gives its netlist, with 300 spare cells in the base layers | R16, 9037afb; clean R17, 5ae14b3 | 30 passed, the goals on die area (3,560,000 um2) and power (170.0 mW) and release 1.3's pin order among them; `--release` 31 passed (R17) |
 
 Release 1.2 is a functional ECO: `rtl/`, `tb/`, `design.json`, the flow's
 scripts, the constraints and `signoff/godollo_bhs.toml` keep release 1.1's
@@ -198,6 +198,12 @@ aim.
   input ports' hold at the fast corner at up to -0.049 ns (the front end's
   sample registers, clocked 0.2 ns after the tree's mean), which the ECO
   repairs; its routing gate also reads the database after the ECO (R15).
+- One uninterrupted `make signoff` of all four releases from one clean
+  checkout was not run after release 2.0 was added. In a clean clone,
+  release 1.1's quarter passed with `--release` (R17) and release 2.0's
+  sign-off passed with `--release` and its own checks; release 1.3's final
+  DEF rebuilt byte for byte, but release 1.2's and 1.3's sign-off quarters
+  were not run again.
 - Release 2.0's dwell power is 169.65 mW against its goal of 170.0 mW, a
   margin of 0.35 mW. The 1.9% shorter signal wires and smaller tree saved
   0.29 mW on the clock network, while registers and combinational logic
