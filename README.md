@@ -138,8 +138,8 @@ signoff` adds: the whole sign-off runs of the four layouts, sign-off's
 dark-interval power runs, and the own checks on the final layouts, among them
 the equivalence of the ECO's, release 1.3's and release 2.0's final netlists
 (3 to 10 minutes each), and the 17-minute proof of release 1.2's survivor 26.
-A clean run took 36.2 minutes beside a whole sign-off run, over the 30-minute
-aim.
+A clean run of commit d6223ae with an empty HOME passed 37 of 37 in 24.2
+minutes.
 
 ## Open items
 
