@@ -665,12 +665,12 @@ def tables(arguments, report):
 
     layout_section(report, design, signoff_start, signoff_end, annotated)
     units_section(report, design, engines, signoff_power)
-    spares = [name for name in design.registers if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)]
+    spares = {name for name in design.registers if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)}
     if arguments.spares:
         report.text.append(f"Spare registers named {arguments.spares}: {len(spares)}, left out of the registers' "
                            "table (clock tied low, no load); their cells stay in their units' totals.")
         report.text.append("")
-    registers_section(report, design, engines, arguments.spares)
+    registers_section(report, design, engines, spares)
     gates_section(report, design, engines)
     clock_section(report, design, engines)
     nets_section(report, design, engines)
@@ -779,7 +779,7 @@ def engine_values(engine_name, value):
     return (value, "") if engine_name == "signoff" else ("", value)
 
 
-def registers_section(report, design, engines, spares=None):
+def registers_section(report, design, engines, spares=frozenset()):
     rows = []
     hold_rows = []
     for engine_name in ENGINES:
@@ -791,7 +791,7 @@ def registers_section(report, design, engines, spares=None):
         histogram = defaultdict(Counter)
         bin_power = defaultdict(float)
         for name in design.registers:
-            if spares and fnmatch.fnmatchcase(name, spares):
+            if name in spares:
                 continue
             unit = design.unit[name]
             view = design.cell(name)["pins"]
