@@ -72,7 +72,7 @@ v2-own-checks: v2-final
 	$(V2_MAKE) scan-shift scan-shift-bad SCAN_DESIGN=$(V2_FINAL_NETLIST) CHECK_BENCH_DIR=$(LP_BENCH_DIR)
 	$(V2_MAKE) idle-power idle-power-bad idle-power-signoff-bad POWER_DESIGN=$(V2_FINAL_NETLIST) \
 	  POWER_SPEF=$(V2_FINAL)/$(TOP).spef POWER_DUMP=$(LP_BENCH_DIR)/power_dump.sv
-	$(MAKE) lane-compare lane-spacing-bad
+	$(MAKE) lane-compare lane-spacing-edge lane-spacing-bad
 
 # the whole sign-off of the final layout; never beside another whole run
 V2_SIGNOFF_OUT := $(V2)/signoff

@@ -677,12 +677,13 @@ Lane structure
 
 A lane of release 1.3 adds a register after every group of four taps. Group g
 holds taps 4g to 4g + 3, and the register that it feeds is g cycles from the
-lane's output. Tap t = 4g + i therefore adds the product that is
-a(t) = 3g + i cycles old, and each phase keeps its last products in a
-history of 66 registers of 10 bits, which both parts of the phase share. Every
-term still reaches the output t cycles after its product, as in release 1.2,
-where a register followed every tap and the product was delayed by one cycle
-for each segment of 16 taps.
+lane's output. Tap t = 4g + i therefore adds the product that is a(t) = 3g + i
+cycles old, and each phase keeps its last products in a history of H registers
+of 10 bits, which both parts of the phase share. H, the age a(89 - k) of the
+last tap of lag k, is 66 for lags 1 and 2 and 65 for lag 3. Every term still
+reaches the output t cycles after its product, as in release 1.2, where a
+register followed every tap and the product was delayed by one cycle for each
+segment of 16 taps.
 
 ===========================  ============  ============
 Registers of the correlator  Release 1.2   Release 1.3
@@ -708,20 +709,22 @@ its index, so in release 1.2 a product met the signs of its own dwell in every
 segment. In release 1.3 tap t adds its term a(t) cycles after the product
 arrived, which can be after its segment's load for a product that arrived
 before it. Each tap of such an age therefore keeps the sign that it held
-before the last load, and a countdown that starts at 66 in the cycle after a
+before the last load, and a countdown that starts at H in the cycle after a
 pattern load and falls by one in each lane cycle selects it. Tap t takes the
-earlier sign while the countdown c satisfies 67 - a(t) <= c <= 66 - s, which
+earlier sign while the countdown c satisfies H + 1 - a(t) <= c <= H - s, which
 are the cycles in which its product arrived before the load and its segment
 has already loaded.
 
 Pattern loads come at least 96 lane cycles apart, because every dwell stays
 open for at least 96 cycles (Hop plan entries) and the lanes are clocked in
 every open cycle. A product older than the last load but one is then never in
-the history of 66, so one earlier sign is enough, and the lane's output equals
-release 1.2's in every cycle from reset. A closer pair of loads would give
-other sums only in the cycles after the second load. Each register holds a
-true partial sum of its taps and of the groups behind it, within the widths of
-release 1.2's sums, so the modular additions give the exact value.
+the history, so one earlier sign is enough, and the lane's output equals
+release 1.2's in every cycle from reset. The same holds for loads exactly H
+lane cycles apart, because the oldest product left in the history is then the
+first of the dwell before. A closer pair of loads can give other sums, and only
+in the cycles after the second load. Each register holds a true partial sum of
+its taps and of the groups behind it, within the widths of release 1.2's sums,
+so the modular additions give the exact value.
 
 The equality is sequential, so equivalence cannot show it. ``make
 lane-compare`` runs release 1.2's lane beside release 1.3's for each lag, from

@@ -291,19 +291,24 @@ clock stops, resets, random codes and samples of every amplitude, small
 samples with the lagged sample as a delay line, and loads exactly 96 cycles
 apart. Five seeds pass in about 20 s. ``lane-compare-bad`` must see it refuse
 release 1.2's lane with segment 2's sign load one cycle late and release 1.3's
-lane, less its load spacing assertion, with loads 60 cycles apart, since the
-new lane differs for loads 65 cycles apart or less. The locked bench passes on
-release 1.3's RTL and both netlists in sign-off (R14).
+lane, less its load spacing assertion, with loads 60 cycles apart, since
+without the assertion the lanes of lags 1 and 2 differ for loads 65 cycles
+apart or less. The locked bench passes on release 1.3's RTL and both netlists
+in sign-off (R14).
 
 Release 1.3's lane also checks its own load spacing. An immediate assertion
 beside the countdown in ``lp/rtl.patch`` stops the simulation with a fatal
 error that starts with ``load spacing:`` when a pattern load comes while the
 countdown is above 1, that is fewer lane cycles after the previous load than
-the lane's product history, which is 66 for lags 1 and 2 and 65 for lag 3
-(Specification, Signs). Loads exactly that far apart give release 1.2's sums,
-as five seeds of the lane comparison show with ``+load_spacing=66``. The
-assertion is armed by the lane's first reset, because the bench's runs from
-random register values can hold any countdown and load before it.
+the lane's product history (Specification, Lane structure). It therefore
+accepts loads 66 lane cycles apart for lags 1 and 2 and 65 for lag 3. Loads
+exactly that far apart give release 1.2's sums with no stop, which ``make
+lane-spacing-edge`` shows with five seeds of the lane comparison at 66 cycles
+on every lag and five at 65 on lag 3 alone, for which the bench holds the lanes
+of lags 1 and 2 in reset (``+lag=3``). Each run must report the spacing and
+lags of its case and reach that spacing as its shortest. The assertion is
+armed by the lane's first reset, because the bench's runs from random register
+values can hold any countdown and load before it.
 
 The assertion is for simulation only. It sits under ``ifndef SYNTHESIS``,
 which synthesis defines, and release 1.3's synthesized netlist is the same
@@ -314,9 +319,10 @@ of the RTL without assertions and keep R14's figures and survivors. It adds
 one line to coverage, which the runs reach (1,570 of 1,575 lines, 710 of 714
 branches). ``make lane-spacing-bad`` must see the lane comparison stopped by
 the assertion, before any correlation differs and with the spacing of the
-case, for loads 60 and 65 cycles apart
-(``tests/cases/lane_compare/spacing_check_*.plusargs``). CI runs it with the
-other lane checks.
+case (``tests/cases/lane_compare/spacing_check_*.plusargs``): loads 60 cycles
+apart, 65, one short of the history of lags 1 and 2, and 64 on lag 3 alone,
+one short of its history, where the stop must come from lag 3's lane. CI runs
+both targets with the other lane checks.
 
 In R14 the runs catch 27 of 30 mutants and 19 of 20 control mutants on release
 1.3's RTL (bars 26 and 14), with coverage at 99.68% of lines and 99.44% of
@@ -393,8 +399,9 @@ Not checked
   netlist's ``scan_out``.
 - Release 1.3's lane survivors 25, 28 and 106 at the ports.
 - The dwell predictor's spacing of pattern loads at 96 lane cycles or more,
-  which is not proved. The lane's assertion stops a simulation at a closer
-  load.
+  which is not proved. The lane's assertion stops a simulation only at a load
+  closer than the lane's product history, not at one between that and 96
+  cycles.
 - Start values of unreset registers beyond the three random starts.
 - A fix that uses release 2.0's spare cells: no fix was drawn, so the ways
   to connect a spare register (specification, Spare cells) are untried.

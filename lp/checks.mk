@@ -77,8 +77,9 @@ lane-compare-bad:
 	if [ $$failed -eq 0 ]; then echo "lane_compare_bad: 1 passed, 0 failed"; else echo "lane_compare_bad: 0 passed, 1 failed"; exit 1; fi
 
 # The new lane's load spacing assertion must stop every run whose loads come closer than its product history,
-# before the sums differ and with the spacing that the case sets: 60 lane cycles, and 65, one short of the
-# history of lags 1 and 2.
+# before the sums differ and with the spacing that the case sets: 60 lane cycles, 65, one short of the history
+# of lags 1 and 2, and 64 on lag 3 alone, one short of its history. A case that names a lag (+lag=N) must be
+# stopped by that lag's lane.
 LANE_SPACING_CASES := $(sort $(wildcard tests/cases/lane_compare/spacing_check_*.plusargs))
 LANE_SPACING_DIR ?= $(CHECKS_DIR)/lane_spacing_bad
 
@@ -91,18 +92,51 @@ lane-spacing-bad: $(if $(and $(LP_DESIGN),$(filter $(LP_SOURCE)/%,$(LANE_NEW_FIL
 	for case in $(LANE_SPACING_CASES); do \
 	  dir=$(LANE_SPACING_DIR)/$$(basename $$case .plusargs); log=$$dir/seed_1.log; \
 	  spacing=$$(sed -n 's/^+load_spacing=\([0-9][0-9]*\)$$/\1/p' $$case); \
+	  lag=$$(sed -n 's/^+lag=\([0-9]\)$$/\1/p' $$case); \
 	  [ -n "$$spacing" ] || { echo "$$case: no load spacing"; failed=1; continue; }; \
 	  $(call lane_reference,$$dir) || { echo "$$case: no reference lane"; failed=1; continue; }; \
 	  if $(call lane_run,$$dir,$(LANE_NEW_FILE),1,$$(cat $$case)); then \
 	    tail -n 15 $$log; echo "$$case: passed, but must fail"; failed=1; continue; \
 	  fi; \
 	  if grep -q 'lag [0-9]: correlation' $$log || \
-	     ! grep -q "load spacing: lane of lag [0-9] loaded $$spacing lane cycles after its last load" $$log; then \
+	     ! grep -q "load spacing: lane of lag $${lag:-[0-9]} loaded $$spacing lane cycles after its last load" $$log; then \
 	    tail -n 15 $$log; echo "$$case: refused for another reason than the load spacing assertion"; failed=1; continue; \
 	  fi; \
 	  grep -m 1 -o 'load spacing:.*' $$log; echo "$$case: refused as expected"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "lane_spacing_bad: 1 passed, 0 failed"; else echo "lane_spacing_bad: 0 passed, 1 failed"; exit 1; fi
+
+# Loads exactly a lane's history apart must still give equal sums, with no stop by the assertion: 66 lane
+# cycles on every lag, the history of lags 1 and 2, and 65 on lag 3 alone, whose history is a cycle shorter.
+# Each case runs every seed, and its log must show the spacing and lags that the case sets.
+LANE_EDGE_CASES := $(sort $(wildcard tests/cases/lane_compare/spacing_edge_*.plusargs))
+LANE_EDGE_DIR ?= $(CHECKS_DIR)/lane_spacing_edge
+
+.PHONY: lane-spacing-edge
+lane-spacing-edge: $(if $(and $(LP_DESIGN),$(filter $(LP_SOURCE)/%,$(LANE_NEW_FILE))),$(LP_DESIGN))
+	@$(call need_files,lane_spacing_edge,$(LANE_NEW_FILE) $(LANE_REFERENCE_FILE) $(LANE_BENCH) $(LANE_EDGE_CASES))
+	@[ -n "$(LANE_EDGE_CASES)" ] || \
+	  { echo "lane_spacing_edge: no case in tests/cases/lane_compare"; echo "lane_spacing_edge: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(LANE_EDGE_CASES); do \
+	  name=$$(basename $$case .plusargs); dir=$(LANE_EDGE_DIR)/$$name; \
+	  spacing=$$(sed -n 's/^+load_spacing=\([0-9][0-9]*\)$$/\1/p' $$case); \
+	  lag=$$(sed -n 's/^+lag=\([0-9]\)$$/\1/p' $$case); \
+	  if [ -n "$$lag" ]; then lags="lag $$lag alone"; else lags="every lag"; fi; \
+	  [ -n "$$spacing" ] || { echo "$$case: no load spacing"; failed=$$((failed + 1)); continue; }; \
+	  $(call lane_reference,$$dir) || { echo "$$case: no reference lane"; failed=$$((failed + 1)); continue; }; \
+	  for seed in $(LANE_SEEDS); do \
+	    log=$$dir/seed_$$seed.log; \
+	    if $(call lane_run,$$dir,$(LANE_NEW_FILE),$$seed,$$(cat $$case)) && $(call lane_passed,$$log) && \
+	       ! grep -q 'load spacing:' $$log && grep -q "^seed $$seed, .* loads at least $$spacing lane edges apart, $$lags$$" $$log; then \
+	      passed=$$((passed + 1)); grep '^correlation equal' $$log | sed "s/^/$$name, seed $$seed: /"; \
+	    else \
+	      failed=$$((failed + 1)); grep -v '^lane_compare:' $$log | tail -n 15; echo "$$name, seed $$seed: failed, see $$log"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "lane_spacing_edge: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # sign-off's lane survivors of release 1.3 change the lane's sums only in windows that end within 66
 # cycles of a load, which no detection reads; the lane comparison must catch each at the lane's output

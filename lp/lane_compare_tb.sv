@@ -85,16 +85,18 @@ module lane_compare_tb;
     end
   end
 
-  // reference and new lane for each lag
+  // reference and new lane for each lag. A run of one lag alone (+lag=N) holds the other lags' lanes in
+  // reset, so that a spacing below their history can be run on a lag with a shorter one.
   logic [47:0] reference_correlation [LAGS];
   logic [47:0] new_correlation [LAGS];
+  logic [LAGS-1:0] lag_driven;
 
   for (genvar lane = 0; lane < LAGS; lane++) begin : g_lag
     bhs_correlator_lane_reference #(
       .LAG (lane + 1)
     ) u_reference (
       .clk            (lane_clk),
-      .rst_n          (rst_n),
+      .rst_n          (rst_n && lag_driven[lane]),
       .current_sample (current_sample),
       .lagged_sample  (lagged_sample[32*lane +: 32]),
       .pattern_load   (pattern_load),
@@ -106,7 +108,7 @@ module lane_compare_tb;
       .LAG (lane + 1)
     ) u_new (
       .clk            (lane_clk),
-      .rst_n          (rst_n),
+      .rst_n          (rst_n && lag_driven[lane]),
       .current_sample (current_sample),
       .lagged_sample  (lagged_sample[32*lane +: 32]),
       .pattern_load   (pattern_load),
@@ -160,6 +162,8 @@ module lane_compare_tb;
   bit          zero_when_closed;
   int          reset_rarity;
   int          load_spacing;
+  int          only_lag;
+  int          driven_lags;
 
   // figures of the run
   int loads [PHASES];
@@ -364,6 +368,8 @@ module lane_compare_tb;
     if (cycle > 0 && mismatches == 0) begin
       compared_cycles++;
       for (int lane = 0; lane < LAGS; lane++) begin
+        if (!lag_driven[lane])
+          continue;
         if (reference_correlation[lane] != '0)
           nonzero_cycles++;
         if (new_correlation[lane] !== reference_correlation[lane] || $isunknown(new_correlation[lane])) begin
@@ -421,6 +427,12 @@ module lane_compare_tb;
     // a shorter spacing breaks the rule on purpose, to see whether a lane depends on it
     if (!$value$plusargs("load_spacing=%d", load_spacing))
       load_spacing = MIN_LOAD_SPACING;
+    if (!$value$plusargs("lag=%d", only_lag))
+      only_lag = 0;
+    if (only_lag < 0 || only_lag > LAGS)
+      $fatal(1, "bench: no lag %0d", only_lag);
+    lag_driven = (only_lag == 0) ? '1 : LAGS'(1) << (only_lag - 1);
+    driven_lags = $countones(lag_driven);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (random_state == 0)
       random_state = 1;
@@ -459,7 +471,7 @@ module lane_compare_tb;
     failed = 0;
     if (mismatches == 0) begin
       passed++;
-      $display("correlation equal in %0d cycles of %0d lags", compared_cycles, LAGS);
+      $display("correlation equal in %0d cycles of %0d lag%s", compared_cycles, driven_lags, (driven_lags == 1) ? "" : "s");
     end else begin
       failed++;
     end
@@ -475,14 +487,15 @@ module lane_compare_tb;
       uncovered += !covered("loads at the shortest spacing", loads_at_minimum[PHASE_TOUCHING], cycles_per_phase / 200);
       uncovered += !covered("stopped cycles", stopped_cycles[PHASE_SPREAD] + stopped_cycles[PHASE_TOUCHING], 1000);
       uncovered += !covered("resets", resets[PHASE_SPREAD] + resets[PHASE_SMALL], 10);
-      uncovered += !covered("nonzero reference outputs", nonzero_cycles, compared_cycles / 2);
+      uncovered += !covered("nonzero reference outputs", nonzero_cycles, compared_cycles * driven_lags / (2 * LAGS));
       uncovered += !covered("shortest load spacing at the rule", int'(minimum_spacing == load_spacing), 1);
       if (uncovered == 0)
         passed++;
       else
         failed++;
     end
-    $display("seed %0d, %0d cycles, loads at least %0d lane edges apart", seed, cycle, load_spacing);
+    $display("seed %0d, %0d cycles, loads at least %0d lane edges apart, %s", seed, cycle, load_spacing,
+             (only_lag == 0) ? "every lag" : $sformatf("lag %0d alone", only_lag));
     $display("lane_compare: %0d passed, %0d failed", passed, failed);
     $finish;
   end

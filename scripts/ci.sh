@@ -79,6 +79,7 @@ step flow make ci-flow
   background_step v2_spares_refuse_bad make v2-spares-bad
   if [ -f lp/checks.mk ]; then
     background_step lp_lane_compare make lane-compare
+    background_step lp_lane_spacing_edge make lane-spacing-edge
     background_step lp_lane_compare_refuses_bad make lane-compare-bad
     background_step lp_lane_spacing_refuses_bad make lane-spacing-bad
     background_step lp_lane_survivors make lane-survivors
@@ -119,6 +120,7 @@ background_result v2_route_gate
 background_result v2_spares_refuse_bad
 if [ -f lp/checks.mk ]; then
   background_result lp_lane_compare
+  background_result lp_lane_spacing_edge
   background_result lp_lane_compare_refuses_bad
   background_result lp_lane_spacing_refuses_bad
   background_result lp_lane_survivors

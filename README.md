@@ -97,7 +97,7 @@ NumPy. `build/` holds everything that is built.
 | `make lp-signoff` | release 1.3's third of `make signoff`; `make lp-own-checks` runs its own checks alone |
 | `make v2-final` | release 2.0 alone: release 1.3's patched copy, synthesis, the spare cells and the layout to the final views under `build/v2`, with its pictures `doc/figures/v2_*.png` |
 | `make v2-signoff` | release 2.0's quarter of `make signoff`; `make v2-own-checks` runs its own checks alone, `make v2-spares` checks and lists the spare cells |
-| `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one); `make lane-spacing-bad` must see the lane's load spacing assertion stop the comparison |
+| `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one); `make lane-spacing-edge` runs the comparison at loads exactly as far apart as the assertion accepts, and `make lane-spacing-bad` must see the lane's load spacing assertion stop it one cycle closer |
 | `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree at the slow and the fast corner, and the load on every memory output with the pins nearest their limit, of a final layout (`CLOCK_SLEW_FINAL`, `MEMORY_LOADS_FINAL`) |
 | `make handoff`, `make strobe-handoff`, `make lp-handoff`, `make v2-handoff` | the hand-off views of release 1.1's, 1.2's, 1.3's or 2.0's layout and sign-off run, with their checks and manifest (release 2.0's with the list of spare cells) |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
@@ -130,8 +130,8 @@ netlist and the reset and scan checks, and then the ECO's synthesis, the ECO
 stage and its routing gate. Beside them it runs release 1.3's flow through
 detailed routing and the timing ECO with its routing gate, then release 2.0's
 flow to the same stage with its floorplan check, its routing gate (which lists
-nothing) and the spare check's bad cases, then the lane comparison, the lane
-survivors and the root clock gates' proofs. Each check of the project's own is
+nothing) and the spare check's bad cases, then the lane comparison with its
+load-spacing cases, the lane survivors and the root clock gates' proofs. Each check of the project's own is
 also shown refusing its bad input. Release 2.0 has release 1.3's RTL and
 bench, so its function checks are release 1.3's. CI leaves out what `make
 signoff` adds: the whole sign-off runs of the four layouts, sign-off's
@@ -173,9 +173,11 @@ minutes.
   | 1.2 (R11) | beam state memory 1, `A_DOUT[1]` | 23.70 fF | 23.82 fF |
   | 1.3 (R14) | history memory 1, `A_DOUT[16]` | 35.74 fF | 36.16 fF |
   | 2.0 (R16) | beam state memory 1, `A_DOUT[2]` | 23.22 fF | 23.41 fF |
-- Release 1.3's lane equals release 1.2's only while pattern loads come at
-  least 66 lane cycles apart; the 96-cycle rule keeps them at least 96 apart.
-  The equality is shown by simulation (`make lane-compare`), not proved. An
+- Release 1.3's lane equals release 1.2's while pattern loads come at least
+  as far apart as the lane's product history, which is 66 lane cycles for lags
+  1 and 2 and 65 for lag 3. The 96-cycle rule keeps them at least 96 apart.
+  The equality is shown by simulation (`make lane-compare`, and
+  `make lane-spacing-edge` at exactly those spacings), not proved. An
   assertion in the lane stops the locked bench's RTL runs and the lane
   comparison at a closer load. That the dwell predictor keeps loads 96 lane
   cycles apart is not proved.
