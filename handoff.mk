@@ -1,6 +1,6 @@
 # views of the final layout for chip integration, and the checks that sign-off does not make of them
 
-.PHONY: handoff handoff-checks handoff-checks-bad
+.PHONY: handoff handoff-checks handoff-checks-bad handoff-lef-bad
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -124,3 +124,32 @@ handoff-checks-bad:
 	  $(HANDOFF_CASES)/budgets.sdc,$(cell_lib_slow_1p08V_125C)) && \
 	refuse manifest python3 scripts/handoff_manifest.py --folder $(HANDOFF_WORK)/bad --signoff $(HANDOFF_CASES)/signoff \
 	  --layout $(HANDOFF_CASES)/block.def --files $(HANDOFF_CASES)/block.lef
+
+# The LEF writer must refuse an abstract whose gate area by layer, read as the largest, is not its net's,
+# for that pin alone and without writing, and must write the abstract that the case changes. Read as a sum,
+# the changed figures would agree with the net and the unchanged ones would not.
+HANDOFF_WRITER_CASE := $(HANDOFF_CASES)/lef_writer
+HANDOFF_WRITER_WORK = $(HANDOFF_WORK)/lef_writer
+handoff_write_lef = python3 scripts/handoff_lef.py --abstract $(1) --def $(HANDOFF_WRITER_CASE)/block.def --lef $(SC_LEF) \
+  --supply-layer $(HANDOFF_SUPPLY_LAYER) --output $(2)
+
+handoff-lef-bad:
+	@$(call need_files,handoff_lef_bad,$(SC_LEF) $(addprefix $(HANDOFF_WRITER_CASE)/,block.def abstract.lef \
+	  gate_area_by_layer.sed refused))
+	@rm -rf $(HANDOFF_WRITER_WORK) && mkdir -p $(HANDOFF_WRITER_WORK)
+	@work=$(HANDOFF_WRITER_WORK); \
+	fail() { echo "$$1"; echo "handoff_lef_bad: 0 passed, 1 failed"; exit 1; }; \
+	if ! $(call handoff_write_lef,$(HANDOFF_WRITER_CASE)/abstract.lef,$$work/good.lef) > $$work/good.txt 2>&1; then \
+	  cat $$work/good.txt; fail "$(HANDOFF_WRITER_CASE)/abstract.lef: refused, but must be written"; \
+	fi; \
+	cat $$work/good.txt; \
+	sed -f $(HANDOFF_WRITER_CASE)/gate_area_by_layer.sed $(HANDOFF_WRITER_CASE)/abstract.lef > $$work/abstract.lef; \
+	! cmp -s $(HANDOFF_WRITER_CASE)/abstract.lef $$work/abstract.lef || fail "$(HANDOFF_WRITER_CASE)/gate_area_by_layer.sed changed nothing"; \
+	if $(call handoff_write_lef,$$work/abstract.lef,$$work/bad.lef) > $$work/bad.txt 2>&1; then \
+	  cat $$work/bad.txt; fail "$(HANDOFF_WRITER_CASE)/gate_area_by_layer.sed: passed, but must fail"; \
+	fi; \
+	if [ "$$(grep '^FAIL' $$work/bad.txt)" != "$$(cat $(HANDOFF_WRITER_CASE)/refused)" ] || [ -e $$work/bad.lef ]; then \
+	  cat $$work/bad.txt; fail "$(HANDOFF_WRITER_CASE)/gate_area_by_layer.sed: refused for another reason than $$(cat $(HANDOFF_WRITER_CASE)/refused)"; \
+	fi; \
+	grep '^FAIL' $$work/bad.txt; echo "$(HANDOFF_WRITER_CASE)/gate_area_by_layer.sed: refused as expected"; \
+	echo "handoff_lef_bad: 1 passed, 0 failed"

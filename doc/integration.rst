@@ -76,6 +76,14 @@ the script adds them. On release 1.3's layout the router's 320 figures agreed, o
 release 1.2's its 322 (317 on
 release 1.1's, before the strobe pins were connected).
 
+Where the router gives a pin's area on several layers, each figure counts what
+that layer reaches, so the script compares the largest of them with the net's
+sum. ``make handoff-lef-bad`` must see the script refuse an abstract whose
+``scan_en`` gives 0.1807 um2 on both Metal4 and Metal5 against a net of two
+gates and 0.3614 um2, for that pin alone and without writing the LEF, and
+write the same abstract with 0.3614 um2 on Metal5 (cases in
+``tests/cases/handoff/lef_writer/``).
+
 Pins
 ====
 

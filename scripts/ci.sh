@@ -100,6 +100,7 @@ step reset_xcheck_netlist make reset-xcheck-netlist
 step scan_shift make scan-shift
 step scan_shift_refuses_bad make scan-shift-bad
 step handoff_checks_refuse_bad make handoff-checks-bad
+step handoff_lef_refuses_bad make handoff-lef-bad
 step idle_power_signoff_refuses_bad make idle-power-signoff-bad
 step memory_loads_refuses_bad make memory-loads-bad
 step clock_slew_refuses_bad make clock-slew-bad
