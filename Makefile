@@ -249,3 +249,4 @@ include handoff.mk
 include eco.mk
 include lp.mk
 include v2.mk
+include v21.mk

@@ -1,0 +1,97 @@
+include = "signoff/godollo_bhs.limits.toml"
+design = "build/v21/design.json"
+patience = 4
+# axi_clk is divided from core_clk by the chip and reaches the pins on every second core edge
+related_clocks = [["axi_clk", "core_clk"]]
+
+[files]
+synth = "build/v21/synth/godollo_bhs.v"
+def = "build/v21/final/godollo_bhs.def"
+gds = "build/v21/final/godollo_bhs.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave ignores protection: privileged, secure and instruction accesses are served alike, as the interface specification says"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its domain's reset synchronizer"
+
+[decks]
+extra_rules = false
+
+# release 2.1 changes release 2.0's metal and via layers alone: the cells, fill included, the clock tree,
+# the pins and the outline stay as they were
+[frozen]
+start = "build/v2/final/godollo_bhs.def"
+keep = ["base_layers", "clock_tree", "pins", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 2.1 is a metal-only ECO on release 2.0's final layout with the spare cells of its base layers"
+
+[[goal]]
+figure = "die_area_um2"
+max = 3560000
+
+[[goal]]
+figure = "power_mw"
+max = 170.0
+
+# the ECO adds, removes, resizes and moves no cell, and routes again only the nets whose pins it changes:
+# three new nets, the four design nets that gain or lose a load and the two ties that the used spares leave
+# (specification, Release 2.1)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9

@@ -1,0 +1,125 @@
+# release 2.1: a metal-only ECO on release 2.0's final routed database. A detection that finds the descriptor
+# FIFO full is kept when a descriptor leaves in the same cycle. rtl/, tb/, release 2.0's flow scripts and
+# settings stay as they are; the patches in eco/v21_*.patch are applied to a copy of release 1.3's patched
+# RTL, bench and model (which release 2.0 builds), and the ECO stage rewires spare cells of the base layers.
+
+V21 := build/v21
+V21_SOURCE := $(V21)/source
+V21_DESIGN := $(V21)/design.json
+V21_STAMPS := $(V21)/stamps
+V21_PATCHES := $(sort $(wildcard eco/v21_*.patch))
+V21_BENCH_DIR := $(V21_SOURCE)/tb
+V21_MAKE = $(MAKE) BUILD=$(V21) DESIGN_JSON=$(V21_DESIGN) FLOW_VARIANT=v21
+
+.PHONY: v21-source v21-synth
+
+# patched copy: release 1.3's copy (the strobe ECO's and release 1.3's patches), then release 2.1's
+$(V21_STAMPS)/v21_source: FORCE
+	@$(call stamp,$(wildcard rtl/* tb/* model/*) design.json $(STROBE_PATCHES) $(LP_PATCHES) $(V21_PATCHES) \
+	  scripts/eco_design.py,)
+
+$(V21_DESIGN): $(V21_STAMPS)/v21_source $(LP_DESIGN)
+	@echo "[v21 source]"
+	@rm -rf $(V21_SOURCE) && mkdir -p $(V21_SOURCE)
+	@cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/tb $(LP_SOURCE)/design.json $(V21_SOURCE)/
+	@cp -r model $(V21_SOURCE)/
+	@for patch in $(V21_PATCHES); do patch --quiet --forward -p1 -d $(V21_SOURCE) < $$patch || exit 1; done
+	@python3 scripts/eco_design.py --design $(V21_SOURCE)/design.json --prefix $(V21_SOURCE) --output $@
+
+v21-source: $(V21_DESIGN)
+
+# synthesis of the patched RTL with release 2.0's script and settings: the netlist that the final layout is
+# compared with
+v21-synth: $(V21_DESIGN)
+	$(V21_MAKE) synth
+
+# the ECO stage on release 2.0's final database: the spares of eco/v21_wiring.tcl take over the changed
+# logic, and only the nets whose pins change are routed again
+V21_START := $(V2_FINAL)/final.odb
+V21_WIRING := eco/v21_wiring.tcl
+V21_ECO_DB := $(V21)/eco/v21_eco.odb
+
+$(V21_STAMPS)/v21_eco: FORCE
+	@$(call stamp,flow/v21_eco.tcl flow/libraries.tcl $(LATE_INPUTS) $(V21_WIRING) $(V21_START), \
+	  $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER)
+
+$(V21_ECO_DB): $(V21_STAMPS)/v21_eco
+	@mkdir -p $(@D)
+	@echo "[v21 eco]"
+	@IN_DB=$(V21_START) OUT_DB=$@ OUT_DIR=$(@D) WIRING=$(V21_WIRING) $(call layout,flow/v21_eco.tcl,$(@D)/v21_eco.log)
+	@cat $(@D)/summary.txt
+
+# DEF, netlist and parasitics as the release's final stage writes them, and the GDS
+V21_FINAL := $(V21)/final
+V21_FINAL_DB := $(V21_FINAL)/final.odb
+V21_FINAL_DEF := $(V21_FINAL)/$(TOP).def
+V21_FINAL_NETLIST := $(V21_FINAL)/$(TOP).v
+V21_GDS := $(V21_FINAL)/$(TOP).gds
+
+$(V21_STAMPS)/v21_final: FORCE
+	@$(call stamp,flow/final.tcl flow/corners.tcl $(V21_ECO_DB),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS))
+
+$(V21_FINAL_DB): $(V21_STAMPS)/v21_final $(V21_ECO_DB)
+	@mkdir -p $(@D)
+	@echo "[v21 final]"
+	@IN_DB=$(V21_ECO_DB) OUT_DB=$@ OUT_DIR=$(@D) $(call layout,flow/final.tcl,$(@D)/final.log)
+
+$(V21_STAMPS)/v21_gds: FORCE
+	@$(call stamp,$(V21_FINAL_DEF) flow/merge_gds.py,TECH_LEF SC_LEF MACRO_LEFS SC_GDS MACRO_GDS LAYER_MAP)
+
+$(V21_GDS): $(V21_STAMPS)/v21_gds $(V21_FINAL_DB)
+	@echo "[v21 gds]"
+	@python3 flow/merge_gds.py --def $(V21_FINAL_DEF) --map $(LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(SC_GDS) $(MACRO_GDS) --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep '^gds:' $(@D)/gds.log
+
+# timing of the ECO layout, each mode in its own session
+$(V21_STAMPS)/v21_timing_%: FORCE
+	@$(call stamp,$(V21_ECO_DB) constraints/$*.sdc flow/report_timing.tcl flow/libraries.tcl \
+	  flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS))
+
+$(V21)/eco/timing_%.txt: $(V21_STAMPS)/v21_timing_% $(V21_ECO_DB)
+	@echo "[v21 timing $*]"
+	@IN_DB=$(V21_ECO_DB) SDC=constraints/$*.sdc MODE=$* STAGE=v21_eco PARASITICS=extracted OUT_DIR=$(@D) \
+	  $(call layout,flow/report_timing.tcl,$(@D)/timing_$*.log)
+	@grep -h '^timing:\|^clock:' $(@D)/timing_$*.log
+
+.PHONY: v21-eco v21-final v21-final-stages
+v21-eco: v2-final
+	$(MAKE) $(V21_ECO_DB)
+
+v21-final: v2-final v21-synth
+	$(MAKE) v21-final-stages
+
+v21-final-stages: $(V21)/eco/timing_func.txt $(V21)/eco/timing_shift.txt $(V21_GDS)
+
+# the final DEF against release 2.0's: the same cells, pins and supply wiring, only the ECO's nets rewired,
+# and the upper metals and their vias untouched
+V21_KEPT_LAYERS := TopMetal1 TopVia1 TopMetal2 TopVia2
+V21_DEF_CHANGES = python3 scripts/def_changes.py --lef $(TECH_LEF) --keep $(V21_KEPT_LAYERS)
+
+.PHONY: v21-def-changes v21-def-changes-bad
+v21-def-changes:
+	@$(call need_files,def_changes,$(V2_FINAL)/$(TOP).def $(V21_FINAL_DEF) $(V21)/eco/rerouted.txt)
+	@$(V21_DEF_CHANGES) --before $(V2_FINAL)/$(TOP).def --after $(V21_FINAL_DEF) --allow $$(cat $(V21)/eco/rerouted.txt)
+
+# each case must be refused for the reason its file names: a moved cell, a net that the ECO does not own,
+# and wiring on a kept layer; the allowed rewiring alone passes
+DEF_CHANGES_CASES := tests/cases/def_changes
+
+v21-def-changes-bad:
+	@$(call need_files,def_changes_bad,$(addprefix $(DEF_CHANGES_CASES)/,before.def rewired.def))
+	@failed=0; \
+	$(V21_DEF_CHANGES) --before $(DEF_CHANGES_CASES)/before.def --after $(DEF_CHANGES_CASES)/rewired.def --allow link \
+	  > /dev/null || { echo "$(DEF_CHANGES_CASES)/rewired.def: refused, but must pass"; failed=1; }; \
+	for refused in $(DEF_CHANGES_CASES)/*.refused; do \
+	  case=$${refused%.refused}.def; \
+	  if out=$$($(V21_DEF_CHANGES) --before $(DEF_CHANGES_CASES)/before.def --after $$case --allow link); then \
+	    echo "$$out"; echo "$$case: passed, but must fail"; failed=1; continue; \
+	  fi; \
+	  if [ "$$(echo "$$out" | grep '^FAIL')" != "FAIL $$(cat $$refused)" ]; then \
+	    echo "$$out"; echo "$$case: refused for another reason"; failed=1; continue; \
+	  fi; \
+	  echo "$$out" | grep '^FAIL'; echo "$$case: refused as expected"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "def_changes_bad: 1 passed, 0 failed"; else echo "def_changes_bad: 0 passed, 1 failed"; exit 1; fi
