@@ -32,6 +32,7 @@ HANDOFF_LATENCY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corne
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 # a layout with spare cells names them by pattern, and its views list them with their places
 HANDOFF_SPARES ?=
+HANDOFF_SPARES_USED ?=
 HANDOFF_SPARE_LIST := $(if $(HANDOFF_SPARES),$(HANDOFF)/$(TOP)_spares.tsv)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
   $(HANDOFF_LATENCY) $(HANDOFF_SDC) $(HANDOFF_SPARE_LIST)
@@ -45,7 +46,7 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL)/$(TOP).gds
 
 $(HANDOFF)/$(TOP)_spares.tsv: $(HANDOFF)/$(TOP).v $(HANDOFF_FINAL)/$(TOP).def scripts/spares.py
 	python3 scripts/spares.py check --pattern '$(HANDOFF_SPARES)' --lef $(SC_LEF) --netlist $< \
-	  --def $(HANDOFF_FINAL)/$(TOP).def --list $@
+	  --def $(HANDOFF_FINAL)/$(TOP).def --list $@ $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED))
 
 # abstract and netlists in one session; the abstract then gets its antenna figures
 $(HANDOFF_WORK)/abstract.lef $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) flow/handoff_lef.tcl

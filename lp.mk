@@ -60,6 +60,7 @@ CLOCK_SLEW_FINAL ?= $(BUILD)/final
 CLOCK_SLEW_DIR ?= $(BUILD)/checks/clock_slew
 CLOCK_SLEW_CORNERS := slow fast
 CLOCK_SLEW_SPARES := spare_*
+CLOCK_SLEW_USED ?=
 CLOCK_SLEW = python3 scripts/clock_slew.py --max-slew-ns $(MAX_SLEW)
 
 .PHONY: clock-slew clock-slew-bad
@@ -68,7 +69,7 @@ clock-slew:
 	@rm -rf $(CLOCK_SLEW_DIR) && mkdir -p $(CLOCK_SLEW_DIR)
 	@for corner in $(CLOCK_SLEW_CORNERS); do \
 	  ( CORNER=$$corner IN_DB=$(CLOCK_SLEW_FINAL)/final.odb SPEF=$(CLOCK_SLEW_FINAL)/$(TOP).spef SDC=$(FUNC_SDC) \
-	    SPARE_CELLS='$(CLOCK_SLEW_SPARES)' REPORT=$(CLOCK_SLEW_DIR)/$$corner.tsv \
+	    SPARE_CELLS='$(CLOCK_SLEW_SPARES)' SPARE_USED='$(CLOCK_SLEW_USED)' REPORT=$(CLOCK_SLEW_DIR)/$$corner.tsv \
 	    $(call layout,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/$$corner.log) ) || \
 	    { echo "clock_slew: no $$corner report"; echo "clock_slew: 0 passed, 1 failed"; exit 1; }; \
 	done

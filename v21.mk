@@ -91,7 +91,7 @@ v21-eco: v2-final
 v21-final: v2-final v21-synth
 	$(MAKE) v21-final-stages
 
-v21-final-stages: $(V21)/eco/timing_func.txt $(V21)/eco/timing_shift.txt $(V21_GDS)
+v21-final-stages: $(V21)/eco/timing_func.txt $(V21)/eco/timing_shift.txt $(V21_GDS) $(V21_PICTURE)
 
 # the final DEF against release 2.0's: the same cells, pins and supply wiring, only the ECO's nets rewired,
 # and the upper metals and their vias untouched
@@ -123,3 +123,121 @@ v21-def-changes-bad:
 	  echo "$$out" | grep '^FAIL'; echo "$$case: refused as expected"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "def_changes_bad: 1 passed, 0 failed"; else echo "def_changes_bad: 0 passed, 1 failed"; exit 1; fi
+
+# the spares that the fix takes, from the ECO's wiring
+V21_USED_SPARES := $(shell sed -n 's/^set eco_spares {\(.*\)}$$/\1/p' $(V21_WIRING))
+
+# floorplan and scan targets on the final layout, whose cells are release 2.0's placed ones; the used spares
+# are checked as the design's logic, the rest as spares (run with release 2.0's settings: make v21-own-checks)
+.PHONY: v21-check-floorplan
+v21-check-floorplan:
+	python3 scripts/check_floorplan.py --def $(V21_FINAL_DEF) --sizes $(V2)/floorplan/floorplan_sizes.rst \
+	  $(FLOORPLAN_CHECK_OPTIONS) --used $(V21_USED_SPARES)
+
+# the ECO's own refusals: the floorplan check on the final layout with the used spares taken for spares
+.PHONY: v21-check-floorplan-bad
+v21-check-floorplan-bad:
+	@mkdir -p $(V21)/checks
+	@if python3 scripts/check_floorplan.py --def $(V21_FINAL_DEF) --sizes $(V2)/floorplan/floorplan_sizes.rst \
+	  $(FLOORPLAN_CHECK_OPTIONS) > $(V21)/checks/floorplan_unlisted.txt 2>&1; then \
+	  echo "$(V21_FINAL_DEF) without the used spares: passed, but must fail"; exit 1; \
+	fi; \
+	grep '^FAIL' $(V21)/checks/floorplan_unlisted.txt; \
+	grep -q '^FAIL *every spare input on a spare tie; not: spare_peak_detector_0_' $(V21)/checks/floorplan_unlisted.txt || \
+	  { echo "$(V21_FINAL_DEF) without the used spares: refused for another reason"; exit 1; }; \
+	echo "$(V21_FINAL_DEF) without the used spares: refused as expected"
+
+# spare cells by name, the used ones apart: the free ones on their ties and open, the used ones off every tie
+# and driving; the list for the hand-off says which is which
+V21_SPARES_DIR := $(V21)/checks/spares
+SPARE_USED_CASES := tests/cases/spares/used
+
+.PHONY: v21-spares v21-spares-bad
+v21-spares:
+	@mkdir -p $(V21_SPARES_DIR)
+	$(SPARES_CHECK) strip --pattern '$(SPARE_PATTERN)' --lef $(SC_LEF) --netlist $(V21_FINAL_NETLIST) \
+	  --def $(V21_FINAL_DEF) --list $(V21_SPARES_DIR)/spares.tsv --output $(V21_SPARES_DIR)/$(TOP).v \
+	  --used $(V21_USED_SPARES)
+
+# a spare given as used that still has an input on its tie must be refused, and the same spare rewired passes
+v21-spares-bad:
+	@mkdir -p $(V21_SPARES_DIR)/bad
+	@$(SPARES_CHECK) check --pattern '$(SPARE_PATTERN)' --lef $(SC_LEF) --netlist $(SPARE_USED_CASES)/rewired.v \
+	  --used $$(cat $(SPARE_USED_CASES)/rewired.used) > $(V21_SPARES_DIR)/bad/rewired.txt 2>&1 || \
+	  { cat $(V21_SPARES_DIR)/bad/rewired.txt; echo "$(SPARE_USED_CASES)/rewired.v: refused, but must pass"; \
+	    echo "spares_used_bad: 0 passed, 1 failed"; exit 1; }
+	@case=$(SPARE_USED_CASES)/half_rewired; out=$(V21_SPARES_DIR)/bad/half_rewired.txt; \
+	if $(SPARES_CHECK) check --pattern '$(SPARE_PATTERN)' --lef $(SC_LEF) --netlist $$case.v --used $$(cat $$case.used) \
+	  > $$out 2>&1; then \
+	  cat $$out; echo "$$case.v: passed, but must fail"; echo "spares_used_bad: 0 passed, 1 failed"; exit 1; \
+	fi; \
+	if ! grep -q "^FAIL $$(cat $$case.refused)" $$out; then \
+	  cat $$out; echo "$$case.v: refused for another reason"; echo "spares_used_bad: 0 passed, 1 failed"; exit 1; \
+	fi; \
+	grep -m 1 '^FAIL' $$out; echo "$$case.v: refused as expected"; echo "spares_used_bad: 1 passed, 0 failed"
+
+# equivalence of the final netlist, the free spares taken out, with release 2.1's RTL; the netlist is
+# release 2.0's, so release 2.0's synthesis gives the register hints
+.PHONY: v21-equivalence
+v21-equivalence: v21-spares
+	$(V21_MAKE) equivalence LAST_NETLIST=$(V21_SPARES_DIR)/$(TOP).v EQCHECK_HINTS=$(V2)/synth/stages
+
+# the changed region: the rewired nets' wires over the cells that they join
+V21_PICTURE := doc/figures/v21_eco.png
+
+$(V21_STAMPS)/v21_picture: FORCE
+	@$(call stamp,$(V21_FINAL_DEF) $(V21)/eco/rerouted.txt flow/v21_picture.tcl flow/libraries.tcl,$(LIBRARY_SETTINGS) FILL_CELLS)
+
+$(V21_PICTURE): $(V21_STAMPS)/v21_picture $(V21_FINAL_DB)
+	@mkdir -p $(@D)
+	@echo "[v21 picture]"
+	@DEF=$(V21_FINAL_DEF) NETS="$$(cat $(V21)/eco/rerouted.txt)" PICTURE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(V21_FINAL)/picture.log \
+	  flow/v21_picture.tcl > /dev/null 2>&1 || { tail -20 $(V21_FINAL)/picture.log; exit 1; }
+
+# the ECO's routing gate: the release's global route stands, the ECO's detailed routing and timing after it
+V21_ROUTE_REPORTS = --congestion $(V2)/global_route/congestion.rpt --drc $(V21)/eco/route_drc.rpt \
+  $(V21)/eco/timing_func.log $(V21)/eco/timing_shift.log
+
+.PHONY: v21-route-gate
+v21-route-gate:
+	python3 scripts/route_gate.py --pending /dev/null $(V21_ROUTE_REPORTS)
+
+# the project's own checks on the final layout, with release 2.1's RTL and bench
+.PHONY: v21-own-checks
+v21-own-checks: v21-final
+	$(MAKE) v21-route-gate v21-def-changes v21-def-changes-bad v21-spares v21-spares-bad
+	$(V21_MAKE) v21-check-floorplan v21-check-floorplan-bad
+	$(V21_MAKE) clock-slew clock-slew-bad CLOCK_SLEW_FINAL=$(V21_FINAL) CLOCK_SLEW_USED='$(V21_USED_SPARES)'
+	$(MAKE) v21-equivalence
+	$(V21_MAKE) reset-xcheck-rtl reset-xcheck-netlist XCHECK_NETLIST=$(V21_FINAL_NETLIST) CHECK_BENCH_DIR=$(V21_BENCH_DIR)
+	$(V21_MAKE) scan-shift scan-shift-bad SCAN_DESIGN=$(V21_FINAL_NETLIST) CHECK_BENCH_DIR=$(V21_BENCH_DIR) \
+	  SCAN_CHAIN_REPORT=$(V2)/scan_stitch/chains.txt
+	$(V21_MAKE) idle-power idle-power-bad idle-power-signoff-bad POWER_DESIGN=$(V21_FINAL_NETLIST) \
+	  POWER_SPEF=$(V21_FINAL)/$(TOP).spef POWER_DUMP=$(V21_BENCH_DIR)/power_dump.sv
+
+# the whole sign-off of the final layout; never beside another whole run
+V21_SIGNOFF_OUT := $(V21)/signoff
+V21_SIGNOFF_DARK_OUT := $(V21)/signoff_dark
+
+.PHONY: v21-signoff-run v21-signoff-dark v21-idle-power-signoff v21-signoff v21-handoff
+# the frozen table reads release 2.0's final DEF, which v21-final builds first
+v21-signoff-run: v21-final
+	signoff run signoff/godollo_bhs_v21.toml -j $(PNR_THREADS) --out $(V21_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+v21-signoff-dark: v21-final
+	signoff run signoff/godollo_bhs_v21_dark.toml --only power -j $(PNR_THREADS) --out $(V21_SIGNOFF_DARK_OUT)
+
+v21-idle-power-signoff:
+	$(MAKE) idle-power-signoff SIGNOFF_DWELL_REPORT=$(V21_SIGNOFF_OUT)/report.json \
+	  SIGNOFF_DARK_REPORT=$(V21_SIGNOFF_DARK_OUT)/report.json
+
+v21-signoff: v21-signoff-run v21-own-checks
+	$(MAKE) v21-signoff-dark
+	$(MAKE) v21-idle-power-signoff
+
+# hand-off views of the final layout and of its sign-off run (make v21-signoff first), the spare list with
+# the used ones marked
+v21-handoff:
+	$(V21_MAKE) handoff HANDOFF_CONFIG=signoff/godollo_bhs_v21.toml SIGNOFF_OUT=$(V21_SIGNOFF_OUT) RUN="$(RUN)" \
+	  HANDOFF_SPARES='$(SPARE_PATTERN)' HANDOFF_SPARES_USED='$(V21_USED_SPARES)'

@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--sizes", required=True, help="sizes written by the floorplan stage")
     parser.add_argument("--frozen-outline", action="store_true",
                         help="hold the frozen outline, in which a smaller netlist starts below the target utilization")
+    parser.add_argument("--used", nargs="*", default=[], metavar="NAME",
+                        help="spares that a fix has taken into the design, checked as its logic")
     parser.add_argument("--spares", metavar="PATTERN",
                         help="spare cells by name: held to their ties, and left out of the chains")
     arguments = parser.parse_args()
@@ -311,6 +313,10 @@ def main():
     spares = set()
     if arguments.spares:
         spares = {name for name in design["components"] if glob_match(plain(name), arguments.spares)}
+        used = set(arguments.used)
+        check(used <= spares, f"spares used by a fix are spare cells: {', '.join(sorted(used)) or 'none'}"
+              f"{'; not found: ' + ', '.join(sorted(used - spares)) if used - spares else ''}")
+        spares -= used
         check_spares(design, masters, spares, arguments.spares)
     check_chains(design, masters, settings, spares)
 

@@ -49,9 +49,13 @@ foreach line [split $annotation "\n"] {
     }
 }
 
+# spares that a fix has taken are the design's logic
+set used_spares [expr {[info exists env(SPARE_USED)] ? $env(SPARE_USED) : {}}]
+
 proc kind {pin} {
     set cell [get_cells -of_objects $pin]
-    if {[string match $::env(SPARE_CELLS) [get_full_name $cell]]} { return spare }
+    if {[string match $::env(SPARE_CELLS) [get_full_name $cell]] &&
+        [get_full_name $cell] ni $::used_spares} { return spare }
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} { return memory }
     if {[get_property $cell is_clock_gate]} { return [expr {[get_property $pin is_clock] ? "gate" : "other"}] }
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return buffer }
@@ -103,6 +107,7 @@ foreach clock [all_clocks] {
 puts $report "# spare\tpin\tcell\tnet\tdriver\tclocks"
 set spares 0
 foreach cell [get_cells -quiet $env(SPARE_CELLS)] {
+    if {[get_full_name $cell] in $used_spares} continue
     foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
         if {![get_property $pin is_register_clock] && ![get_property $pin is_clock]} continue
         set net [get_nets -quiet -of_objects $pin]

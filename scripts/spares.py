@@ -58,10 +58,16 @@ def unit_of(name):
     return found.group(1) if found else "?"
 
 
-def check(text, instances, pattern, cells):
-    """FAIL lines for spares that are not held to their ties, and the spares found."""
+def check(text, instances, pattern, cells, used=()):
+    """FAIL lines for spares that are not held to their ties, and the spares found. Spares that a fix has
+    taken (used) are the design's logic: none of their inputs may be left on a tie, and each output must
+    drive."""
     spares = {name for name in instances if fnmatch.fnmatchcase(name, pattern)}
     failures = []
+    for name in used:
+        if name not in spares:
+            failures.append(f"used spare {name} is no cell named {pattern}")
+    spares -= set(used)
     if not spares:
         failures.append(f"no instance named {pattern}")
         return failures, spares
@@ -76,6 +82,15 @@ def check(text, instances, pattern, cells):
             else:
                 net_users[net].append(name)
     ties = {name for name in spares if TIE_MASTER.match(instances[name][0])}
+    for name in sorted(set(used) & set(instances)):
+        master, pins, _ = instances[name]
+        for pin in sorted(cells.get(master, {}).get("INPUT", set()) - set(pins)):
+            failures.append(f"used spare {name}/{pin} is on no net")
+        for pin, net in sorted(pins.items()):
+            if pin in OUTPUT_PINS and not net_users.get(net):
+                failures.append(f"used spare {name}/{pin} drives nothing")
+            elif pin not in OUTPUT_PINS and net_driver.get(net) in ties:
+                failures.append(f"used spare {name}/{pin} is still on tie net {net}")
     for name in sorted(spares):
         master, pins, _ = instances[name]
         if master not in cells:
@@ -153,6 +168,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="final DEF, for the list's places")
     parser.add_argument("--list", help="write the spares, their cells, units and places here (tsv)")
     parser.add_argument("--output", help="strip: the netlist without the spares and their tie nets")
+    parser.add_argument("--used", nargs="*", default=[], help="spares that a fix has taken into the design")
     arguments = parser.parse_args()
 
     text, instances = read_netlist(arguments.netlist)
@@ -160,12 +176,16 @@ def main():
         print(f"FAIL no cell read from {arguments.netlist}")
         print("spares: 0 passed, 1 failed")
         return 1
-    failures, spares = check(text, instances, arguments.pattern, read_lef_pins(arguments.lef))
+    failures, spares = check(text, instances, arguments.pattern, read_lef_pins(arguments.lef), arguments.used)
     for line in summary(instances, spares):
         print(line)
+    for name in sorted(arguments.used):
+        if name in instances:
+            print(f"spares: used by a fix: {name} ({instances[name][0]}, {unit_of(name)})")
     registers = sum(1 for name in spares if REGISTER_MASTER.match(instances[name][0]))
     print(f"spares: {len(spares)} cells named {arguments.pattern}, {registers} registers, "
-          f"every input on a spare tie and every output open" if not failures else
+          f"every input on a spare tie and every output open"
+          f"{f'; {len(arguments.used)} used by a fix' if arguments.used else ''}" if not failures else
           f"spares: {len(spares)} cells named {arguments.pattern}")
     for failure in failures[:20]:
         print(f"FAIL {failure}")
@@ -176,15 +196,16 @@ def main():
     if arguments.list:
         places = read_places(arguments.def_path) if arguments.def_path else {}
         with open(arguments.list, "w") as listing:
-            listing.write("instance\tcell\tunit\tx_um\ty_um\torientation\n")
-            for name in sorted(spares):
+            listing.write("instance\tcell\tunit\tx_um\ty_um\torientation\tstate\n")
+            for name in sorted(spares | set(arguments.used)):
                 x, y, orientation = places.get(name, ("", "", ""))
                 if arguments.def_path and name not in places:
                     print(f"FAIL {name} has no place in {arguments.def_path}")
                     print("spares: 0 passed, 1 failed")
                     return 1
-                listing.write(f"{name}\t{instances[name][0]}\t{unit_of(name)}\t{x}\t{y}\t{orientation}\n")
-        print(f"spares: list of {len(spares)} written to {arguments.list}")
+                state = "used" if name in arguments.used else "free"
+                listing.write(f"{name}\t{instances[name][0]}\t{unit_of(name)}\t{x}\t{y}\t{orientation}\t{state}\n")
+        print(f"spares: list of {len(spares) + len(arguments.used)} written to {arguments.list}")
 
     if arguments.command == "strip":
         tie_nets = {net for name in spares for pin, net in instances[name][1].items()
