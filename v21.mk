@@ -9,6 +9,7 @@ V21_DESIGN := $(V21)/design.json
 V21_STAMPS := $(V21)/stamps
 V21_PATCHES := $(sort $(wildcard eco/v21_*.patch))
 V21_BENCH_DIR := $(V21_SOURCE)/tb
+V21_PICTURE := doc/figures/v21_eco.png
 V21_MAKE = $(MAKE) BUILD=$(V21) DESIGN_JSON=$(V21_DESIGN) FLOW_VARIANT=v21
 
 .PHONY: v21-source v21-synth
@@ -183,8 +184,6 @@ v21-equivalence: v21-spares
 	$(V21_MAKE) equivalence LAST_NETLIST=$(V21_SPARES_DIR)/$(TOP).v EQCHECK_HINTS=$(V2)/synth/stages
 
 # the changed region: the rewired nets' wires over the cells that they join
-V21_PICTURE := doc/figures/v21_eco.png
-
 $(V21_STAMPS)/v21_picture: FORCE
 	@$(call stamp,$(V21_FINAL_DEF) $(V21)/eco/rerouted.txt flow/v21_picture.tcl flow/libraries.tcl,$(LIBRARY_SETTINGS) FILL_CELLS)
 
