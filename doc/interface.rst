@@ -77,8 +77,11 @@ A descriptor is offered with ``desc_valid`` and taken in a cycle in which
 ``desc_valid`` and ``desc_ready`` are both high. ``desc_data`` holds while
 ``desc_valid`` is high and ``desc_ready`` low. Descriptors leave in the order of
 their detections, each exactly once. A FIFO holds up to four, including the one
-offered. A detection that finds four held is dropped and flagged as
-``FIFO_OVERFLOW``, even when one of them is taken in the same cycle. With the FIFO empty, ``desc_valid`` rises in cycle t + 7.
+offered. From release 2.1, a detection that finds four held is kept when one of
+them is taken in the same cycle, and is dropped and flagged as
+``FIFO_OVERFLOW`` only when none is taken. In releases 1.1 to 2.0 it is dropped
+and flagged even when one of them is taken in that cycle. With the FIFO empty,
+``desc_valid`` rises in cycle t + 7.
 
 ========  =========  ==============================================================
 Bits      Field      Meaning
@@ -203,7 +206,7 @@ Bit    Name                  Set when
 4      TICK_EARLY            a tick arrives before the count reaches SF_LENGTH
 5      WRITEBACK_DROPPED     a software commit wins over a write-back
 6      CAPTURE_MISSED        a detection's header could not be captured
-7      FIFO_OVERFLOW         a detection found the descriptor FIFO full
+7      FIFO_OVERFLOW         a detection was dropped, since the descriptor FIFO was full
 8      SWAP_DONE             a bank swap took effect
 =====  ====================  =================================================
 
@@ -237,7 +240,8 @@ header capture halves            The writer writes its current half in every ope
                                  half can be read at once.
 descriptor FIFO                  Descriptors leave in detection order. A push and a pop in the
                                  same cycle both take place. A detection finding four held is
-                                 dropped, even if one is taken in that cycle.
+                                 kept if one is taken in that cycle (release 2.1), and dropped
+                                 otherwise. Releases 1.1 to 2.0 drop it in either case.
 partial write strobes            A write with ``wstrb`` other than 4'b1111 is answered with
                                  ``SLVERR`` from the AXI side, without a request to the core.
                                  It changes nothing, also when it addresses the last word of a

@@ -1051,3 +1051,127 @@ Instances are named ``spare_UNIT_K_CELL`` (for example
 nets ``spare_UNIT_K_low_N``. A net must not share a cell's name, because
 sign-off's netlist reader refuses it. The integration notes list the groups by
 region.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps a detection that finds the descriptor FIFO full while a
+descriptor leaves in the same cycle (interface, Descriptor). It is a metal-only
+ECO on release 2.0's final routed database: release 2.0's RTL, flow scripts,
+settings and layout stay as they are, and the fix is made by spare cells of the
+base layers and the metal and via layers above them. ``v21.mk`` applies
+``eco/v21_*.patch`` to a copy of release 1.3's patched RTL, bench and model
+under ``build/v21/source``, synthesizes it for the equivalence check, and runs
+the ECO stage (``flow/v21_eco.tcl``) on ``build/v2/final/final.odb``.
+``signoff/godollo_bhs_v21.toml`` signs it off with a ``[frozen]`` table against
+release 2.0's final DEF that keeps ``base_layers``, ``clock_tree``, ``pins``,
+``outline`` and the layers TopMetal1, TopVia1, TopMetal2 and TopVia2, and with
+goals on die area, power and the ECO's own figures.
+
+Logic change
+~~~~~~~~~~~~
+
+In the peak detector the push condition becomes
+
+``push = detect_now & ((held != 4) | pop)``, with ``pop = desc_valid_q & desc_ready``.
+
+With four held, the output register holds a descriptor and the buffer holds
+three, so the write pointer equals the read pointer. A pop then loads the
+output register from the buffer's head, and the push writes the new
+descriptor into the same entry in the same cycle, behind the other two. The
+count stays at three and the order is kept. ``FIFO_OVERFLOW`` is
+``detect_now & ~push``, so it is raised only for a detection that is dropped.
+A direct load into the output register needs an empty buffer, which is never
+the case with four held, so the output register's load is unchanged.
+
+Release 2.0's netlist computes ``held != 4`` once, as the NAND of
+``buffer_count_q[1]`` with the NAND of ``desc_valid_q`` and
+``buffer_count_q[0]`` (net ``_001519_``). The net has two kinds of loads. The
+push gate ahead of the buffer's write enables, pointer and count, and the
+``FIFO_OVERFLOW`` event term of ``IRQ_STATUS`` use it as the push condition.
+``FIFO_LEVEL``'s read path in the status register uses it as a bit of ``held``,
+which must not change. The fix therefore builds
+
+``fifo_room = (held != 4) | (desc_valid_q & desc_ready)``
+
+and moves only the two push loads onto it.
+
+Spares and wiring
+~~~~~~~~~~~~~~~~~
+
+The peak detector's first spare group lies 50 um south-west of the push gate.
+Its AND-OR gate (``sg13g2_a21o_1``) gives ``fifo_room`` in one stage, with
+``desc_valid_q`` and the input buffer of ``desc_ready`` on its AND inputs and
+``held != 4`` on its OR input. The ``FIFO_OVERFLOW`` event's gate sits beside
+``IRQ_STATUS`` in the core registers' region, 600 um to the west. Driven by the
+AND-OR gate, that wire put 0.11 pF on the push path and left 0.147 ns of setup
+from ``desc_ready``. The group's two ``sg13g2_inv_2`` now drive it as a buffer,
+so the AND-OR gate sees only the short wires to the push gate and the first
+inverter. ``eco/v21_wiring.tcl`` lists every connection with the net that
+each pin leaves, and the stage refuses a start in which a pin is on another
+net or a spare is no longer on its tie.
+
+=====================================  ===================================================
+Pin                                    Net
+=====================================  ===================================================
+``spare_peak_detector_0_ao21`` A1      ``desc_valid_q`` (``net11988``)
+``spare_peak_detector_0_ao21`` A2      ``desc_ready`` after its input buffer (``net11791``)
+``spare_peak_detector_0_ao21`` B1      ``held != 4`` (``_001519_``)
+``spare_peak_detector_0_ao21`` X       ``u_peak_detector.fifo_room``
+push gate ``_096370_`` B_N             ``u_peak_detector.fifo_room``, from ``_001519_``
+``spare_peak_detector_0_inv_a``        ``fifo_room`` to ``u_peak_detector.fifo_room_n``
+``spare_peak_detector_0_inv_b``        ``fifo_room_n`` to ``u_peak_detector.fifo_room_event``
+event gate ``_096514_`` A1             ``u_peak_detector.fifo_room_event``, from the
+                                       buffered ``held != 4`` (``net15894``)
+=====================================  ===================================================
+
+The stage changes only these connections, adds, removes, resizes and moves no
+cell, and leaves fill in place. The wires of every net whose pins change are
+destroyed and routed again by incremental global routing and detailed
+routing, and the stage stops on a router violation or an antenna violation,
+since a metal-only fix can add no diode. The nets routed again are the fix's
+cones and the cut ties:
+
+=======================================  ===================================================
+Nets                                     Why
+=======================================  ===================================================
+3 new                                    ``fifo_room``, ``fifo_room_n``, ``fifo_room_event``
+``net11988``, ``net11791``, ``_001519_``  each gains an input of the AND-OR gate
+``_001519_``, ``net15894``               each leaves a push load to the new nets
+2 ties                                   ``spare_peak_detector_0_low_2`` (the AND-OR gate's
+                                         three inputs) and ``_low_1`` (the inverters')
+=======================================  ===================================================
+
+That is 9 nets (``_001519_`` counted once), the sign-off goal's bound on
+``nets_rerouted``. The goals on cells added, removed, resized and moved are 0.
+
+Each rerouted net is routed whole, so its old and new wires differ on every
+layer that either uses: Metal1 to Metal5 and Via1 to Via4. The fix therefore
+needs new masks for those nine layers, and keeps the base layers, TopMetal1,
+TopMetal2, TopVia1 and TopVia2 (``make v21-def-changes`` compares the final DEF
+with release 2.0's). Keeping Metal5 and Via4 was tried: the detailed router
+with Metal4 as its top layer ripped up every net that uses Metal5 (11,777
+violations in its first pass), and guides held to Metal4 by the global
+router's layer range and capacity still left the router's Metal5 detours on
+three nets (R18 record).
+
+Timing
+~~~~~~
+
+``desc_ready`` arrives with 2.5 ns of its 6.25 ns left (input budget), and
+the fix puts the AND-OR gate into its paths to the buffer's write pointer and
+enables and to the count. The flow's extracted timing of the ECO stage:
+
+===================================================  ===========  ==========
+Figure                                               Before       After
+===================================================  ===========  ==========
+setup from ``desc_ready``, slow corner               +0.811 ns    +0.640 ns
+hold through the fix's pins, fast corner             +0.424 ns    +0.350 ns
+worst setup, slow corner / worst hold, fast corner   +0.266 /     +0.266 /
+                                                     +0.110 ns    +0.110 ns
+===================================================  ===========  ==========
+
+The worst path from ``desc_ready`` after the fix ends at
+``buffer_write_q[0]`` through the AND-OR gate, the push gate and the pointer's
+next-state logic. Before, it ran through the output register's free term into
+``desc_data_q``. Sign-off's figures are in the R18 record.
