@@ -85,9 +85,14 @@ $(V21)/eco/timing_%.txt: $(V21_STAMPS)/v21_timing_% $(V21_ECO_DB)
 	  $(call layout,flow/report_timing.tcl,$(@D)/timing_$*.log)
 	@grep -h '^timing:\|^clock:' $(@D)/timing_$*.log
 
-.PHONY: v21-eco v21-final v21-final-stages
+.PHONY: v21-eco v21-route v21-final v21-final-stages
 v21-eco: v2-final
 	$(MAKE) $(V21_ECO_DB)
+
+# the ECO stage and its timing from release 2.0's routed database alone, without release 2.0's views
+v21-route: $(LP_DESIGN)
+	$(V2_MAKE) $(V21_START)
+	$(MAKE) $(V21)/eco/timing_func.txt $(V21)/eco/timing_shift.txt
 
 v21-final: v2-final v21-synth
 	$(MAKE) v21-final-stages
@@ -198,14 +203,16 @@ $(V21_PICTURE): $(V21_STAMPS)/v21_picture $(V21_FINAL_DB)
 V21_ROUTE_REPORTS = --congestion $(V2)/global_route/congestion.rpt --drc $(V21)/eco/route_drc.rpt \
   $(V21)/eco/timing_func.log $(V21)/eco/timing_shift.log
 
-.PHONY: v21-route-gate
-v21-route-gate:
+.PHONY: v21-route-gate v21-route-reports-gate
+v21-route-gate: v21-route v21-route-reports-gate
+
+v21-route-reports-gate:
 	python3 scripts/route_gate.py --pending /dev/null $(V21_ROUTE_REPORTS)
 
 # the project's own checks on the final layout, with release 2.1's RTL and bench
 .PHONY: v21-own-checks
 v21-own-checks: v21-final
-	$(MAKE) v21-route-gate v21-def-changes v21-def-changes-bad v21-spares v21-spares-bad
+	$(MAKE) v21-route-reports-gate v21-def-changes v21-def-changes-bad v21-spares v21-spares-bad
 	$(V21_MAKE) v21-check-floorplan v21-check-floorplan-bad
 	$(V21_MAKE) clock-slew clock-slew-bad CLOCK_SLEW_FINAL=$(V21_FINAL) CLOCK_SLEW_USED='$(V21_USED_SPARES)'
 	$(MAKE) v21-equivalence

@@ -77,6 +77,8 @@ step flow make ci-flow
 ( background_step lp_flow make lp-route && background_step lp_route_gate make lp-route-gate
   background_step v2_flow make v2-route && background_step v2_route_gate make v2-route-reports-gate
   background_step v2_spares_refuse_bad make v2-spares-bad
+  background_step v21_eco_route_gate make v21-route-gate
+  background_step v21_refuses_bad make v21-def-changes-bad v21-spares-bad
   if [ -f lp/checks.mk ]; then
     background_step lp_lane_compare make lane-compare
     background_step lp_lane_spacing_edge make lane-spacing-edge
@@ -119,6 +121,8 @@ background_result lp_route_gate
 background_result v2_flow
 background_result v2_route_gate
 background_result v2_spares_refuse_bad
+background_result v21_eco_route_gate
+background_result v21_refuses_bad
 if [ -f lp/checks.mk ]; then
   background_result lp_lane_compare
   background_result lp_lane_spacing_edge
