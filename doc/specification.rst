@@ -1153,7 +1153,7 @@ with release 2.0's). Keeping Metal5 and Via4 was tried: the detailed router
 with Metal4 as its top layer ripped up every net that uses Metal5 (11,777
 violations in its first pass), and guides held to Metal4 by the global
 router's layer range and capacity still left the router's Metal5 detours on
-six of them (R18 record).
+six of the nine nets (R18 record).
 
 Timing
 ~~~~~~
