@@ -29,6 +29,24 @@ $(V21_DESIGN): $(V21_STAMPS)/v21_source $(LP_DESIGN)
 
 v21-source: $(V21_DESIGN)
 
+# release 2.1's model regenerates every case of the vectors, its own FIFO case among them, exactly as
+# committed; the model writes beside its own folder, so it runs from a copy
+V21_VECTORS := $(V21)/vectors
+
+.PHONY: v21-vectors-check
+v21-vectors-check: $(V21_DESIGN)
+	@rm -rf $(V21_VECTORS) && mkdir -p $(V21_VECTORS)/tests/cases
+	@cp -r $(V21_SOURCE)/model $(V21_VECTORS)/
+	@python3 $(V21_VECTORS)/model/make_cases.py > $(V21_VECTORS)/make_cases.log 2>&1 || \
+	  { tail -20 $(V21_VECTORS)/make_cases.log; echo "v21_vectors: 0 passed, 1 failed"; exit 1; }
+	@test -d $(V21_VECTORS)/tests/cases/v21_fifo || { echo "v21_vectors: no v21_fifo case"; \
+	  echo "v21_vectors: 0 passed, 1 failed"; exit 1; }
+	@failed=0; for case in $(V21_VECTORS)/tests/cases/*; do \
+	  diff -r -q $$case tests/cases/$$(basename $$case) || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "v21_vectors: $$(ls $(V21_VECTORS)/tests/cases | wc -l) cases equal; 1 passed, 0 failed"; \
+	else echo "v21_vectors: 0 passed, 1 failed"; exit 1; fi
+
 # synthesis of the patched RTL with release 2.0's script and settings: the netlist that the final layout is
 # compared with
 v21-synth: $(V21_DESIGN)
@@ -212,7 +230,7 @@ v21-route-reports-gate:
 # the project's own checks on the final layout, with release 2.1's RTL and bench
 .PHONY: v21-own-checks
 v21-own-checks: v21-final
-	$(MAKE) v21-route-reports-gate v21-def-changes v21-def-changes-bad v21-spares v21-spares-bad
+	$(MAKE) v21-vectors-check v21-route-reports-gate v21-def-changes v21-def-changes-bad v21-spares v21-spares-bad
 	$(V21_MAKE) v21-check-floorplan v21-check-floorplan-bad
 	$(V21_MAKE) clock-slew clock-slew-bad CLOCK_SLEW_FINAL=$(V21_FINAL) CLOCK_SLEW_USED='$(V21_USED_SPARES)'
 	$(MAKE) v21-equivalence

@@ -54,6 +54,7 @@ step vectors make vectors-check
 # the strobe ECO's patched copy of the RTL and bench, and release 1.3's on top of it
 step strobe_source make strobe-source
 step lp_source make lp-source
+step v21_vectors make v21-vectors-check
 
 # function checks of release 1.1, the ECO and release 1.3, one after the other beside the flow, and the
 # ECO's synthesis too
