@@ -1132,15 +1132,15 @@ routing, and the stage stops on a router violation or an antenna violation,
 since a metal-only fix can add no diode. The nets routed again are the fix's
 cones and the cut ties:
 
-=======================================  ===================================================
-Nets                                     Why
-=======================================  ===================================================
-3 new                                    ``fifo_room``, ``fifo_room_n``, ``fifo_room_event``
-``net11988``, ``net11791``, ``_001519_``  each gains an input of the AND-OR gate
-``_001519_``, ``net15894``               each leaves a push load to the new nets
-2 ties                                   ``spare_peak_detector_0_low_2`` (the AND-OR gate's
-                                         three inputs) and ``_low_1`` (the inverters')
-=======================================  ===================================================
+==========================================  ===================================================
+Nets                                        Why
+==========================================  ===================================================
+3 new                                       ``fifo_room``, ``fifo_room_n``, ``fifo_room_event``
+``net11988``, ``net11791``, ``_001519_``    each gains an input of the AND-OR gate
+``_001519_``, ``net15894``                  each leaves a push load to the new nets
+2 ties                                      ``spare_peak_detector_0_low_2`` (the AND-OR gate's
+                                            three inputs) and ``_low_1`` (the inverters')
+==========================================  ===================================================
 
 That is 9 nets (``_001519_`` counted once), the sign-off goal's bound on
 ``nets_rerouted``. The goals on cells added, removed, resized and moved are 0.

@@ -381,6 +381,67 @@ clock slew at 14,291 tree pins with the 20 spare clock pins left out.
 Sign-off's structure, equivalence and rtl checks passed with the spares in
 the netlist.
 
+Release 2.1
+-----------
+
+Release 2.1's bench and model are release 1.3's with ``eco/v21_bench.patch``
+and ``eco/v21_model.patch``, applied to the copy in ``build/v21/source``.
+The run ``+test=desc_hold`` gains ``+fifo``, so sign-off still runs twelve
+benches. In it the bench follows the FIFO by release 2.1's rule at the ports:
+from ``out_sof``, the ``desc_ready`` that it drives and each handshake, it
+decides for every detection whether it is kept, checks ``desc_valid`` in every
+cycle and the sequence number of every descriptor taken, and 40 cycles after
+each detection reads ``IRQ_STATUS`` (``FIFO_OVERFLOW``), ``DETECTION_COUNT``
+and ``STATUS`` (``FIFO_LEVEL``). The case ``tests/cases/v21_fifo`` gives the
+stimulus: 22 detections 200 cycles apart in one dwell, with ``desc_ready`` held
+low by bit 42 of the stimulus word.
+
+==============  ==============  =============================================================
+Part            Detections      Outcome
+==============  ==============  =============================================================
+fill            0 to 3          all kept
+four held,      4 and 9         kept, in order, without ``FIFO_OVERFLOW``
+one leaving
+four held,      5, and 6 with   dropped with ``FIFO_OVERFLOW``
+none leaving    its pop a
+                cycle late
+three held      7 and 8         kept
+back-pressure   10 to 21        one descriptor taken every 400 cycles, then every 600
+==============  ==============  =============================================================
+
+The run ends with 7 detections kept while four were held, 9 dropped and 13
+descriptors taken, and it checks these totals against the case's parameters,
+so it cannot pass without reaching the corner. The same case fails on release
+2.0's RTL and final netlist (``FIFO_OVERFLOW`` raised and a later descriptor
+shown after detection 4) and passes on release 2.1's RTL and on its
+synthesized and final netlists. A steady ready of one descriptor per cycle
+cannot fill the FIFO, because detections come about 90 cycles apart or more,
+so the case's back-pressure takes one descriptor in every 400 or 600 cycles.
+
+The model decides a detection in the cycle in which its descriptor would
+appear, one cycle after the RTL's decision, when a descriptor taken in the
+RTL's cycle has already left its list. Its count of fewer than four therefore
+already gave release 2.1's outcome, and in this corner it never matched
+release 1.1 to 2.0's RTL. No earlier case reached the corner: only
+``desc_hold`` fills the FIFO, and its one detection that finds four held has
+none leaving. The patch keeps the rule and adds the ready pattern and the
+case. ``make v21-vectors-check`` regenerates all seven cases from the patched
+model and finds them equal to the committed ones. Sign-off's function checks
+on release 2.1's copy give coverage of 99.68% of lines and 99.44% of
+branches, and mutants 27 of 30 and 19 of 20 with release 2.0's survivors (13,
+25, 28 and 106). Forcing the new ``| pop`` term to 0, or raising the overflow
+on the old condition, passes the plain ``desc_hold`` run and fails the new
+case.
+
+Release 2.1's own checks (``make v21-own-checks``) take the three spares that
+the fix used as the design's logic (``--used`` from ``eco/v21_wiring.tcl``):
+the spare check requires them off every tie and driving, the floorplan check
+holds the other 297 to their ties, equivalence compares the final netlist
+without the free spares with release 2.1's RTL, and the clock slew check
+leaves only free spares out. ``make v21-def-changes`` compares the final DEF
+with release 2.0's: the same cells, pins and supply wiring, only the nine
+nets of the ECO rewired, and TopMetal1, TopMetal2 and their vias unchanged.
+Each of these checks has a bad case that it refuses.
 
 Not checked
 ===========
@@ -403,5 +464,9 @@ Not checked
   closer than the lane's product history, not at one between that and 96
   cycles.
 - Start values of unreset registers beyond the three random starts.
-- A fix that uses release 2.0's spare cells: no fix was drawn, so the ways
-  to connect a spare register (specification, Spare cells) are untried.
+- A fix that uses a spare register: release 2.1 uses two inverters and an
+  AND-OR gate, so the ways to connect a spare register's clock, reset and scan
+  pins (specification, Spare cells) are still untried.
+- Release 2.1's ``+fifo`` checks skip the ``FIFO_LEVEL`` read, without a
+  message, when the expected level changes during the read, and the
+  ``FIFO_OVERFLOW`` read relies on the clear write landing within 80 cycles.
