@@ -181,13 +181,13 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
 signoff-run: final
-	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # sign-off's power check over the dark interval, for the idle power ratio against the whole run's dwell
 SIGNOFF_DARK_OUT := $(BUILD)/signoff_dark
 
 signoff-dark: final
-	signoff run signoff/$(TOP)_dark.toml --only power -j $(PNR_THREADS) --out $(SIGNOFF_DARK_OUT)
+	signoff run signoff/$(TOP)_dark.toml --only power -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DARK_OUT)
 
 # idle power by sign-off's figures, from the two runs' reports
 SIGNOFF_DWELL_REPORT ?= $(SIGNOFF_OUT)/report.json

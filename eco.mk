@@ -180,14 +180,15 @@ STROBE_SIGNOFF_OUT := $(BUILD)/signoff_strobe
 
 .PHONY: strobe-signoff-run strobe-signoff
 strobe-signoff-run: strobe-final
-	signoff run signoff/godollo_bhs_strobe.toml -j $(PNR_THREADS) --out $(STROBE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/godollo_bhs_strobe.toml -j $(SIGNOFF_THREADS) --out $(STROBE_SIGNOFF_OUT) \
+	  $(SIGNOFF_FLAGS)
 
 # sign-off's power check over the dark interval of the ECO layout, and idle power by sign-off's figures
 STROBE_SIGNOFF_DARK_OUT := $(BUILD)/signoff_strobe_dark
 
 .PHONY: strobe-signoff-dark strobe-idle-power-signoff
 strobe-signoff-dark: strobe-final
-	signoff run signoff/godollo_bhs_strobe_dark.toml --only power -j $(PNR_THREADS) --out $(STROBE_SIGNOFF_DARK_OUT)
+	signoff run signoff/godollo_bhs_strobe_dark.toml --only power -j $(SIGNOFF_THREADS) --out $(STROBE_SIGNOFF_DARK_OUT)
 
 strobe-idle-power-signoff:
 	$(MAKE) idle-power-signoff SIGNOFF_DWELL_REPORT=$(STROBE_SIGNOFF_OUT)/report.json \

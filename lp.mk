@@ -107,11 +107,11 @@ LP_SIGNOFF_DARK_OUT := $(LP)/signoff_dark
 
 .PHONY: lp-signoff-run lp-signoff-dark lp-idle-power-signoff lp-signoff lp-handoff
 lp-signoff-run: lp-final
-	signoff run signoff/godollo_bhs_lp.toml -j $(PNR_THREADS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/godollo_bhs_lp.toml -j $(SIGNOFF_THREADS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # sign-off's power check over the dark interval, and idle power by sign-off's figures
 lp-signoff-dark: lp-final
-	signoff run signoff/godollo_bhs_lp_dark.toml --only power -j $(PNR_THREADS) --out $(LP_SIGNOFF_DARK_OUT)
+	signoff run signoff/godollo_bhs_lp_dark.toml --only power -j $(SIGNOFF_THREADS) --out $(LP_SIGNOFF_DARK_OUT)
 
 lp-idle-power-signoff:
 	$(MAKE) idle-power-signoff SIGNOFF_DWELL_REPORT=$(LP_SIGNOFF_OUT)/report.json \

@@ -81,10 +81,10 @@ V2_SIGNOFF_DARK_OUT := $(V2)/signoff_dark
 .PHONY: v2-signoff-run v2-signoff-dark v2-idle-power-signoff v2-signoff v2-handoff
 # the frozen table reads release 1.3's final DEF, so that layout is built first
 v2-signoff-run: v2-final lp-final
-	signoff run signoff/godollo_bhs_v2.toml -j $(PNR_THREADS) --out $(V2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/godollo_bhs_v2.toml -j $(SIGNOFF_THREADS) --out $(V2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 v2-signoff-dark: v2-final
-	signoff run signoff/godollo_bhs_v2_dark.toml --only power -j $(PNR_THREADS) --out $(V2_SIGNOFF_DARK_OUT)
+	signoff run signoff/godollo_bhs_v2_dark.toml --only power -j $(SIGNOFF_THREADS) --out $(V2_SIGNOFF_DARK_OUT)
 
 v2-idle-power-signoff:
 	$(MAKE) idle-power-signoff SIGNOFF_DWELL_REPORT=$(V2_SIGNOFF_OUT)/report.json \

@@ -247,10 +247,11 @@ V21_SIGNOFF_DARK_OUT := $(V21)/signoff_dark
 .PHONY: v21-signoff-run v21-signoff-dark v21-idle-power-signoff v21-signoff v21-handoff
 # the frozen table reads release 2.0's final DEF, which v21-final builds first
 v21-signoff-run: v21-final
-	signoff run signoff/godollo_bhs_v21.toml -j $(PNR_THREADS) --out $(V21_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/godollo_bhs_v21.toml -j $(SIGNOFF_THREADS) --out $(V21_SIGNOFF_OUT) \
+	  $(SIGNOFF_FLAGS)
 
 v21-signoff-dark: v21-final
-	signoff run signoff/godollo_bhs_v21_dark.toml --only power -j $(PNR_THREADS) --out $(V21_SIGNOFF_DARK_OUT)
+	signoff run signoff/godollo_bhs_v21_dark.toml --only power -j $(SIGNOFF_THREADS) --out $(V21_SIGNOFF_DARK_OUT)
 
 v21-idle-power-signoff:
 	$(MAKE) idle-power-signoff SIGNOFF_DWELL_REPORT=$(V21_SIGNOFF_OUT)/report.json \
