@@ -174,11 +174,17 @@ $(foreach release,$(SIGNOFF_RELEASES),$(eval $(call signoff_steps,$(release),$(S
 in_order = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): step-$(word 1,$(1))) \
   $(call in_order,$(wordlist 2,$(words $(1)),$(1))))
 
-# whole runs
-$(call in_order,$(addprefix run-,$(SIGNOFF_RELEASES)))
+# Whole runs in release order by default. An order given on the command line (SIGNOFF_RUN_ORDER) must hold
+# every release, and the side steps should then follow it (SIDE_STEPS), so that each layout is ready when its
+# whole run's turn comes.
+SIGNOFF_RUN_ORDER ?= $(SIGNOFF_RELEASES)
+ifneq ($(sort $(SIGNOFF_RUN_ORDER)),$(sort $(SIGNOFF_RELEASES)))
+$(error SIGNOFF_RUN_ORDER must name each of $(SIGNOFF_RELEASES) once)
+endif
+$(call in_order,$(addprefix run-,$(SIGNOFF_RUN_ORDER)))
 
 # side steps; release 1.3's layout is built beside release 1.1's, as in CI
-SIDE_STEPS := layout-1.3 layout-1.2 layout-2.0 layout-2.1 own-1.1 dark-1.1 own-1.2 dark-1.2 own-1.3 dark-1.3 \
+SIDE_STEPS ?= layout-1.3 layout-1.2 layout-2.0 layout-2.1 own-1.1 dark-1.1 own-1.2 dark-1.2 own-1.3 dark-1.3 \
   own-2.0 dark-2.0 own-2.1 dark-2.1
 $(call in_order,$(SIDE_STEPS))
 
