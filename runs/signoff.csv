@@ -83,3 +83,24 @@ godollo_bhs_v2,setup_slack_ns,0.254395
 godollo_bhs_v2,synth_cells,83275
 godollo_bhs_v2,timed_endpoints,72557
 godollo_bhs_v2,wire_length_um,4.4704e+06
+godollo_bhs_v21,bench_cycles,8619
+godollo_bhs_v21,bench_dark_end_ns,43450
+godollo_bhs_v21,bench_dark_start_ns,24700
+godollo_bhs_v21,bench_dwell_end_ns,24075
+godollo_bhs_v21,bench_dwell_start_ns,2425
+godollo_bhs_v21,bench_header_latency_cycles,7
+godollo_bhs_v21,bench_hop_latency_cycles,0
+godollo_bhs_v21,bench_samples_per_cycle,2
+godollo_bhs_v21,cell_area_um2,1.61465e+06
+godollo_bhs_v21,core_area_um2,3.39474e+06
+godollo_bhs_v21,die_area_um2,3.55958e+06
+godollo_bhs_v21,excepted_endpoints,12
+godollo_bhs_v21,exceptions,8
+godollo_bhs_v21,hold_slack_ns,0.111953
+godollo_bhs_v21,max_delays_ns,18.75
+godollo_bhs_v21,period_ns,6.25
+godollo_bhs_v21,power_mw,169.65
+godollo_bhs_v21,setup_slack_ns,0.254381
+godollo_bhs_v21,synth_cells,83437
+godollo_bhs_v21,timed_endpoints,72557
+godollo_bhs_v21,wire_length_um,4.47157e+06
