@@ -266,3 +266,25 @@ v21-signoff: v21-signoff-run v21-own-checks
 v21-handoff:
 	$(V21_MAKE) handoff HANDOFF_CONFIG=signoff/godollo_bhs_v21.toml SIGNOFF_OUT=$(V21_SIGNOFF_OUT) RUN="$(RUN)" \
 	  HANDOFF_SPARES='$(SPARE_PATTERN)' HANDOFF_SPARES_USED='$(V21_USED_SPARES)'
+
+# the paths from desc_ready at the slow corner and the fix's hold at the fast corner, before (release 2.0's
+# layout and sign-off run) and after (release 2.1's), each corner in a session of its own
+V21_FIX_PINS := $(foreach edit,A1 A2 B1 X,spare_peak_detector_0_ao21/$(edit)) _096370_/B_N _096514_/A1
+V21_FIX_TIMING := $(V21)/checks/fix_timing
+
+.PHONY: v21-fix-timing
+v21-fix-timing:
+	@mkdir -p $(V21_FIX_TIMING)
+	@for release in v2 v21; do \
+	  for corner in slow_1p08V_125C:setup fast_1p32V_m40C:hold; do \
+	    name=$${corner%%:*}; check=$${corner##*:}; libs=$$(echo $$name | sed 's/_.*//'); \
+	    spef=build/$$release/signoff/parasitics/$$name.spef; \
+	    test -f $$spef || { echo "fix_timing: $$spef is missing"; exit 1; }; \
+	    IN_DB=build/$$release/final/final.odb SPEF=$$spef SDC=$(FUNC_SDC) CORNER=$$name CHECK=$$check PORT=desc_ready \
+	      PINS='$(V21_FIX_PINS)' REPORT=$(V21_FIX_TIMING)/$${release}_$$name.txt \
+	      CORNER_LIB_FILES="$$( [ $$libs = slow ] && echo '$(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES)' || \
+	        echo '$(FAST_LIB_FILES) $(FAST_MACRO_LIB_FILES)')" \
+	      $(call layout,scripts/fix_timing.tcl,$(V21_FIX_TIMING)/$${release}_$$name.log) || exit 1; \
+	    echo "$$release: $$(grep '^fix_timing:' $(V21_FIX_TIMING)/$${release}_$$name.log)"; \
+	  done; \
+	done
