@@ -2,6 +2,56 @@
 Godollo-BHS release notes
 =========================
 
+Release 2.1
+===========
+
+Release 2.1 keeps a detection that finds the descriptor FIFO full while the
+demodulator takes a descriptor in the same cycle. It is a metal-only ECO on
+release 2.0's final routed database, made with three spare cells of the peak
+detector's first group. The whole sign-off run of the release (run R18,
+commit abd3ecc) ends in SIGNOFF PASS, and the project's own checks passed on
+the same layout.
+
+Changes from release 2.0
+------------------------
+
+- A detection that finds four descriptors held is pushed when a descriptor
+  leaves in that cycle. Descriptors still leave in detection order, and
+  ``FIFO_OVERFLOW`` is raised only for a detection that is dropped.
+  ``DETECTION_COUNT`` counts every detection, as before (interface,
+  Descriptor).
+- The fix uses the AND-OR gate and the two inverters of
+  ``spare_peak_detector_0``. No cell is added, removed, resized or moved, fill
+  stays, and 9 nets are routed again. The masks of Metal1 to Metal5 and Via1
+  to Via4 change. TopMetal1, TopMetal2, their vias and every base layer keep
+  release 2.0's masks (specification, Release 2.1).
+- Setup from ``desc_ready`` at the slow corner falls from +0.743 to +0.577 ns
+  on each run's parasitics. The block's worst setup (+0.254 ns) and hold
+  (+0.112 ns), the dwell power (169.65 mW), IR drop and clock slew are
+  release 2.0's.
+- 297 spare cells stay free. The hand-off list marks the three used ones.
+
+Checked
+-------
+
+R18 ran release 2.1's whole sign-off with ``--record``: 30 checks passed,
+the frozen table (base layers, clock tree, pins, outline and the four upper
+layers) and the goals on die area, power, cells added, removed, resized and
+moved (0) and nets routed again (9) among them. The bench's new FIFO case
+passed on the RTL and on both netlists, and fails on release 2.0's. The own
+checks passed: the model's vectors, the routing gate, the DEF comparison with
+release 2.0's, the spare and floorplan checks with the used spares, clock
+slew, equivalence with release 2.1's RTL, reset, scan shift and idle power.
+A clean clone rebuilt release 2.0's final DEF byte for byte and release 2.1's
+from it.
+
+Not checked or open
+-------------------
+
+- The fix used no spare register, so a spare register's connection to the
+  clock tree, reset and scan is still not exercised.
+- Keeping Metal5 and Via4 was tried twice and given up (R18 record).
+
 Release 2.0
 ===========
 
@@ -73,7 +123,8 @@ Not checked or open
   -0.049 ns, which the ECO stage repairs; the routing gate reads the database
   after that stage.
 - The dwell power meets its goal by 0.35 mW. No power lever was tried.
-- No fix with the spare cells was drawn or checked.
+- No fix with the spare cells was drawn or checked in release 2.0 (release 2.1
+  draws the first).
 
 Release 1.3
 ===========

@@ -114,6 +114,8 @@ its bad case, the floorplan and scan targets with the used spares as logic and
 refused without them, clock slew at 14,291 tree pins at slow and fast, equivalence of the final netlist
 without the free spares against release 2.1's RTL (proved in 640 s beside the
 sign-off run), reset 16 of 16, scan shift 16 of 16 and idle power 7.33% by the
-own check (10.101 of 137.863 mW of the standard cells).
+own check (10.101 of 137.863 mW of the standard cells). Sign-off's dark run
+gave 12.747 mW of standard cells against 161.552 mW in the dwell, 7.89%,
+as release 2.0; it took 11.1 minutes and its largest process 1.3 GB.
 
 Not run in R18: the ``--release`` bars (R19), and the hand-off views.

@@ -16,9 +16,17 @@ the logic in the middle band, in the 2296.80 x 1549.80 um outline that the
 specification's rule gives release 1.3's netlist. Release 1.3's layout, in
 release 1.1's outline, is [here](doc/figures/lp_layout.png) (R14).
 
+![Changed region of release 2.1](doc/figures/v21_eco.png)
+
+Release 2.1 is release 2.0's layout with a fix in metal (R18). The picture
+shows the nine rewired nets over the cells that they join: the peak
+detector's spare AND-OR gate and inverters at the lower right, the push gate
+beside them, and the wire west to the `FIFO_OVERFLOW` event gate in the core
+registers' region.
+
 ## Status
 
-Four releases are signed off, each from one whole sign-off run that ends in
+Five releases are signed off, each from one whole sign-off run that ends in
 **SIGNOFF PASS**, with the project's own checks passed on the same layout:
 
 | Release | Layout | Run, commit | Sign-off |
@@ -27,6 +35,7 @@ Four releases are signed off, each from one whole sign-off run that ends in
 | 1.2 | release 1.1's routed database with the strobe ECO (a write with a partial `wstrb` is refused with SLVERR) | R11, 1f74c4a | 29 passed; `--release` 31 passed |
 | 1.3 | release 1.2's function, a new layout from synthesis for lower power: the correlator lanes with a register every four taps, and the smallest buffer at the clock tree's sink clusters | R14, 6eb64c2 | 29 passed, the 211.3 mW goal and release 1.2's pins and outline among them; `--release` 31 passed |
 | 2.0 | release 1.3's function in the outline that 62% gives its netlist, with 300 spare cells in the base layers | R16, 9037afb; clean R17, 5ae14b3 | 30 passed, the goals on die area (3,560,000 um2) and power (170.0 mW) and release 1.3's pin order among them; `--release` 31 passed (R17) |
+| 2.1 | release 2.0's layout with a metal-only ECO: a detection that finds the descriptor FIFO full is kept when a descriptor leaves in the same cycle | R18, abd3ecc | 30 passed, the frozen base layers, clock tree, pins, outline and upper layers, and the goals on die area, power, 0 cells added, removed, resized or moved and 9 nets routed again among them |
 
 Release 1.2 is a functional ECO: `rtl/`, `tb/`, `design.json`, the flow's
 scripts, the constraints and `signoff/godollo_bhs.toml` keep release 1.1's
@@ -55,25 +64,35 @@ off with goals on die area and power and a `[frozen]` table of release 1.3's
 pin order. Global route ends without overflow, and detailed routing meets
 timing at the slow corner (R15 record).
 
-| Target | Specification | 1.1 (R09, 1fd554f) | 1.2 (R11, 1f74c4a) | 1.3 (R14, 6eb64c2) | 2.0 (R16, 9037afb) |
-|---|---|---|---|---|---|
-| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.243 ns worst setup | +0.243 ns | +0.145 ns | +0.254 ns |
-| Hold, fast corner, func and shift | 50 ps uncertainty | +0.118 ns | +0.118 ns | +0.109 ns | +0.112 ns |
-| Shift mode | 50 ns | +34.75 ns setup, +0.118 ns hold | same | +34.75 ns setup, +0.109 ns hold | +34.71 ns setup, +0.112 ns hold |
-| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | same | same | same |
-| Hop latency | at most 5 cycles | 1 cycle in the ticks run, 0 in the others, on RTL and both netlists | same | same | same |
-| Throughput | 2.0 samples per cycle | 2.0 in the workload run | same | same | same |
-| Static IR drop | at most 2% per rail | 0.11%, fed over the TopMetal1 pins | 0.11% | 0.084% | 0.106% |
-| Dwell power | release 1.3: at most 211.3 mW, release 2.0: at most 170.0 mW (sign-off) | 234.8 mW by sign-off, 200.1 mW by the own check | 234.8 mW, 200.1 mW (R12) | 169.9 mW, 146.2 mW | 169.65 mW (goal 170.0), 146.0 mW |
-| Idle power | at most 15% of dwell power, by both engines | 5.70% own, 6.01% sign-off (R10) | 5.70%, 6.01% | 7.92% own, 8.42% sign-off | 7.33% own, 7.89% sign-off |
-| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,892 cells, 15,609 flops after synthesis | 95,155 cells | 83,275 cells, 11,791 flops | 83,275 cells, 11,791 flops, and 300 spare cells |
-| Outline | 3:2 at 62% starting utilization, fixed at the RTL freeze; die at most 4,029,000 um2; release 2.0: sized anew, die at most 3,560,000 um2 | core 2404.32 x 1602.72 um (62.96%), die 2444.64 x 1648.08 um (4,028,962 um2) | same | same outline (54.43%) | core 2256.48 x 1504.44 um (61.78%), die 2296.80 x 1549.80 um (3,559,581 um2, goal 3,560,000) |
-| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | same | 15 core chains of 779 or 780 flops and one AXI chain | same as 1.3; spares on no chain |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
-| Global route | no overflow | 2 tracks over on 2 edges, free tracks left | same (the ECO routes incrementally) | 2 tracks over on 2 edges | no overflow |
-| Coverage | 90% lines and branches | 99.68% lines, 99.43% branches | same | 99.68%, 99.44% | 99.68%, 99.44% |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| ECO size (release 1.2) | goals from the patch's cones: at most 58 added, 32 removed, 0 moved, 106 nets | n/a | 34 added, 13 removed, 0 resized or moved, 82 nets | n/a | n/a |
+Release 2.1 changes the descriptor FIFO's push condition to `detect_now &
+((held != 4) | pop)`. The RTL, bench and model changes are patches
+(`eco/v21_*.patch`) on release 1.3's patched copy, and the ECO stage
+(`flow/v21_eco.tcl`) rewires three spare cells of the peak detector on
+release 2.0's final routed database as `eco/v21_wiring.tcl` lists. No cell is
+added, removed, resized or moved, and only the 9 nets whose pins change are
+routed again, on Metal1 to Metal5. `signoff/godollo_bhs_v21.toml` signs it
+off with a `[frozen]` table that keeps release 2.0's base layers, clock tree,
+pins, outline and top metals. Release 2.0 still rebuilds byte for byte.
+
+| Target | Specification | 1.1 (R09, 1fd554f) | 1.2 (R11, 1f74c4a) | 1.3 (R14, 6eb64c2) | 2.0 (R16, 9037afb) | 2.1 (R18, abd3ecc) |
+|---|---|---|---|---|---|---|
+| Core clock, slow corner, func | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.243 ns worst setup | +0.243 ns | +0.145 ns | +0.254 ns | +0.254 ns |
+| Hold, fast corner, func and shift | 50 ps uncertainty | +0.118 ns | +0.118 ns | +0.109 ns | +0.112 ns | +0.112 ns |
+| Shift mode | 50 ns | +34.75 ns setup, +0.118 ns hold | same | +34.75 ns setup, +0.109 ns hold | +34.71 ns setup, +0.112 ns hold | same as 2.0 |
+| Header latency | at most 9 cycles | 7 cycles, on RTL and both netlists | same | same | same | same |
+| Hop latency | at most 5 cycles | 1 cycle in the ticks run, 0 in the others, on RTL and both netlists | same | same | same | same |
+| Throughput | 2.0 samples per cycle | 2.0 in the workload run | same | same | same | same |
+| Static IR drop | at most 2% per rail | 0.11%, fed over the TopMetal1 pins | 0.11% | 0.084% | 0.106% | 0.106% |
+| Dwell power | release 1.3: at most 211.3 mW, releases 2.0 and 2.1: at most 170.0 mW (sign-off) | 234.8 mW by sign-off, 200.1 mW by the own check | 234.8 mW, 200.1 mW (R12) | 169.9 mW, 146.2 mW | 169.65 mW (goal 170.0), 146.0 mW | 169.65 mW, 146.0 mW |
+| Idle power | at most 15% of dwell power, by both engines | 5.70% own, 6.01% sign-off (R10) | 5.70%, 6.01% | 7.92% own, 8.42% sign-off | 7.33% own, 7.89% sign-off | 7.33% own, 7.89% sign-off |
+| Size | 92,116 cells planned at the first synthesis (`LANES` = 3); 210,000 as a ceiling | 94,892 cells, 15,609 flops after synthesis | 95,155 cells | 83,275 cells, 11,791 flops | 83,275 cells, 11,791 flops, and 300 spare cells | as 2.0; 3 spare cells used by the fix, 297 free |
+| Outline | 3:2 at 62% starting utilization, fixed at the RTL freeze; die at most 4,029,000 um2; release 2.0: sized anew, die at most 3,560,000 um2 | core 2404.32 x 1602.72 um (62.96%), die 2444.64 x 1648.08 um (4,028,962 um2) | same | same outline (54.43%) | core 2256.48 x 1504.44 um (61.78%), die 2296.80 x 1549.80 um (3,559,581 um2, goal 3,560,000) | release 2.0's |
+| Scan | 16 chains of at most 1,100 | 15 core chains of 1,034 or 1,035 flops and one AXI chain, all shifted in simulation | same | 15 core chains of 779 or 780 flops and one AXI chain | same as 1.3; spares on no chain | as 2.0 |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
+| Global route | no overflow | 2 tracks over on 2 edges, free tracks left | same (the ECO routes incrementally) | 2 tracks over on 2 edges | no overflow | release 2.0's (the ECO routes 9 nets incrementally) |
+| Coverage | 90% lines and branches | 99.68% lines, 99.43% branches | same | 99.68%, 99.44% | 99.68%, 99.44% | 99.68%, 99.44% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| ECO size | release 1.2: goals from the patch's cones, at most 58 added, 32 removed, 0 moved, 106 nets; release 2.1: 0 added, removed, resized or moved, at most 9 nets | n/a | 34 added, 13 removed, 0 resized or moved, 82 nets | n/a | n/a | 0 added, removed, resized or moved, 9 nets |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check. The IR drop is the block's own with its pins as ideal sources; the
@@ -90,16 +109,18 @@ NumPy. `build/` holds everything that is built.
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make route` | synthesis to detailed routing, with timing and congestion reports |
 | `make final` | the ECO stage, final DEF, netlist, SPEF, GDS and layout picture |
-| `make signoff` | for release 1.1, the strobe ECO of release 1.2, release 1.3 and release 2.0 in turn: the whole sign-off run, sign-off's power check over the dark interval and the project's own checks (`SIGNOFF_FLAGS=--record` records the whole runs, `--release` holds them to the release bars) |
+| `make signoff` | for releases 1.1, 1.2, 1.3, 2.0 and 2.1: the layouts, the whole sign-off runs one at a time in release order, each as soon as its layout exists, and beside them sign-off's power runs over the dark interval and the project's own checks, then idle power by sign-off's figures. Step logs and times go to `build/schedule/`. `SIGNOFF_FLAGS=--record` records the whole runs, `--release` holds them to the release bars; `SIGNOFF_RUN_ORDER` and `SIDE_STEPS` change the order |
 | `make strobe-final` | the strobe ECO alone: patched copy, its synthesis, the ECO stage on release 1.1's routed database, DEF, netlist, SPEF, GDS and the picture of the changed region |
 | `make strobe-signoff` | the ECO's half of `make signoff` |
 | `make lp-final` | release 1.3 alone: patched copy, synthesis to the final layout under `build/lp`, with its pictures `doc/figures/lp_*.png` |
 | `make lp-signoff` | release 1.3's third of `make signoff`; `make lp-own-checks` runs its own checks alone |
 | `make v2-final` | release 2.0 alone: release 1.3's patched copy, synthesis, the spare cells and the layout to the final views under `build/v2`, with its pictures `doc/figures/v2_*.png` |
 | `make v2-signoff` | release 2.0's quarter of `make signoff`; `make v2-own-checks` runs its own checks alone, `make v2-spares` checks and lists the spare cells |
+| `make v21-final` | release 2.1 alone: release 2.0's final layout, the patched copy and its synthesis, the ECO stage and the final views under `build/v21`, with the picture `doc/figures/v21_eco.png` |
+| `make v21-signoff` | release 2.1's part of `make signoff`; `make v21-own-checks` runs its own checks alone: `v21-vectors-check`, `v21-route-gate`, `v21-def-changes` (against release 2.0's DEF), `v21-spares` (the used spares apart), equivalence, reset, scan, clock slew and idle power; `make v21-fix-timing` gives the slack from `desc_ready` and through the fix before and after |
 | `make lane-compare`, `make lane-survivors`, `make gate-properties`, `make survivor-26` | release 1.3's lane against release 1.2's, the lane comparison on sign-off's lane survivors, the root clock gates' proofs, and the proof of release 1.2's survivor 26 (each with a `-bad` target where it has one); `make lane-spacing-edge` runs the comparison at loads exactly as far apart as the assertion accepts, and `make lane-spacing-bad` must see the lane's load spacing assertion stop it one cycle closer |
 | `make clock-slew`, `make memory-loads` | clock slew at every pin of the tree at the slow and the fast corner, and the load on every memory output with the pins nearest their limit, of a final layout (`CLOCK_SLEW_FINAL`, `MEMORY_LOADS_FINAL`) |
-| `make handoff`, `make strobe-handoff`, `make lp-handoff`, `make v2-handoff` | the hand-off views of release 1.1's, 1.2's, 1.3's or 2.0's layout and sign-off run, with their checks and manifest (release 2.0's with the list of spare cells) |
+| `make handoff`, `make strobe-handoff`, `make lp-handoff`, `make v2-handoff`, `make v21-handoff` | the hand-off views of release 1.1's, 1.2's, 1.3's, 2.0's or 2.1's layout and sign-off run, with their checks and manifest (releases 2.0 and 2.1 with the list of spare cells, 2.1's marking the used ones) |
 | `make correlation` | the flow's slack and net capacitance against those of a sign-off run |
 | `make power-table` | the dwell's power by unit, group, register, clock gate and net on a layout, by the own check's engine and from a sign-off run of the same layout (`POWER_TABLE_DIR`, `POWER_TABLE_NETLIST`, `POWER_TABLE_SPEF`, `POWER_TABLE_SIGNOFF`, `POWER_TABLE_BENCH`); `make power-table-bad` must see it refuse another layout's table |
 | `make vectors` | the reference model's test vectors in `tests/cases/` |
