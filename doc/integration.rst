@@ -23,6 +23,8 @@ which release 1.2 repeats where R11 measured them too.
 Release 2.0 (R16) has release 1.3's function and pin order in a smaller
 outline, with spare cells for fixes in metal. Section Release 2.0 gives what
 differs for it: outline, pin positions, views, spare cells, clocks and power.
+Release 2.1 (R18) is release 2.0's layout with a fix in metal to the
+descriptor FIFO, and section Release 2.1 gives what differs for it.
 
 Views
 =====
@@ -526,6 +528,68 @@ Memory outputs
 
 The largest memory output load is 23.22 fF on ``A_DOUT[2]`` of beam state
 memory 1 at the slow corner (section Memory outputs).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's layout with a metal-only fix: a detection that
+finds the descriptor FIFO full is kept when a descriptor leaves in the same
+cycle (interface, Descriptor). Its base layers, clock tree, pins and outline
+are release 2.0's, so its outline, pin positions, clocks and the sections of
+Release 2.0 hold for it. Its LEF abstract is byte for byte release 2.0's.
+The fix changes the masks of Metal1 to Metal5 and Via1 to Via4. TopMetal1,
+TopMetal2, TopVia1, TopVia2 and every base layer keep release 2.0's masks.
+Its figures come from its own whole sign-off run, R18 (commit abd3ecc).
+
+Views
+-----
+
+``make v21-handoff`` writes the views into ``build/v21/handoff/`` after
+``make v21-signoff``, in the same form as release 2.0's. The released views
+were written in a clean clone of commit 041d813, which holds R18's record,
+from R18's sign-off run: the clone's final DEF is byte-equal to R18's
+(dbfd088f), and the checks passed (LEF 15, ports 8 and budgets 23 at each
+corner). The smallest budget margin is +0.190 ns, the hold of
+``s_axi_rready`` at the fast corner, as in release 2.0. The timing models
+and parasitics are release 2.1's own. They differ from release 2.0's in the
+last digits of many figures, and ``desc_ready``'s input capacitance is the
+same to 0.02 fF.
+
+Clocks, timing and power
+------------------------
+
+The tree is release 2.0's, with the same mean arrivals (1.931 ns slow, 1.253
+ns typical, 0.856 ns fast) and port skews. Setup slack is +0.254 ns at the
+slow corner and hold slack +0.112 ns at the fast corner (R18). From
+``desc_ready``, the setup slack at the slow corner is +0.577 ns (+0.743 ns in
+release 2.0), on the input budget of 2.5 ns. The chip's power budget
+carries release 2.0's **169.7 mW** in a sustained dwell, and 12.7 mW in a dark
+interval (7.89%), by sign-off's check.
+
+
+Spare cells after the fix
+-------------------------
+
+The fix uses three cells of the peak detector's first group, at (2101, 382):
+``spare_peak_detector_0_ao21`` builds the new push condition, and
+``spare_peak_detector_0_inv_a`` and ``_inv_b`` drive it as a buffer to the
+``FIFO_OVERFLOW`` event gate in the core registers' region. They are now the
+design's logic and no longer spares. The hand-off list
+``godollo_bhs_spares.tsv`` marks them ``used`` and the other 297 ``free``.
+
+=====================  ======  ============================================================
+Unit                   Groups  Free spare cells
+=====================  ======  ============================================================
+peak detector          2       27: group 0 keeps its two NAND2, two NOR2, both
+                               multiplexers, the XOR2, the register and the four ties;
+                               group 1, at (2216, 318), is whole
+every other unit       as      all of them (section Release 2.0, Spare cells)
+                       before
+=====================  ======  ============================================================
+
+The fix needed no spare register, so the connection of a spare register's
+clock to a leaf of the tree, its reset and its scan pins (specification,
+Spare cells) is still not exercised by any fix.
 
 Known limitations
 =================
