@@ -4,7 +4,9 @@ EQCHECK_WORK ?= $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 8
 EQCHECK_BUDGET ?= 1800
 EQCHECK_LIBS = $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES)
-EQCHECK_HINTS = $(dir $(NETLIST))stages
+# a netlist from another release's synthesis takes that synthesis's hints (EQUIVALENCE_HINTS)
+EQUIVALENCE_HINTS ?=
+EQCHECK_HINTS = $(if $(EQUIVALENCE_HINTS),$(EQUIVALENCE_HINTS),$(dir $(NETLIST))stages)
 EQCHECK_CLOCKS := $(shell python3 -c "import json; print(' '.join(c['port'] for c in json.load(open('$(DESIGN_JSON)'))['clocks']))")
 
 # the last netlist of the flow: the final one once it exists, else the placed design
