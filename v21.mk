@@ -204,7 +204,7 @@ v21-spares-bad:
 # release 2.0's, so release 2.0's synthesis gives the register hints
 .PHONY: v21-equivalence
 v21-equivalence: v21-spares
-	$(V21_MAKE) equivalence LAST_NETLIST=$(V21_SPARES_DIR)/$(TOP).v EQCHECK_HINTS=$(V2)/synth/stages
+	$(V21_MAKE) equivalence LAST_NETLIST=$(V21_SPARES_DIR)/$(TOP).v EQUIVALENCE_HINTS=$(V2)/synth/stages
 
 # the changed region: the rewired nets' wires over the cells that they join
 $(V21_STAMPS)/v21_picture: FORCE
