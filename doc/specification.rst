@@ -1160,18 +1160,24 @@ Timing
 
 ``desc_ready`` arrives with 2.5 ns of its 6.25 ns left (input budget), and
 the fix puts the AND-OR gate into its paths to the buffer's write pointer and
-enables and to the count. The flow's extracted timing of the ECO stage:
+enables and to the count. A metal-only fix cannot upsize or buffer the cells
+on that path, so the choice of spares and the wiring set the slack. The
+figures come from ``make v21-fix-timing``, the router's timer on the
+parasitics of each release's whole sign-off run (R16 and R18), one corner a
+session:
 
 ===================================================  ===========  ==========
-Figure                                               Before       After
+Figure                                               Release 2.0  Release 2.1
 ===================================================  ===========  ==========
-setup from ``desc_ready``, slow corner               +0.811 ns    +0.640 ns
-hold through the fix's pins, fast corner             +0.424 ns    +0.350 ns
-worst setup, slow corner / worst hold, fast corner   +0.266 /     +0.266 /
-                                                     +0.110 ns    +0.110 ns
+setup from ``desc_ready``, slow corner               +0.743 ns    +0.577 ns
+hold from ``desc_ready``, fast corner                +0.223 ns    +0.274 ns
+hold through the fix's pins, fast corner             +0.424 ns    +0.395 ns
+worst setup, slow corner (sign-off)                  +0.254 ns    +0.254 ns
+worst hold, fast corner (sign-off)                   +0.112 ns    +0.112 ns
 ===================================================  ===========  ==========
 
 The worst path from ``desc_ready`` after the fix ends at
 ``buffer_write_q[0]`` through the AND-OR gate, the push gate and the pointer's
 next-state logic. Before, it ran through the output register's free term into
-``desc_data_q``. Sign-off's figures are in the R18 record.
+``desc_data_q``. The flow's own extraction in the ECO stage gives +0.811 and
++0.640 ns for the first row.
