@@ -564,7 +564,9 @@ slow corner and hold slack +0.112 ns at the fast corner (R18). From
 ``desc_ready``, the setup slack at the slow corner is +0.577 ns (+0.743 ns in
 release 2.0), on the input budget of 2.5 ns. The chip's power budget
 carries release 2.0's **169.7 mW** in a sustained dwell, and 12.7 mW in a dark
-interval (7.89%), by sign-off's check.
+interval (7.89%), by sign-off's check. The largest memory output load is
+release 2.0's, 23.22 fF on ``A_DOUT[2]`` of beam state memory 1, since the fix
+touches no memory net.
 
 
 Spare cells after the fix

@@ -43,7 +43,11 @@ checks passed: the model's vectors, the routing gate, the DEF comparison with
 release 2.0's, the spare and floorplan checks with the used spares, clock
 slew, equivalence with release 2.1's RTL, reset, scan shift and idle power.
 A clean clone rebuilt release 2.0's final DEF byte for byte and release 2.1's
-from it.
+from it. In a clean clone of commit 041d813, which holds R18's record,
+``make signoff SIGNOFF_FLAGS=--release`` signed off all five releases in
+184.4 minutes (R19), release 2.1's with 31 checks. The hand-off views were written
+from R18's run in a clean clone of the same commit (integration notes,
+Release 2.1).
 
 Not checked or open
 -------------------

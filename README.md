@@ -35,7 +35,7 @@ Five releases are signed off, each from one whole sign-off run that ends in
 | 1.2 | release 1.1's routed database with the strobe ECO (a write with a partial `wstrb` is refused with SLVERR) | R11, 1f74c4a | 29 passed; `--release` 31 passed |
 | 1.3 | release 1.2's function, a new layout from synthesis for lower power: the correlator lanes with a register every four taps, and the smallest buffer at the clock tree's sink clusters | R14, 6eb64c2 | 29 passed, the 211.3 mW goal and release 1.2's pins and outline among them; `--release` 31 passed |
 | 2.0 | release 1.3's function in the outline that 62% gives its netlist, with 300 spare cells in the base layers | R16, 9037afb; clean R17, 5ae14b3 | 30 passed, the goals on die area (3,560,000 um2) and power (170.0 mW) and release 1.3's pin order among them; `--release` 31 passed (R17) |
-| 2.1 | release 2.0's layout with a metal-only ECO: a detection that finds the descriptor FIFO full is kept when a descriptor leaves in the same cycle | R18, abd3ecc | 30 passed, the frozen base layers, clock tree, pins, outline and upper layers, and the goals on die area, power, 0 cells added, removed, resized or moved and 9 nets routed again among them |
+| 2.1 | release 2.0's layout with a metal-only ECO: a detection that finds the descriptor FIFO full is kept when a descriptor leaves in the same cycle | R18, abd3ecc; clean R19, 041d813 | 30 passed, the frozen base layers, clock tree, pins, outline and upper layers, and the goals on die area, power, 0 cells added, removed, resized or moved and 9 nets routed again among them; `--release` 31 passed (R19) |
 
 Release 1.2 is a functional ECO: `rtl/`, `tb/`, `design.json`, the flow's
 scripts, the constraints and `signoff/godollo_bhs.toml` keep release 1.1's
@@ -109,7 +109,7 @@ NumPy. `build/` holds everything that is built.
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
 | `make route` | synthesis to detailed routing, with timing and congestion reports |
 | `make final` | the ECO stage, final DEF, netlist, SPEF, GDS and layout picture |
-| `make signoff` | for releases 1.1, 1.2, 1.3, 2.0 and 2.1: the layouts, the whole sign-off runs one at a time in release order, each as soon as its layout exists, and beside them sign-off's power runs over the dark interval and the project's own checks, then idle power by sign-off's figures. Step logs and times go to `build/schedule/`. `SIGNOFF_FLAGS=--record` records the whole runs, `--release` holds them to the release bars; `SIGNOFF_RUN_ORDER` and `SIDE_STEPS` change the order |
+| `make signoff` | for releases 1.1, 1.2, 1.3, 2.0 and 2.1: the layouts, the whole sign-off runs one at a time in release order, each as soon as its layout exists, and beside them sign-off's power runs over the dark interval and the project's own checks, then idle power by sign-off's figures. Step logs and times go to `build/schedule/`. `SIGNOFF_FLAGS=--record` records the whole runs, `--release` holds them to the release bars; `SIGNOFF_RUN_ORDER` and `SIDE_STEPS` change the order. From a clean clone it took 184.4 minutes (R19) |
 | `make strobe-final` | the strobe ECO alone: patched copy, its synthesis, the ECO stage on release 1.1's routed database, DEF, netlist, SPEF, GDS and the picture of the changed region |
 | `make strobe-signoff` | the ECO's half of `make signoff` |
 | `make lp-final` | release 1.3 alone: patched copy, synthesis to the final layout under `build/lp`, with its pictures `doc/figures/lp_*.png` |
@@ -151,16 +151,20 @@ netlist and the reset and scan checks, and then the ECO's synthesis, the ECO
 stage and its routing gate. Beside them it runs release 1.3's flow through
 detailed routing and the timing ECO with its routing gate, then release 2.0's
 flow to the same stage with its floorplan check, its routing gate (which lists
-nothing) and the spare check's bad cases, then the lane comparison with its
-load-spacing cases, the lane survivors and the root clock gates' proofs. Each check of the project's own is
-also shown refusing its bad input. Release 2.0 has release 1.3's RTL and
-bench, so its function checks are release 1.3's. CI leaves out what `make
-signoff` adds: the whole sign-off runs of the four layouts, sign-off's
-dark-interval power runs, and the own checks on the final layouts, among them
-the equivalence of the ECO's, release 1.3's and release 2.0's final netlists
-(3 to 10 minutes each), and the 17-minute proof of release 1.2's survivor 26.
-A clean run of commit d6223ae with an empty HOME passed 37 of 37 in 24.2
-minutes.
+nothing) and the spare check's bad cases, release 2.1's ECO stage on release
+2.0's routed database with its routing gate and the bad cases of its DEF
+comparison and used-spare check, then the lane comparison with its
+load-spacing cases, the lane survivors and the root clock gates' proofs. It
+also regenerates release 2.1's vectors from its patched model. Each check of
+the project's own is also shown refusing its bad input. Release 2.0 has
+release 1.3's RTL and bench, so its function checks are release 1.3's;
+release 2.1's are run by `make signoff`. CI leaves out what `make signoff`
+adds: the whole sign-off runs of the five layouts, sign-off's dark-interval
+power runs, and the own checks on the final layouts, among them the
+equivalence of the ECO's, release 1.3's, 2.0's and 2.1's final netlists (3 to
+11 minutes each), and the 17-minute proof of release 1.2's survivor 26. A
+clean run of commit bb62d00 with an empty HOME passed 42 of 42 in 26.8
+minutes, beside the end of a whole sign-off run and a dark-interval run.
 
 ## Open items
 
@@ -194,6 +198,7 @@ minutes.
   | 1.2 (R11) | beam state memory 1, `A_DOUT[1]` | 23.70 fF | 23.82 fF |
   | 1.3 (R14) | history memory 1, `A_DOUT[16]` | 35.74 fF | 36.16 fF |
   | 2.0 (R16) | beam state memory 1, `A_DOUT[2]` | 23.22 fF | 23.41 fF |
+  | 2.1 (R18) | beam state memory 1, `A_DOUT[2]` | 23.22 fF | 23.41 fF |
 - Release 1.3's lane equals release 1.2's while pattern loads come at least
   as far apart as the lane's product history, which is 66 lane cycles for lags
   1 and 2 and 65 for lag 3. The 96-cycle rule keeps them at least 96 apart.
@@ -221,12 +226,30 @@ minutes.
   input ports' hold at the fast corner at up to -0.049 ns (the front end's
   sample registers, clocked 0.2 ns after the tree's mean), which the ECO
   repairs; its routing gate also reads the database after the ECO (R15).
-- One uninterrupted `make signoff` of all four releases from one clean
-  checkout was not run after release 2.0 was added. In a clean clone,
-  release 1.1's quarter passed with `--release` (R17) and release 2.0's
-  sign-off passed with `--release` and its own checks; release 1.3's final
-  DEF rebuilt byte for byte, but release 1.2's and 1.3's sign-off quarters
-  were not run again.
+- `make signoff` of commit cb4fdfa ran once from a clean checkout beside the
+  locked limits in 263 minutes, with the four releases in turn: SIGNOFF PASS
+  for releases 1.1 (30 checks), 1.2 (31), 1.3 (31) and 2.0 (31), final DEFs
+  byte for byte R09's, R11's, R14's and R16's, and every own check passed.
+  With release 2.1 it now runs as a schedule: the whole runs one at a time,
+  everything else beside them. In a clean clone of 041d813 beside the locked
+  limits, `make signoff SIGNOFF_FLAGS=--release` took 184.4 minutes (R19):
+  SIGNOFF PASS with the release bars for all five releases, every own check
+  passed, and the five final DEFs byte for byte R09's, R11's, R14's, R16's
+  and R18's. Memory in use peaked at 27.3 GB.
+- Release 2.1's fix changes the masks of Metal1 to Metal5 and Via1 to Via4.
+  Keeping Metal5 and Via4 was tried with the router's top layer at Metal4
+  (every net on Metal5 rerouted) and with the global route held below Metal5
+  (the detailed routes of six nets still took Metal5), and given up (R18).
+- The reference model decides a detection one cycle after the RTL, so its
+  FIFO already kept a detection that finds four held while one leaves. In
+  that corner it never matched the RTL of releases 1.1 to 2.0, which no case
+  reached before release 2.1's (verification, Release 2.1).
+- Release 2.1 uses no spare register, so connecting one to the clock tree,
+  reset and scan is still untried.
+- The lane's assertion accepts loads 65 lane cycles apart for lag 3. Without
+  the assertion, probes of lag 3 alone gave release 1.2's sums at 64 (11
+  seeds) and other sums at 63, so the bound of lag 3 is one cycle stricter
+  than its sums need; the probe is not a committed check.
 - Release 2.0's dwell power is 169.65 mW against its goal of 170.0 mW, a
   margin of 0.35 mW. The 1.9% shorter signal wires and smaller tree saved
   0.29 mW on the clock network, while registers and combinational logic
