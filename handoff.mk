@@ -79,7 +79,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/%.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) flo
 # timing models, each corner in a session of its own
 define handoff_corner
 $(HANDOFF)/$(TOP)_$(1).lib $(HANDOFF)/$(TOP)_$(1).clocks.txt &: $(HANDOFF_WORK)/func.sdc $(HANDOFF)/$(TOP)_$(1).spef \
-  $(HANDOFF_DB) flow/handoff_liberty.tcl
+  $(HANDOFF_DB) flow/handoff_liberty.tcl flow/corner_session.tcl
 	@echo "[handoff timing model $(1)]"
 	@IN_DB=$(HANDOFF_DB) CORNER=$(1) CORNER_LIB_FILES="$(corner_libs_$(1))" SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
 	  SDC=$(HANDOFF_WORK)/func.sdc OUT_LIB=$(HANDOFF)/$(TOP)_$(1).lib OUT_CLOCKS=$(HANDOFF)/$(TOP)_$(1).clocks.txt \

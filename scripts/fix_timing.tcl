@@ -1,17 +1,4 @@
-# Slack of the paths from an input port at one corner, and of the paths through a fix's pins, on a layout
-# and a sign-off run's parasitics. One corner a session, so that no corner's delays reach another's report.
-read_lef $env(TECH_LEF)
-read_lef $env(SC_LEF)
-foreach lef $env(MACRO_LEFS) {
-    read_lef $lef
-}
-foreach lib $env(CORNER_LIB_FILES) {
-    read_liberty $lib
-}
-read_db $env(IN_DB)
-read_spef $env(SPEF)
-set ::clock_tree_built 1
-read_sdc $env(SDC)
+source flow/corner_session.tcl
 
 set path_delay [expr {$env(CHECK) eq "setup" ? "max" : "min"}]
 set from [get_property [lindex [find_timing_paths -from [get_ports $env(PORT)] -path_delay $path_delay] 0] slack]
