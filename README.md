@@ -163,8 +163,8 @@ adds: the whole sign-off runs of the five layouts, sign-off's dark-interval
 power runs, and the own checks on the final layouts, among them the
 equivalence of the ECO's, release 1.3's, 2.0's and 2.1's final netlists (3 to
 11 minutes each), and the 17-minute proof of release 1.2's survivor 26. A
-clean run of commit bb62d00 with an empty HOME passed 42 of 42 in 26.8
-minutes, beside the end of a whole sign-off run and a dark-interval run.
+clean run of commit af8d1cc with an empty HOME passed 42 of 42 in 21.4
+minutes.
 
 ## Open items
 
