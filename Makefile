@@ -79,15 +79,15 @@ $(eval $(call layout_stage,spares,$(BUILD)/scan_stitch/scan_stitch.odb,,SPARE_UN
   SPARE_GROUP_MIN SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT))
 endif
 $(eval $(call layout_stage,detail_place,$(DETAIL_PLACE_INPUT),$(FUNC_SDC) flow/parasitics.tcl \
-  $(ESTIMATE_HOOK),ROUTING_LAYERS PLACE_SEED EXTRACTION_RULES VIA_RESISTANCE))
+  $(ESTIMATE_HOOK) flow/reset_arcs.tcl,ROUTING_LAYERS PLACE_SEED EXTRACTION_RULES VIA_RESISTANCE RESET_ARCS))
 
 # later stages time both corners, with both Liberty sets, and estimate wires as extraction will
 CORNER_SETTINGS := FAST_LIB_FILES FAST_MACRO_LIB_FILES EXTRACTION_RULES VIA_RESISTANCE SLOW_CAP_SCALE FAST_CAP_SCALE
-LATE_INPUTS := flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK) $(FUNC_SDC)
+LATE_INPUTS := flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK) $(FUNC_SDC) flow/reset_arcs.tcl
 
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
   $(CORNER_SETTINGS) ROUTING_LAYERS CTS_CLUSTER_SIZE CTS_BUFFERS CTS_OPTIONS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFER \
-  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY MAX_SLEW CAP_MARGIN))
+  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY MAX_SLEW CAP_MARGIN RESET_ARCS))
 
 # timing of a stage, each mode in its own session: $(call stage_timing,STAGE,PARASITICS)
 MODES := func shift
@@ -95,7 +95,8 @@ MODES := func shift
 define stage_timing
 $(STAMPS)/timing_$(1)_%: FORCE | $(BUILD)/$(1)/$(1).odb
 	@$$(call stamp,$(BUILD)/$(1)/$(1).odb constraints/$$*.sdc flow/report_timing.tcl flow/libraries.tcl \
-	  flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS))
+	  flow/corners.tcl flow/parasitics.tcl flow/reset_arcs.tcl $(ESTIMATE_HOOK),$(LIBRARY_SETTINGS) $(CORNER_SETTINGS) \
+	  RESET_ARCS)
 
 $(BUILD)/$(1)/timing_%.txt: $(STAMPS)/timing_$(1)_%
 	@echo "[timing $(1) $$*]"
@@ -115,7 +116,7 @@ $(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb,$
 
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
   $(CORNER_SETTINGS) FILL_CELLS BOTTOM_ROUTING_LAYER TOP_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY \
-  ECO_HOLD_MARGIN MAX_SLEW CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE))
+  ECO_HOLD_MARGIN MAX_SLEW CAP_MARGIN AXI_DELAY_BUFFER AXI_BALANCE_TOLERANCE RESET_ARCS))
 
 $(eval $(call layout_stage,final,$(BUILD)/eco/eco.odb,flow/corners.tcl,$(CORNER_SETTINGS)))
 

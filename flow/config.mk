@@ -102,6 +102,9 @@ export HOLD_MARGIN_MEMORY := 0.1
 export ECO_HOLD_MARGIN := 0.08
 export MAX_SLEW := 0.75
 export CAP_MARGIN := 20
+# a variant that names the core reset synchronizer's output register here times the reset's assertion through
+# the clear pins of the registers it clears
+export RESET_ARCS :=
 
 # global route: room kept free on each layer, most on Metal2 where the cells' pins are reached. The wires
 # between the channel and the middle band fill the upper layers at the gap's corners, and detailed routing

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 read_db $env(IN_DB)
 read_sdc constraints/func.sdc
+source flow/reset_arcs.tcl
 source flow/parasitics.tcl
 set_routing_layers -signal $env(ROUTING_LAYERS)
 estimate_parasitics -placement
@@ -67,16 +68,25 @@ foreach inst $root_cells {
         set earliest_late $late
     }
 }
-set enable_register [lindex [instances u_dwell_predictor.dwell_enable_q*] 0]
-set clock_pin [$enable_register findITerm CLK]
-set leaf [$clock_pin getNet]
-$clock_pin disconnect
-$clock_pin connect [[$earliest findITerm CLK] getNet]
-if {[llength [$leaf getITerms]] == 1} {
-    odb::dbInst_destroy [[driver $leaf] getInst]
-    odb::dbNet_destroy $leaf
+proc move_to_branch {register branch} {
+    set clock_pin [$register findITerm CLK]
+    set leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[$branch findITerm CLK] getNet]
+    if {[llength [$leaf getITerms]] == 1} {
+        odb::dbInst_destroy [[driver $leaf] getInst]
+        odb::dbNet_destroy $leaf
+    }
 }
+move_to_branch [lindex [instances u_dwell_predictor.dwell_enable_q*] 0] $earliest
 puts [format "clock: dwell enable register beside %s, clock at %.3f ns" [$earliest getName] $earliest_late]
+
+# the core reset's assertion leaves its synchronizer on the same branch, so that it reaches the memories,
+# the clock gates' enables and the outputs through the registers it clears within the cycle
+if {$env(RESET_ARCS) ne ""} {
+    move_to_branch [lindex [instances $env(RESET_ARCS)] 0] $earliest
+    puts [format "clock: core reset register beside %s" [$earliest getName]]
+}
 
 # nets behind clock gates
 set gated {}

@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 read_db $env(IN_DB)
 read_sdc constraints/func.sdc
+source flow/reset_arcs.tcl
 source flow/parasitics.tcl
 set_routing_layers -signal $env(ROUTING_LAYERS)
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source flow/corners.tcl
 read_db $env(IN_DB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/reset_arcs.tcl
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]

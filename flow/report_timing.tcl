@@ -9,6 +9,9 @@ if {$env(PARASITICS) eq "placement"} {
 }
 read_db $env(IN_DB)
 read_sdc $env(SDC)
+if {$env(MODE) eq "func"} {
+    source flow/reset_arcs.tcl
+}
 source flow/parasitics.tcl
 switch $env(PARASITICS) {
     placement - tree {
