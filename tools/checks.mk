@@ -20,6 +20,11 @@ SIMULATE = $(SIMULATOR) sim --threads $(CHECK_THREADS) $(SIM_MODELS)
 # $(call simulate_rtl,FILES,TOP,PLUSARGS): a bench on RTL alone, without the kit's models
 simulate_rtl = $(SIMULATOR) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(1) --top $(2) $(3)
 
+# $(call simulate_bench,FILES,TOP,DEFINE,PLUSARGS): the main bench on RTL with the memories' models, built
+# with a define, from the zero start state that sign-off's bench simulator gives
+simulate_bench = $(SIMULATOR) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --x-initial 0 \
+  $(SIM_MODELS) +define+$(3) $(1) --top $(2) $(4)
+
 .PHONY: reset-xcheck-rtl reset-xcheck-netlist scan-shift scan-shift-bad
 
 # $(call need_files,NAME,FILES)
