@@ -82,9 +82,13 @@ move_to_branch [lindex [instances u_dwell_predictor.dwell_enable_q*] 0] $earlies
 puts [format "clock: dwell enable register beside %s, clock at %.3f ns" [$earliest getName] $earliest_late]
 
 # the core reset's assertion leaves its synchronizer on the same branch, so that it reaches the memories,
-# the clock gates' enables and the outputs through the registers it clears within the cycle
+# the clock gates' enables and the outputs through the registers it clears within the cycle. The register
+# moves beside the gate, since its pin would otherwise hang a long wire on the tree's common branch.
 if {$env(RESET_ARCS) ne ""} {
-    move_to_branch [lindex [instances $env(RESET_ARCS)] 0] $earliest
+    set reset_register [lindex [instances $env(RESET_ARCS)] 0]
+    $reset_register setPlacementStatus PLACED
+    $reset_register setLocation {*}[$earliest getLocation]
+    move_to_branch $reset_register $earliest
     puts [format "clock: core reset register beside %s" [$earliest getName]]
 }
 
