@@ -251,3 +251,4 @@ include eco.mk
 include lp.mk
 include v2.mk
 include v21.mk
+include v22.mk

@@ -88,7 +88,7 @@ idle-power-signoff-bad:
 # whole runs go one at a time in release order, each as soon as its layout exists, and the other steps go
 # one at a time beside them. A step that fails does not stop the others, but those that need what it
 # makes are skipped, and make signoff fails at the end.
-SIGNOFF_RELEASES := 1.1 1.2 1.3 2.0 2.1
+SIGNOFF_RELEASES := 1.1 1.2 1.3 2.0 2.2
 SCHEDULE := $(BUILD)/schedule
 
 # target prefix of each release
@@ -96,17 +96,16 @@ SIGNOFF_PREFIX_1.1 :=
 SIGNOFF_PREFIX_1.2 := strobe-
 SIGNOFF_PREFIX_1.3 := lp-
 SIGNOFF_PREFIX_2.0 := v2-
-SIGNOFF_PREFIX_2.1 := v21-
+SIGNOFF_PREFIX_2.2 := v22-
 
 # layout that each ECO starts from
 SIGNOFF_BASE_1.2 := 1.1
-SIGNOFF_BASE_2.1 := 2.0
 
 # layout that each frozen table reads
 SIGNOFF_FROZEN_1.2 := 1.1
 SIGNOFF_FROZEN_1.3 := 1.2
 SIGNOFF_FROZEN_2.0 := 1.3
-SIGNOFF_FROZEN_2.1 := 2.0
+SIGNOFF_FROZEN_2.2 := 2.0
 
 # A whole run takes 8 of the 15 cores and a dark run 4. The other steps keep their own thread counts, the
 # layouts because synthesis stamps its count and each release's DEF is rebuilt byte for byte at its own, and
@@ -184,8 +183,8 @@ endif
 $(call in_order,$(addprefix run-,$(SIGNOFF_RUN_ORDER)))
 
 # side steps; release 1.3's layout is built beside release 1.1's, as in CI
-SIDE_STEPS ?= layout-1.3 layout-1.2 layout-2.0 layout-2.1 own-1.1 dark-1.1 own-1.2 dark-1.2 own-1.3 dark-1.3 \
-  own-2.0 dark-2.0 own-2.1 dark-2.1
+SIDE_STEPS ?= layout-1.3 layout-1.2 layout-2.0 layout-2.2 own-1.1 dark-1.1 own-1.2 dark-1.2 own-1.3 dark-1.3 \
+  own-2.0 dark-2.0 own-2.2 dark-2.2
 $(call in_order,$(SIDE_STEPS))
 
 .PHONY: signoff signoff-steps

@@ -54,10 +54,13 @@ step vectors make vectors-check
 # the strobe ECO's patched copy of the RTL and bench, and release 1.3's on top of it
 step strobe_source make strobe-source
 step lp_source make lp-source
-step v21_vectors make v21-vectors-check
+step v22_source make v22-source
+step v22_vectors make v22-vectors-check
+step v22_transfer_tear make v22-transfer-tear
+step v22_transfer_tear_refuses_bad make v22-transfer-tear-bad
 
-# function checks of release 1.1, the ECO and release 1.3, one after the other beside the flow, and the
-# ECO's synthesis too
+# function checks of release 1.1, the ECO, release 1.3 and release 2.2, one after the other beside the flow,
+# and the ECO's synthesis too
 ( signoff run signoff/godollo_bhs.toml --only lock,design,bench,coverage,mutants --out build/signoff_function \
     > "$log/signoff_function.log" 2>&1; echo $? > "$log/signoff_function.rc"
   signoff run signoff/godollo_bhs_strobe.toml --only lock,design,bench,coverage,mutants \
@@ -65,7 +68,10 @@ step v21_vectors make v21-vectors-check
   echo $? > "$log/signoff_strobe_function.rc"
   signoff run signoff/godollo_bhs_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/lp/signoff_function > "$log/signoff_lp_function.log" 2>&1
-  echo $? > "$log/signoff_lp_function.rc" ) &
+  echo $? > "$log/signoff_lp_function.rc"
+  signoff run signoff/godollo_bhs_v22.toml --only lock,design,bench,coverage,mutants \
+    --out build/v22/signoff_function > "$log/signoff_v22_function.log" 2>&1
+  echo $? > "$log/signoff_v22_function.rc" ) &
 function_job=$!
 ( make strobe-synth > "$log/strobe_synth.log" 2>&1; echo $? > "$log/strobe_synth.rc" ) &
 synth_job=$!
@@ -74,12 +80,14 @@ step flow make ci-flow
 
 # release 1.3's flow through detailed routing and the timing ECO, and its routing gate, beside the release's
 # checks once the release's own flow is done; then release 2.0's flow through detailed routing with its
-# floorplan check and routing gate, and the spare cells' bad cases; then the lane checks
+# floorplan check and routing gate, and the spare cells' bad cases; release 2.2's flow
+# with its routing gate and the core reset's assertion timing; then the lane checks
 ( background_step lp_flow make lp-route && background_step lp_route_gate make lp-route-gate
   background_step v2_flow make v2-route && background_step v2_route_gate make v2-route-reports-gate
   background_step v2_spares_refuse_bad make v2-spares-bad
-  background_step v21_eco_route_gate make v21-route-gate
-  background_step v21_refuses_bad make v21-def-changes-bad v21-spares-bad
+  background_step v22_flow make v22-route && background_step v22_route_gate make v22-route-reports-gate
+  background_step v22_reset_timing make v22-reset-timing-route
+  background_step v22_reset_timing_refuses_bad make reset-timing-bad v22-reset-timing-arcs-off
   if [ -f lp/checks.mk ]; then
     background_step lp_lane_compare make lane-compare
     background_step lp_lane_spacing_edge make lane-spacing-edge
@@ -122,8 +130,10 @@ background_result lp_route_gate
 background_result v2_flow
 background_result v2_route_gate
 background_result v2_spares_refuse_bad
-background_result v21_eco_route_gate
-background_result v21_refuses_bad
+background_result v22_flow
+background_result v22_route_gate
+background_result v22_reset_timing
+background_result v22_reset_timing_refuses_bad
 if [ -f lp/checks.mk ]; then
   background_result lp_lane_compare
   background_result lp_lane_spacing_edge
@@ -139,6 +149,7 @@ wait "$function_job"
 background_result signoff_function
 background_result signoff_strobe_function
 background_result signoff_lp_function
+background_result signoff_v22_function
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
