@@ -87,7 +87,7 @@ LATE_INPUTS := flow/corners.tcl flow/parasitics.tcl $(ESTIMATE_HOOK) $(FUNC_SDC)
 
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,$(LATE_INPUTS) flow/repair_view.tcl flow/axi_balance.tcl, \
   $(CORNER_SETTINGS) ROUTING_LAYERS CTS_CLUSTER_SIZE CTS_BUFFERS CTS_OPTIONS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFER \
-  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY MAX_SLEW CAP_MARGIN RESET_ARCS))
+  AXI_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_MARGIN_MEMORY MAX_SLEW CAP_MARGIN RESET_ARCS POWER_RECOVERY))
 
 # timing of a stage, each mode in its own session: $(call stage_timing,STAGE,PARASITICS)
 MODES := func shift

@@ -105,6 +105,8 @@ export CAP_MARGIN := 20
 # a variant that names the core reset synchronizer's output register here times the reset's assertion through
 # the clear pins of the registers it clears
 export RESET_ARCS :=
+# a variant that sets this percentage gives back spare setup slack for power after the tree's repairs
+export POWER_RECOVERY :=
 
 # global route: room kept free on each layer, most on Metal2 where the cells' pins are reached. The wires
 # between the channel and the middle band fill the upper layers at the gap's corners, and detailed routing
