@@ -130,7 +130,9 @@ Address    Name                  Access  Reset        Fields
 =========  ====================  ======  ===========  ==========================================
 0x0000     ID                    RO      0x42485301   block identifier and version
 0x0004     CTRL                  RW      0            0: ENABLE. 1: SWAP, write 1 to request a
-                                                      bank swap, reads 1 while pending.
+                                                      bank swap, reads 1 while pending. A
+                                                      request while it reads 1 merges with
+                                                      the pending swap.
                                                       8: ACTIVE_BANK (RO)
 0x0008     STATUS                RO      0            0: window open. 1: dwell enable.
                                                       2: retention pass running.
@@ -235,9 +237,17 @@ hop plan banks at a swap         The predictor reads only the active bank. A swa
                                  a tick, as the specification says. A write to the bank that is
                                  to become active, after entry 0 of the next superframe has been
                                  fetched from it, may or may not be seen by that superframe.
-header capture halves            The writer writes its current half in every open cycle, and a
-                                 software read of that half waits for a dark interval. The frozen
-                                 half can be read at once.
+header capture halves            The writer writes its current half in every open cycle. A
+                                 software read of that half waits for a cycle in which the writer
+                                 does not write it, through at most 64 cycles in which it does.
+                                 A read that meets the writer in 64 cycles is answered ``SLVERR``
+                                 with data 0. The frozen half can be read at once.
+hop plan macros                  The predictor's fetch goes first, then software. An access that a
+                                 fetch starting on its bank has refused in four cycles in a row
+                                 takes the bank in the fifth, and a fetch starting on that bank in
+                                 that cycle reads its entry one cycle later. Fetches start on one
+                                 bank in four cycles in a row only when ticks act in consecutive
+                                 cycles (``SF_LENGTH`` 1, or ``sf_tick`` high in two).
 descriptor FIFO                  Descriptors leave in detection order. A push and a pop in the
                                  same cycle both take place. A detection finding four held is
                                  kept if one is taken in that cycle (release 2.1), and dropped
@@ -248,8 +258,9 @@ partial write strobes            A write with ``wstrb`` other than 4'b1111 is an
                                  record or of a plan entry, so it never commits. The next access
                                  is taken as after any other response.
 transfers between the clocks     One access at a time, a request toggle held until the
-                                 acknowledge returns. A write and a read in the same cycle: the
-                                 write first.
+                                 acknowledge returns. The core takes a request on the third core
+                                 edge in a row that sees it. A write and a read in the same
+                                 cycle: the write first.
 resets                           See the specification's section on resets. Each accepted access
                                  is answered once, a core reset answers with SLVERR.
 ===============================  =================================================================

@@ -376,7 +376,9 @@ both follow.
 - A swap requested up to cycle F - 1 goes with the next superframe's entry 0
   read in F. Without such a fetch (after an early tick, while idle or with
   ``ENABLE`` low), a pending swap takes effect at the tick. Repeated requests
-  merge. ``ENABLE`` does not affect the count, ticks or swaps.
+  merge: a request while ``SWAP`` reads 1, the swap bound to a fetched entry 0
+  or not, adds nothing to the pending swap. ``ENABLE`` does not affect the
+  count, ticks or swaps.
 - The order rule allows equal starts. ``hop_offset``, the distance of the
   predicted illumination from the hop event, saturates to 16 bits.
 - After reset the active bank is 0, so software fills bank 1 and starts the
@@ -497,9 +499,17 @@ hop plan                   predictor fetch (active bank), software
 header capture             capture writer, retention pass read, software
 =========================  =================================================
 
-A software access waits until its memory is free. A capture half is written in
-every open cycle, so software reads of the current half complete in a dark
-interval.
+A software access waits until its memory is free, within a bound. A capture
+half is written in every open cycle, so a software read of the current half
+completes in a dark interval, or is answered ``SLVERR`` with data 0 in the 64th
+cycle in which the writer writes that half. Waits behind the retention pass are
+not counted, since the pass is bounded. A hop plan access that a fetch starting
+on its bank has refused in four cycles in a row takes the bank in the fifth.
+A fetch starting on that bank in that cycle keeps its slot, index and bank,
+reads the macro one cycle later with its age held for that cycle, and is
+superseded if another fetch starts in the later cycle. Fetches start on one
+bank in four consecutive cycles only when ticks act in consecutive cycles, so
+the rule never changes a plan's timing otherwise.
 
 Clocks, resets and modes
 ========================
@@ -539,7 +549,10 @@ Between the request and the reset the core starts no new access, and the AXI
 side, which sees the request through its synchronizer within six cycles,
 lowers its ready signals and ``irq`` and answers the open access. The flops of
 the reset sequence have no reset of their own, and are the only ones without
-one.
+one. The assertion leaves the synchronizer at one register, and its paths
+through the registers it clears into the memories, the clock gates' enables
+and the outputs are timed within the cycle (section Release 2.2, Core reset
+assertion).
 
 The registers of a transfer between the domains (request and acknowledge
 toggles, pending flags, held address and data) never take an asynchronous reset
@@ -560,7 +573,13 @@ always completes whole.
 ``s_axi_aresetn`` alone
    The AXI slave is reset. An access that has already reached the core registers
    completes there, one that has not is abandoned, and none is replayed or
-   answered after the reset. The datapath runs on unchanged.
+   answered after the reset. The datapath runs on unchanged. The reset can fall
+   just before the edge at which an access is accepted, so that each transfer
+   register takes the old or the new access. The core therefore takes a request
+   only on the third core edge in a row that sees it. By then its view of the
+   AXI reset, two flops on ``core_clk``, has fallen even if the first flop went
+   metastable at the accepting edge, so a request torn by the reset is never
+   performed.
 
 While either domain is in reset and until both releases have been seen,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. While the core's
@@ -1061,12 +1080,14 @@ ECO on release 2.0's final routed database: release 2.0's RTL, flow scripts,
 settings and layout stay as they are, and the fix is made by spare cells of the
 base layers and the metal and via layers above them. ``v21.mk`` applies
 ``eco/v21_*.patch`` to a copy of release 1.3's patched RTL, bench and model
-under ``build/v21/source``, synthesizes it for the equivalence check, and runs
-the ECO stage (``flow/v21_eco.tcl``) on ``build/v2/final/final.odb``.
-``signoff/godollo_bhs_v21.toml`` signs it off with a ``[frozen]`` table against
-release 2.0's final DEF that keeps ``base_layers``, ``clock_tree``, ``pins``,
-``outline`` and the layers TopMetal1, TopVia1, TopMetal2 and TopVia2, and with
-goals on die area, power and the ECO's own figures.
+under ``build/v21/source``. The ECO stage (``flow/v21_eco.tcl``) runs on
+``build/v2/final/final.odb``, and ``signoff/godollo_bhs_v21.toml`` signs it off
+with a ``[frozen]`` table against release 2.0's final DEF that keeps
+``base_layers``, ``clock_tree``, ``pins``, ``outline`` and the layers TopMetal1,
+TopVia1, TopMetal2 and TopVia2, and with goals on die area, power and the ECO's
+own figures. Release 2.2 takes this layout's place, so the ECO's make rules
+(``eco/v21_eco.mk``), its checks and its sign-off are no longer part of the
+build. They run at commit a8322ff, and release 2.2 builds on the patched copy.
 
 Logic change
 ~~~~~~~~~~~~
@@ -1181,3 +1202,127 @@ The worst path from ``desc_ready`` after the fix ends at
 next-state logic. Before, it ran through the output register's free term into
 ``desc_data_q``. The flow's own extraction in the ECO stage gives +0.811 and
 +0.640 ns for the first row.
+
+Release 2.2
+-----------
+
+Release 2.2 mends four faults of release 2.1's RTL and times the core reset's
+assertion, which no earlier run did. It is a new layout from synthesis of
+release 2.1's RTL with ``eco/v22_rtl.patch``, in release 2.0's outline and with
+its pin shapes, which release 2.1 kept, so that it takes release 2.1's place in
+the chip. ``v22.mk`` applies ``eco/v22_*.patch`` (RTL, bench and model) to
+release 2.1's patched copy under ``build/v22/source`` and runs release 2.0's
+flow with ``flow/v22_config.mk`` over it. ``signoff/godollo_bhs_v22.toml``
+signs it off with a ``[frozen]`` table that keeps the pins and the outline of
+release 2.0's final DEF, and with release 2.0's goals on die area and power.
+
+Logic changes
+~~~~~~~~~~~~~
+
+===============================  ======================================================  =========
+Rule                             Change                                                  Registers
+===============================  ======================================================  =========
+repeated swap requests merge     ``swap_asked = swap_unbound_q | (swap_request &         0
+                                 ~swap_pending_q)``: a request while ``SWAP`` reads 1
+                                 adds nothing, also while the swap is bound to a
+                                 fetched entry 0
+a capture read ends in a bound   a count of the cycles in which the writer writes the    7
+                                 read's half; in the 64th the read ends without a
+                                 macro access, and ``state_error`` answers it
+                                 ``SLVERR`` with data 0
+a plan access ends in a bound    a count of the cycles in a row in which a fetch         4
+                                 starting on the access's bank refused it; at four the
+                                 access takes the bank, and the fetch starting then
+                                 reads its macro one cycle later (``fetch_late_q``)
+an AXI reset tears no request    ``request_seen_q``: the core takes a request on the     2
+                                 third core edge in a row that sees it
+===============================  ======================================================  =========
+
+The request registers of the AXI side take the accept term, which the ready
+signals (cleared asynchronously by ``s_axi_aresetn``) and the master's valid
+signals form. A reset that falls just before an accepting edge can therefore
+leave each of them with the old or the new access. The core sees the request
+at the next core edge at the earliest, while its view of the AXI reset is two
+flops on ``core_clk``, whose first may go metastable at the accepting edge and
+resolve to running. The second flop then falls one edge later, so the core
+must not act before the third edge that sees the request. This adds one AXI
+cycle to every access. No other register that the other domain reads takes an
+asynchronously asserted reset into its input: the core's answer registers and
+``core_irq`` are cleared on clock edges, and ``rst_n`` asserts through its
+synchronizer.
+
+A plan access meets a fetch start in four consecutive cycles only when ticks
+act in consecutive cycles, since every fetch start after the first of a run
+needs a tick acting in its cycle and the flywheel cannot act in the cycle after
+a tick with ``SF_LENGTH`` 0 or at least 2. In every other case the count stays
+below four and the predictor's timing is release 2.1's, cycle for cycle.
+
+Synthesis gives 83,513 cells and 11,804 registers, 76 cells and 13 registers
+more than release 2.1.
+
+Core reset assertion
+~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves ``u_core_reset_sync`` at one register,
+``domain_rst_n_q``, and clears 11,648 registers through their ``RESET_B``
+pins. Registers that it clears drive every memory input, the enables of the
+clock gates and the outputs, so its assertion is an event of ``core_clk`` like
+any other. A change that it causes at those pins must arrive within the cycle,
+or a memory write, a clock gate or an output could take a value between two
+states. The timer leaves the arcs through clear and preset pins out unless it
+is asked, and sign-off's timer does not ask, so its checks time the reset's
+recovery and removal at the clear pins and nothing beyond them.
+
+``make reset-timing`` times these paths from the register's clock pin through
+any clear pin into every memory input but the clock, every clock gate input
+but the clock and every output: setup at the slow corner and hold at the fast
+corner, each in a session of its own, in ``func`` mode with the constraints'
+uncertainty and derates. It reads the final layout's extracted wires with the
+corner's factor, or a sign-off run's own (``RESET_TIMING_SIGNOFF``). It fails
+on a negative slack, on a group without a path and on a group none of whose
+paths passes a clear pin, as the same layout timed without the arcs does.
+
+On release 2.1's layout the reset reached the far registers up to 4.5 ns
+after its register's clock, through a tree that the repairs had built for
+recovery alone. Release 2.2's flow turns the arcs on in the repairs and the
+stage reports for paths from the register named by ``RESET_ARCS``
+(``flow/reset_arcs.tcl``). Paths through a clear pin that start elsewhere (the
+AXI reset asserts asynchronously) or that end at a flip-flop's data pin stay
+untimed, as without the arcs, and the reset's recovery and removal checks stay
+in the repairs. The register is clocked from the dwell enable register's early
+branch and placed beside the earliest root clock gate (``flow/cts.tcl``), so
+the assertion leaves about 1.3 ns before the registers' mean clock arrival.
+Left where placement put it, near the ``rst_n`` pin, its clock pin hung 1.3 mm
+of wire on the tree's common branch and made every register's clock 0.26 ns
+later after detailed routing.
+
+=============================  ===============  ===============  ===============
+Worst slack of the assertion   Release 2.1      Release 2.2      Release 2.2
+                               (flow wires)     (flow wires)     (R20's wires)
+=============================  ===============  ===============  ===============
+setup, memory inputs           -2.098 ns        +0.389 ns        +0.434 ns
+setup, clock gate enables      -3.685 ns        +0.281 ns        +0.324 ns
+setup, outputs                 -3.307 ns        +0.311 ns        +0.304 ns
+hold, memory inputs            +1.047 ns        +0.644 ns        +0.639 ns
+hold, clock gate enables       +1.120 ns        +0.682 ns        +0.682 ns
+hold, outputs                  +1.108 ns        +0.710 ns        +0.711 ns
+=============================  ===============  ===============  ===============
+
+A path through a clear pin into another flip-flop's data pin is not timed.
+Every flip-flop of the core but those of the reset sequence is cleared by the
+same reset, but whether its own clear arrives before the edge that could
+capture the changed data is not checked.
+
+Power
+~~~~~
+
+The repairs at placement time the reset's paths while the reset register
+still has the registers' ideal clock, so they see them about 1.3 ns later
+than the tree will give, and upsize and buffer the logic behind the cleared
+registers. Release 2.2's first layout took 170.23 mW in sign-off's figure
+against release 2.0's goal of 170.0 mW, with 0.94 mW more in combinational
+cells than release 2.0 (R20 record). After the tree's repairs, release 2.2's
+flow therefore gives the slack above the setup margin back for power on all
+paths (``POWER_RECOVERY`` 100), and repairs hold again. Release 2.2 takes
+169.39 mW (R20), 0.26 mW less than release 2.0, with a worst setup slack of
++0.214 ns and global route without overflow.

@@ -443,6 +443,72 @@ with release 2.0's: the same cells, pins and supply wiring, only the nine
 nets of the ECO rewired, and TopMetal1, TopMetal2 and their vias unchanged.
 Each of these checks has a bad case that it refuses.
 
+Release 2.2
+-----------
+
+Release 2.2's bench and model are release 2.1's with ``eco/v22_bench.patch``
+and ``eco/v22_model.patch``, applied to the copy in ``build/v22/source``. The
+tests were written from the interface and the specification, not from the RTL
+change, and sign-off still runs twelve benches: three runs gain a flag.
+
+==============================  ==================================================================
+Run and flag                    What it drives and checks
+==============================  ==================================================================
+``irq_idle +swap_merge``        bank 1 active from a tick T, ticks every 3,000 cycles; bank 0
+                                filled after T + 100; ``CTRL`` = 3 at T + 3040, so that the next
+                                superframe's entry 0 binds the swap, and again at T + 3400, where
+                                ``CTRL`` reads 0x103. ``CTRL`` must read 0x001 after the ticks at
+                                T + 6000 and T + 9000, and ``SWAP_DONE`` set once
+``reset_axi +capture_bound``    a plan whose windows touch, so every cycle from the first
+                                window on is open; a read of capture half 0 at T + 6000 must be
+                                answered ``SLVERR`` with data 0 within 104 cycles and the write of
+                                ``CTRL`` = 0 after it ``OKAY``; once the block is dark, the same
+                                words return the streamed sample with ``OKAY``
+``ticks +plan_reads``           reads of the active plan bank with ``SF_LENGTH`` 4, 3, 2 and 1,
+                                each within 40 cycles with the written word; with ``SF_LENGTH`` 1
+                                a commit to the active bank is answered ``SLVERR`` and leaves the
+                                entry as it was
+==============================  ==================================================================
+
+Each flag fails on release 2.1's RTL for its fault (``CTRL`` 0x003 and then
+0x101, no answer to the capture read within the bound, no answer to the plan
+read at ``SF_LENGTH`` 1) and passes on release 2.2's.
+
+The fourth fault, a request torn by an AXI reset, cannot be seen in
+zero-delay simulation. The bench's ``transfer_tear`` test drops
+``s_axi_aresetn`` 0.2 ns before the edge at which a write of ``GUARD`` is
+accepted, and right after that edge forces each group of the AXI side's
+transfer registers (pending, toggle, write flag, address, data) to the old or
+the new access: all 32 combinations after a completed write and 32 after a
+completed read. After the AXI reset it reads every register back and requires
+that the cut write was neither performed, nor replayed, nor mixed with the
+earlier access, and that it got no response. The test reaches inside the
+design, which sign-off's bench does not allow, so it is built only with
+``BHS_TRANSFER_FAULTS`` defined: ``make v22-transfer-tear`` runs it on release
+2.2's RTL (64 cases pass) and ``make v22-transfer-tear-bad`` on release 2.1's,
+where it must fail (it finds a replay, ``CTRL`` 0x102, and torn writes such as
+``GUARD`` = 2). CI runs both.
+
+The model commits a plan write after four refused cycles, as the RTL does.
+Its other rules already gave release 2.2's outcomes, and it models neither
+the AXI latency nor capture reads. ``make v22-vectors-check`` regenerates all
+seven cases from the patched model and finds them equal to the committed
+ones.
+
+Sign-off's function checks on release 2.2's copy (R20) give coverage of
+99.69% of lines and 99.45% of branches, and mutants 27 of 30 and 19 of 20.
+The survivors, 13, 24, 27 and 107, are release 2.0's 13, 25, 28 and 106: the
+same mutations, numbered anew because release 2.2's RTL has more places to
+mutate, and covered as before by the gate properties and the lane survivors'
+comparison.
+
+``make reset-timing`` times the core reset's assertion (specification,
+Release 2.2). Its bad cases are five report pairs (a negative setup slack, a
+hold miss, a group with no path, a group whose paths pass no clear pin, and a
+group that the report does not end), and ``reset-timing-arcs-off`` times the
+final layout with the clear arcs off and must be refused. On release 2.1's
+layout the check fails with the figures that the specification gives.
+
 Not checked
 ===========
 
@@ -453,6 +519,16 @@ Not checked
   the next superframe was fetched from it, is seen by that superframe, which
   the interface leaves free.
 - Access latencies of the AXI port beyond the bounds above.
+- Release 2.2's ``transfer_tear`` imitates a torn capture with forces 0.3 ns
+  after the edge, on the five groups of transfer registers. It does not
+  simulate metastability, and a register that settles later than a core cycle
+  is outside it. After a read, the cases with the write flag old perform a
+  read, which no register can show.
+- Release 2.2's ``capture_bound`` allows 40 cycles beyond the 64, reads one
+  address of half 0 with no detection, and cannot see whether a free cycle
+  inside the bound is used. ``swap_merge`` checks ``CTRL`` and ``SWAP_DONE``,
+  not which plan the later dwells follow. ``plan_reads`` reads two words of
+  one entry.
 - The output stage's clock gate, which the testbench cannot see, so mutant 13
   survives sign-off's draw; the gate properties settle it on the RTL.
 - Scan capture of release 1.2's mutant 26: the proof holds scan off, and a
