@@ -24,7 +24,9 @@ Release 2.0 (R16) has release 1.3's function and pin order in a smaller
 outline, with spare cells for fixes in metal. Section Release 2.0 gives what
 differs for it: outline, pin positions, views, spare cells, clocks and power.
 Release 2.1 (R18) is release 2.0's layout with a fix in metal to the
-descriptor FIFO, and section Release 2.1 gives what differs for it.
+descriptor FIFO, and section Release 2.1 gives what differs for it. Release
+2.2 (R20) is a new layout in release 2.0's outline and pins with four faults
+of release 2.1 mended, and section Release 2.2 gives what differs for it.
 
 Views
 =====
@@ -593,6 +595,96 @@ The fix needed no spare register, so the connection of a spare register's
 clock to a leaf of the tree, its reset and its scan pins (specification,
 Spare cells) is still not exercised by any fix.
 
+Release 2.2
+===========
+
+Release 2.2 is a new layout of release 2.1's function with four faults
+mended (specification, Release 2.2) and the core reset's assertion timed. It
+keeps release 2.0's outline (**2296.80 x 1549.80 um**) and the shape, layer
+and place of every pin, which sign-off's frozen check holds to release 2.0's
+final layout, so it takes release 2.1's place in the chip's floorplan. The
+sections of Release 2.0 on the outline and pins hold for it. Its figures
+come from its own whole sign-off run, R20 (commit 3a7335f).
+
+What the chip sees
+------------------
+
+- Every AXI access takes one ``axi_clk`` cycle longer than in release 2.1,
+  because the core takes a request on the third core edge that sees it.
+- A read of the capture half that the writer is writing returns ``SLVERR``
+  and data 0 if the writer writes that half in 64 cycles of the wait, so
+  software should read the frozen half or wait for a dark interval
+  (interface, Where requests meet).
+- A plan access is answered within a bound for every ``SF_LENGTH``, 1
+  included.
+- A second swap request while ``SWAP`` reads 1 merges with the pending swap.
+
+Views
+-----
+
+``make v22-handoff`` writes the views into ``build/v22/handoff/`` after
+``make v22-signoff``, in the same form as release 2.0's, with the list of
+spare cells. The checks passed on R20's run (LEF 15, ports 8 and budgets 23 at
+each corner), and the smallest budget margin is +0.194 ns, the hold of
+``s_axi_awaddr[0]`` at the fast corner.
+
+Clocks and timing
+-----------------
+
+The registers' mean ``core_clk`` arrival is 1.861 ns at the slow corner, 1.201
+ns at the typical and 0.821 ns at the fast corner, and the mean ``axi_clk``
+arrival 1.833, 1.147 and 0.767 ns (R20, sign-off's clocks check). The core
+reset's register and the dwell enable register are clocked on the early
+branch, at 0.585 ns at the slow corner, and neither has a path to a port in
+``func`` mode. Sign-off's port skew on ``core_clk`` is at most 0.100 ns and on
+``axi_clk`` at most 0.008 ns (slow). Setup slack is +0.214 ns at the slow
+corner and hold slack +0.115 ns at the fast corner (R20).
+
+The slacks between the clocks, timed with the pins aligned in the hand-off's
+clock report of R20's run, one corner a session, give the skew allowed between
+the pins (section Clocks):
+
+=================  ============  ============  ============  ============  ==========================
+Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
+                   setup         hold          setup         hold
+=================  ============  ============  ============  ============  ==========================
+slow_1p08V_125C    2.759 ns      0.493 ns      1.883 ns      0.581 ns      -0.581 to +0.493 ns (R20)
+fast_1p32V_m40C    4.742 ns      0.220 ns      4.500 ns      0.178 ns      -0.178 to +0.220 ns (R20)
+=================  ============  ============  ============  ============  ==========================
+
+The chip must hold d between -0.178 and +0.220 ns for release 2.2.
+
+The core reset's assertion reaches the memories, the clock gates' enables and
+the outputs within the cycle: on R20's parasitics its worst setup slack is
++0.304 ns (``out_data[3]``) and its worst hold slack +0.639 ns
+(``make reset-timing``). Sign-off's timer does not time these paths.
+
+Power
+-----
+
+The chip's power budget should carry **169.4 mW** for release 2.2 in a
+sustained dwell, by the same check, corner and workload as release 2.0's
+figure: registers 93.2, clock network 25.8, combinational 42.3 and memories
+8.1 mW (R20). The own check gives 145.7 mW. In a dark interval the standard
+cells take 13.4 mW by sign-off's check (8.32% of the dwell) and 10.7 mW by
+the own check (7.80%). The static IR drop is 0.092% on VDD and 0.108% on
+VSS.
+
+Spare cells and memory outputs
+------------------------------
+
+The 20 groups of spare cells are release 2.0's groups, placed anew in their
+units' regions (lower left of each group's cells, um): correlator (104, 786),
+(297, 933), (504, 990), (774, 1031), (1071, 1016), (1419, 1081), (1789,
+1285), (2149, 1054); beam-state unit (1354, 559), (1838, 498); dwell
+predictor (1363, 1251), (1877, 869); front end (662, 268), (1207, 272); peak
+detector (2175, 464), (2229, 385); core registers (1729, 635), (1656, 744);
+AXI slave (1847, 1141), (1824, 1217). All 300 are free.
+
+The largest memory output load is 31.20 fF on ``A_DOUT[26]`` of history
+memory 0 at the slow corner by sign-off's extraction (29.83 fF by the
+flow's), 49% of the 64 fF limit.
+
 Known limitations
 =================
 
@@ -608,7 +700,7 @@ driver. The chip adds its own.                            to add
 The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.25 ns
 driver than ``sg13g2_buf_4`` uses up the margin.          at the budget's driver (R09), about 1.7 ns
                                                           at a 2.5 ns transition (estimated on R07)
-The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.199 to +0.214 ns (R14, fast)
+The skew allowed between ``clk`` and ``s_axi_aclk`` is     -0.178 to +0.220 ns (R20, release 2.2, fast)
 narrow at the fast corner.
 Mode shift has no timing model.                           50 ns, timed from the shift SDC
 The IR drop is the block's alone, with ideal supplies on  0.084% of 2% (R14), 0.11% (R09)

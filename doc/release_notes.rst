@@ -2,6 +2,61 @@
 Godollo-BHS release notes
 =========================
 
+Release 2.2
+===========
+
+Release 2.2 mends four faults of release 2.1 and times the core reset's
+assertion. It is a new layout in release 2.0's outline and pins, so it takes
+release 2.1's place in the chip. The whole sign-off run of the release (run
+R20, commit 3a7335f) ends in SIGNOFF PASS, and the project's own checks
+passed on the same layout.
+
+Changes from release 2.1
+------------------------
+
+- A swap request while ``SWAP`` reads 1 merges with the pending swap, also
+  once the next superframe's entry 0 has bound it. Release 2.1 made it a
+  second swap at the following tick.
+- A read of the capture half being written waits through at most 64 cycles
+  in which the writer writes it, and is then answered ``SLVERR`` with data 0.
+  Release 2.1 waited for a dark interval, which a plan without one never
+  gave, and held the port.
+- A plan access refused by fetch starts on its bank in four cycles in a row
+  takes the bank in the fifth. With ``SF_LENGTH`` 1, release 2.1 never
+  answered a read or commit of the active bank.
+- The core takes an AXI request on the third core edge that sees it, so that
+  an AXI reset at an accepting edge can neither replay an earlier access nor
+  perform a torn one. Every access takes one ``axi_clk`` cycle longer.
+- The core reset's assertion through the registers it clears into the
+  memories, the clock gates' enables and the outputs is timed and met: its
+  register is clocked on the dwell enable register's early branch, and the
+  repairs see these paths. Release 2.1's layout missed by up to 3.685 ns.
+- Dwell power 169.39 mW (169.65 mW in release 2.1), worst setup +0.214 ns,
+  hold +0.115 ns, global route without overflow. All 300 spare cells are free.
+- Release 2.1's metal-only ECO leaves the build. Its rules, checks and
+  sign-off run at commit a8322ff.
+
+Checked
+-------
+
+R20 ran release 2.2's whole sign-off with ``--record``: 30 checks passed,
+the frozen pins and outline against release 2.0's layout and the goals on
+die area and power among them. The bench's three new flags fail on release
+2.1's RTL and pass on release 2.2's RTL and netlists, and ``transfer_tear``
+fails on release 2.1's RTL and passes on release 2.2's. The own checks
+passed: vectors, routing gate, spares, floorplan, clock slew, the reset
+timing check on the flow's and on sign-off's parasitics, equivalence with
+release 2.2's RTL, reset, scan shift and idle power (8.32% by sign-off's
+figures). The hand-off views' checks passed on R20's run.
+
+Not checked or open
+-------------------
+
+- Paths through a clear pin into another flip-flop's data pin are not timed
+  (specification, Release 2.2).
+- ``transfer_tear`` imitates torn transfer registers with forces; it does not
+  simulate metastability.
+
 Release 2.1
 ===========
 

@@ -104,3 +104,24 @@ godollo_bhs_v21,setup_slack_ns,0.254381
 godollo_bhs_v21,synth_cells,83437
 godollo_bhs_v21,timed_endpoints,72557
 godollo_bhs_v21,wire_length_um,4.47157e+06
+godollo_bhs_v22,bench_cycles,8735
+godollo_bhs_v22,bench_dark_end_ns,43712.5
+godollo_bhs_v22,bench_dark_start_ns,24962.5
+godollo_bhs_v22,bench_dwell_end_ns,24337.5
+godollo_bhs_v22,bench_dwell_start_ns,2687.5
+godollo_bhs_v22,bench_header_latency_cycles,7
+godollo_bhs_v22,bench_hop_latency_cycles,0
+godollo_bhs_v22,bench_samples_per_cycle,2
+godollo_bhs_v22,cell_area_um2,1.61218e+06
+godollo_bhs_v22,core_area_um2,3.39474e+06
+godollo_bhs_v22,die_area_um2,3.55958e+06
+godollo_bhs_v22,excepted_endpoints,12
+godollo_bhs_v22,exceptions,8
+godollo_bhs_v22,hold_slack_ns,0.115478
+godollo_bhs_v22,max_delays_ns,18.75
+godollo_bhs_v22,period_ns,6.25
+godollo_bhs_v22,power_mw,169.39
+godollo_bhs_v22,setup_slack_ns,0.213879
+godollo_bhs_v22,synth_cells,83513
+godollo_bhs_v22,timed_endpoints,72635
+godollo_bhs_v22,wire_length_um,4.37701e+06
