@@ -624,9 +624,12 @@ Views
 
 ``make v22-handoff`` writes the views into ``build/v22/handoff/`` after
 ``make v22-signoff``, in the same form as release 2.0's, with the list of
-spare cells. The checks passed on R20's run (LEF 15, ports 8 and budgets 23 at
-each corner), and the smallest budget margin is +0.194 ns, the hold of
-``s_axi_awaddr[0]`` at the fast corner.
+spare cells. The released views were written in a clean clone of commit
+e72f370, which holds R20's record, from that clone's ``--release`` run (R21):
+its final DEF is byte-equal to R20's (332fba64), and the checks passed (LEF
+15, ports 8 and budgets 23 at each corner). The smallest budget margin is
++0.194 ns, the hold of ``s_axi_awaddr[0]`` at the fast corner. The LEF
+abstract differs from release 2.0's only in its antenna figures.
 
 Clocks and timing
 -----------------

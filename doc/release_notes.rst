@@ -47,7 +47,10 @@ fails on release 2.1's RTL and passes on release 2.2's. The own checks
 passed: vectors, routing gate, spares, floorplan, clock slew, the reset
 timing check on the flow's and on sign-off's parasitics, equivalence with
 release 2.2's RTL, reset, scan shift and idle power (8.32% by sign-off's
-figures). The hand-off views' checks passed on R20's run.
+figures). In a clean clone of commit e72f370, which holds R20's record, the
+``--release`` run passed 31 checks, the record 23 of 23 among them, on a
+final DEF byte-equal to R20's (R21), and the hand-off views were written from
+that run with their checks passed (integration notes, Release 2.2).
 
 Not checked or open
 -------------------

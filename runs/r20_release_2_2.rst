@@ -119,6 +119,22 @@ smallest margin +0.194 ns.
 Not run
 =======
 
-The hand-off views to release are written from a clean clone at a commit
-that holds this record (R21). ``make signoff`` of all releases was not run
-after these changes.
+``make signoff`` of all releases was not run after these changes.
+
+R21: clean clone
+================
+
+In a clean clone of commit e72f370 beside the locked limits, ``make
+v22-signoff-run SIGNOFF_FLAGS=--release`` built release 2.0's and release
+2.2's layouts from synthesis, byte for byte R16's and R20's (81b9205a,
+332fba64), and the whole run passed::
+
+    PASS  rtl          7 of 7 items passed, 1933 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS godollo_bhs_v22: 31 passed; not applicable: rebuilt, levels, faults
+
+``make v22-handoff RUN=R21`` then wrote the views from that run: LEF 15,
+ports 8 and budgets 23 at each corner passed, smallest margin +0.194 ns. CI
+(``.ci/run``) passed 48 of 48 in a second clean clone of the same commit with
+an empty HOME, beside the run.

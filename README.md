@@ -30,7 +30,7 @@ Release 2.2 is the one to integrate:
 | 1.3 | release 1.2's function, a new layout from synthesis for lower power: the correlator lanes with a register every four taps, and the smallest buffer at the clock tree's sink clusters | R14, 6eb64c2 | 29 passed, the 211.3 mW goal and release 1.2's pins and outline among them; `--release` 31 passed |
 | 2.0 | release 1.3's function in the outline that 62% gives its netlist, with 300 spare cells in the base layers | R16, 9037afb; clean R17, 5ae14b3 | 30 passed, the goals on die area (3,560,000 um2) and power (170.0 mW) and release 1.3's pin order among them; `--release` 31 passed (R17) |
 | 2.1 | release 2.0's layout with a metal-only ECO: a detection that finds the descriptor FIFO full is kept when a descriptor leaves in the same cycle | R18, abd3ecc; clean R19, 041d813 | 30 passed, the frozen base layers, clock tree, pins, outline and upper layers, and the goals on die area, power, 0 cells added, removed, resized or moved and 9 nets routed again among them; `--release` 31 passed (R19). The ECO runs at commit a8322ff |
-| 2.2 | release 2.1's function with four faults mended, a new layout in release 2.0's outline and pins, with the core reset's assertion timed | R20, 3a7335f | 30 passed, release 2.0's pins and outline and the goals on die area and power (169.39 mW) among them |
+| 2.2 | release 2.1's function with four faults mended, a new layout in release 2.0's outline and pins, with the core reset's assertion timed | R20, 3a7335f; clean R21, e72f370 | 30 passed, release 2.0's pins and outline and the goals on die area and power (169.39 mW) among them; `--release` 31 passed (R21) |
 
 Release 1.2 is a functional ECO: `rtl/`, `tb/`, `design.json`, the flow's
 scripts, the constraints and `signoff/godollo_bhs.toml` keep release 1.1's
@@ -184,7 +184,9 @@ function checks are release 1.3's. CI leaves out what `make signoff` adds:
 the whole sign-off runs of the five layouts, sign-off's dark-interval power
 runs, and the own checks on the final layouts, among them the equivalence of
 the ECO's, release 1.3's, 2.0's and 2.2's final netlists (3 to 6 minutes
-each), and the 17-minute proof of release 1.2's survivor 26. CI_RESULT
+each), and the 17-minute proof of release 1.2's survivor 26. A clean run of
+commit e72f370 with an empty HOME passed 48 of 48 in about 25 minutes,
+beside release 2.2's `--release` run.
 
 ## Open items
 
@@ -258,8 +260,11 @@ each), and the 17-minute proof of release 1.2's survivor 26. CI_RESULT
   passed, and the five final DEFs byte for byte R09's, R11's, R14's, R16's
   and R18's. Memory in use peaked at 27.3 GB. With release 2.2 in place of
   release 2.1, `make signoff` has not been run; release 2.2's whole run, own
-  checks, dark run and hand-off were run one by one (R20), and its
-  `--release` run in a clean clone (R21).
+  checks, dark run and hand-off were run one by one (R20), and in a clean
+  clone of e72f370 beside the locked limits `make v22-signoff-run
+  SIGNOFF_FLAGS=--release` rebuilt release 2.0's and 2.2's final DEFs byte for
+  byte (81b9205a, 332fba64) and passed 31 checks, the record 23 of 23 among
+  them (R21).
 - Release 2.1's fix changes the masks of Metal1 to Metal5 and Via1 to Via4.
   Keeping Metal5 and Via4 was tried with the router's top layer at Metal4
   (every net on Metal5 rerouted) and with the global route held below Metal5
