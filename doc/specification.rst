@@ -1291,10 +1291,8 @@ AXI reset asserts asynchronously) or that end at a flip-flop's data pin stay
 untimed, as without the arcs, and the reset's recovery and removal checks stay
 in the repairs. The register is clocked from the dwell enable register's early
 branch and placed beside the earliest root clock gate (``flow/cts.tcl``), so
-the assertion leaves about 1.3 ns before the registers' mean clock arrival.
-Left where placement put it, near the ``rst_n`` pin, its clock pin hung 1.3 mm
-of wire on the tree's common branch and made every register's clock 0.26 ns
-later after detailed routing.
+the assertion leaves about 1.3 ns before the registers' mean clock arrival,
+and its clock pin hangs no long wire on the tree's common branch.
 
 =============================  ===============  ===============  ===============
 Worst slack of the assertion   Release 2.1      Release 2.2      Release 2.2
@@ -1319,10 +1317,8 @@ Power
 The repairs at placement time the reset's paths while the reset register
 still has the registers' ideal clock, so they see them about 1.3 ns later
 than the tree will give, and upsize and buffer the logic behind the cleared
-registers. Release 2.2's first layout took 170.23 mW in sign-off's figure
-against release 2.0's goal of 170.0 mW, with 0.94 mW more in combinational
-cells than release 2.0 (R20 record). After the tree's repairs, release 2.2's
-flow therefore gives the slack above the setup margin back for power on all
-paths (``POWER_RECOVERY`` 100), and repairs hold again. Release 2.2 takes
-169.39 mW (R20), 0.26 mW less than release 2.0, with a worst setup slack of
-+0.214 ns and global route without overflow.
+registers. After the tree's repairs, release 2.2's flow therefore gives the
+slack above the setup margin back for power on all paths (``POWER_RECOVERY``
+100), and repairs hold again. Release 2.2 takes 169.39 mW against release
+2.0's goal of 170.0 mW (R20), with a worst setup slack of +0.214 ns and
+global route without overflow.

@@ -301,6 +301,6 @@ beside release 2.2's `--release` run.
 - An access accepted one AXI edge before an AXI reset can still be taken by
   the core after the reset pin falls, before the core's view of it falls, and
   complete there unanswered, which the specification's rule allows.
-- Release 2.2's dwell power is 169.39 mW against the goal of 170.0 mW, with
-  the spare setup slack given back for power after the tree's repairs
-  (R20). Its first layout, without that, took 170.23 mW.
+- Release 2.2's dwell power is 169.39 mW against the goal of 170.0 mW, a
+  margin of 0.61 mW, with the spare setup slack given back for power after
+  the tree's repairs (R20).
