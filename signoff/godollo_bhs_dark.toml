@@ -52,7 +52,7 @@ reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its domain's reset synchronizer"
+reason = "s_axi_aresetn is asserted asynchronously and released through the AXI domain's reset synchronizer, and rst_n is synchronized by the core's on assertion and on release, so that the AXI side closes its port before the core's registers go into reset"
 
 [decks]
 extra_rules = false
