@@ -514,6 +514,21 @@ budgets follow it as for the other releases. Sign-off's port skew on
 Setup slack is +0.254 ns at the slow corner and hold slack +0.112 ns at the
 fast corner (R16).
 
+The slacks between the clocks give the skew allowed between the pins (section
+Clocks). They were timed as in the hand-off's clock report, one corner a
+session, on sign-off's extraction of R16's layout (DEF 81b9205a), extracted
+again by sign-off's parasitics check alone (R22 record):
+
+=================  ============  ============  ============  ============  ==========================
+Corner             core to axi   core to axi   axi to core   axi to core   Skew allowed, d
+                   setup         hold          setup         hold
+=================  ============  ============  ============  ============  ==========================
+slow_1p08V_125C    3.470 ns      0.409 ns      1.564 ns      0.734 ns      -0.734 to +0.409 ns (R16)
+fast_1p32V_m40C    4.956 ns      0.189 ns      4.404 ns      0.193 ns      -0.193 to +0.189 ns (R16)
+=================  ============  ============  ============  ============  ==========================
+
+The chip must hold d between -0.193 and +0.189 ns for release 2.0.
+
 Power
 -----
 
@@ -561,14 +576,16 @@ Clocks, timing and power
 ------------------------
 
 The tree is release 2.0's, with the same mean arrivals (1.931 ns slow, 1.253
-ns typical, 0.856 ns fast) and port skews. Setup slack is +0.254 ns at the
-slow corner and hold slack +0.112 ns at the fast corner (R18). From
-``desc_ready``, the setup slack at the slow corner is +0.577 ns (+0.743 ns in
-release 2.0), on the input budget of 2.5 ns. The chip's power budget
-carries release 2.0's **169.7 mW** in a sustained dwell, and 12.7 mW in a dark
-interval (7.89%), by sign-off's check. The largest memory output load is
-release 2.0's, 23.22 fF on ``A_DOUT[2]`` of beam state memory 1, since the fix
-touches no memory net.
+ns typical, 0.856 ns fast) and port skews. Timed in the same way on R18's
+layout (DEF dbfd088f), the slacks between the clocks are release 2.0's to the
+third decimal, so d must stay between -0.193 and +0.189 ns for release 2.1
+too. Setup slack is +0.254 ns at the slow corner and hold slack +0.112 ns at
+the fast corner (R18). From ``desc_ready``, the setup slack at the slow corner
+is +0.577 ns (+0.743 ns in release 2.0), on the input budget of 2.5 ns. The
+chip's power budget carries release 2.0's **169.7 mW** in a sustained dwell,
+and 12.7 mW in a dark interval (7.89%), by sign-off's check. The largest
+memory output load is release 2.0's, 23.22 fF on ``A_DOUT[2]`` of beam state
+memory 1, since the fix touches no memory net.
 
 
 Spare cells after the fix
@@ -696,8 +713,10 @@ Limitation                                                Figure
 ========================================================  =============================================
 The hop latency bound holds for every dwell that          1 cycle in the ticks run, 0 in every other
 follows at most ten skipped plan entries in a row, not    run (R09)
-for longer runs of plan errors (specification, Hop plan
-entries).
+for longer runs of plan errors, after any skipped entry
+0, or for an entry whose guarded opening lies before the
+cycle in which it can first be ready (specification, Hop
+plan entries).
 The models hold no clock uncertainty and no port          setup 0.19 ns and hold 0.05 ns uncertainty
 driver. The chip adds its own.                            to add
 The arcs grow with the transition at the pin. A slower    ``in_data`` hold at the slow corner, 1.25 ns

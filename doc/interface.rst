@@ -136,7 +136,9 @@ Address    Name                  Access  Reset        Fields
                                                       8: ACTIVE_BANK (RO)
 0x0008     STATUS                RO      0            0: window open. 1: dwell enable.
                                                       2: retention pass running.
-                                                      5:3: descriptors held
+                                                      5:3: descriptors held at the start
+                                                      of the cycle, one taken in that
+                                                      cycle included
 0x000C     IRQ_STATUS            W1C     0            see `Interrupts`_
 0x0010     IRQ_ENABLE            RW      0            same bits
 0x0014     GUARD                 RW      64           15:0: guard G in cycles
@@ -166,7 +168,7 @@ Addresses        Access  Contents
 0x4000-0x47FF    RW      hop plan bank 0, entry e, word w at 0x4000 + 8e + 4w
 0x4800-0x4FFF    RW      hop plan bank 1, the same
 0x6000-0x67FF    RO      capture half 0, address a: word 0 is bits 31:0, word 1 bits 47:32,
-                         at 0x6000 + 8a + 4w
+                         at 0x6000 + 8a + 4w, the samples as in ``out_data``
 0x6800-0x6FFF    RO      capture half 1, the same
 ===============  ======  ===================================================================
 
@@ -176,7 +178,8 @@ word (word 3 of a beam record, word 1 of a history record or plan entry) stores
 that word in the staging register too, and then commits the whole record in one
 write to both macros. A beam commit writes only the fields selected by
 ``BEAM_MASK``. A history or plan commit writes the whole record. A plan commit to
-the active bank is discarded with ``SLVERR``.
+the active bank is discarded with ``SLVERR``. Its word is still stored in the
+staging register.
 
 Hop plan entry
 --------------
@@ -196,7 +199,9 @@ Interrupts
 
 ``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
 It follows the core's state within a few ``axi_clk`` cycles, also while the bus
-is idle.
+is idle. A detection sets DETECTION and FIFO_OVERFLOW with its descriptor
+(cycle t + 7) and CAPTURE_MISSED one cycle later. An event in the cycle of a
+clear leaves its bit set.
 
 =====  ====================  =================================================
 Bit    Name                  Set when

@@ -278,8 +278,13 @@ fetch takes 9. The entry after a dwell is fetched by the cycle after the dwell's
 hop event and is ready in time. Each entry skipped after a dwell costs 9
 cycles more, so the hop latency stays within its bound for every dwell that
 follows at most ten skipped entries in a row. The bound is not kept after more
-skipped entries in a row, or after a skipped entry 0 that was fetched when its
-tick acted, whose successor is ready at count 19. Both are plan errors, and no
+skipped entries in a row, after any skipped entry 0, or for an entry whose
+guarded opening lies before the cycle in which it can first be ready. The
+successor of an entry 0 that was fetched when its tick acted and skipped is
+ready at count 19, and that of an entry 0 fetched before an early tick and
+skipped at it at count 11. Entry 0 of the superframe after next, fetched at the
+tick after the next superframe's list ended, opens up to 10 cycles late when G
+is above ``SF_LENGTH`` + start + tau. Skipped entries are plan errors, and no
 depth of held entries covers every such plan.
 
 Entry 0 of a superframe that is fetched only when its tick acts (after the
@@ -378,7 +383,13 @@ both follow.
   ``ENABLE`` low), a pending swap takes effect at the tick. Repeated requests
   merge: a request while ``SWAP`` reads 1, the swap bound to a fetched entry 0
   or not, adds nothing to the pending swap. ``ENABLE`` does not affect the
-  count, ticks or swaps.
+  count, ticks or swaps. An entry 0 dropped by ``ENABLE`` low keeps the bank
+  bound to it, so a swap requested after its fetch waits for the following
+  tick.
+- An entry dropped by a tick is released in the cycle in which the tick acts,
+  so the following fetch begins in the cycle after. A fetch of a later entry
+  of the next superframe that begins in the cycle in which a tick acts goes
+  on, and the entry is timed from the new count.
 - The order rule allows equal starts. ``hop_offset``, the distance of the
   predicted illumination from the hop event, saturates to 16 bits.
 - After reset the active bank is 0, so software fills bank 1 and starts the
@@ -442,10 +453,12 @@ n mod 256 of its current half. The sample of input cycle c is written in cycle
 c + 6. When the peak test finds a detection in cycle t + 6, the writer moves to
 the other half from the sample of input cycle t + 1 on, if that half is free. The half that
 held the header is then frozen, together with the beam, the working carrier,
-timing and gain, the detection's dwell cycle and phase, and the offset of the
-predicted illumination from the hop event, and a retention pass starts. If the
-other half is still in use by a pass, the header is not captured, the
-descriptor says so, ``CAPTURE_MISSED`` is flagged and counted, and no pass runs.
+timing and gain, the detection's dwell cycle and phase, the offset of the
+predicted illumination from the hop event and the dwell's signaling code, and a
+retention pass starts. If the other half is still in use by a pass, the header
+is not captured, the descriptor says so, ``CAPTURE_MISSED`` is flagged and
+counted, and no pass runs. After reset the writer is in half 0. A detection
+whose descriptor is dropped is captured and passed like any other.
 
 Retention loop
 --------------
@@ -545,6 +558,8 @@ synchronizers of both domains and the transfer registers.
 side can close its port before the logic behind it goes into reset. When
 ``rst_n`` falls in cycle c, the core requests its reset in cycle c + 2, and its
 registers are reset from cycle c + 13 until two cycles after ``rst_n`` rises.
+The core takes ``sf_tick`` from cycle r + 3, where r is the first cycle in which
+``rst_n`` is high.
 Between the request and the reset the core starts no new access, and the AXI
 side, which sees the request through its synchronizer within six cycles,
 lowers its ready signals and ``irq`` and answers the open access. The flops of
@@ -565,7 +580,9 @@ always completes whole.
    The whole core domain is reset: control registers (so the block is dark until
    software sets ``ENABLE`` again), predictor, beam-state unit, pipelines and
    FIFO. SRAM contents are kept. An access that the core finishes before it
-   sees the request is answered normally. Every other access that the AXI slave
+   sees the request is answered normally. An access that the core started
+   before its request is completed, so a write answered ``SLVERR`` may have
+   been performed. Every other access that the AXI slave
    has accepted and not answered gets one ``SLVERR`` response (read data 0), and
    the slave accepts no new access until the core's release has reached it. A
    response that is already valid is held until it is taken.
@@ -573,7 +590,8 @@ always completes whole.
 ``s_axi_aresetn`` alone
    The AXI slave is reset. An access that has already reached the core registers
    completes there, one that has not is abandoned, and none is replayed or
-   answered after the reset. The datapath runs on unchanged. The reset can fall
+   answered after the reset. The datapath runs on unchanged. ``irq`` is low
+   while the AXI slave is in reset. The reset can fall
    just before the edge at which an access is accepted, so that each transfer
    register takes the old or the new access. The core therefore takes a request
    only on the third core edge in a row that sees it. By then its view of the

@@ -29,4 +29,5 @@ R18     abd3ecc   whole sign-off     +0.254      0          +0.112    0         
 R19     041d813   make signoff       +0.254      0          +0.112    0           0          1.615 mm2   five releases --release, 184.4 min
 R20     3a7335f   whole sign-off     +0.214      0          +0.115    0           0          1.612 mm2   release 2.2, SIGNOFF PASS, 169.39 mW
 R21     e72f370   release sign-off   +0.214      0          +0.115    0           0          1.612 mm2   release 2.2 clean, --release 31 passed
+R22     59c18b4   parasitics         n/a         n/a        n/a       n/a         n/a        n/a         clock crossing slacks of R16, R18
 ======  ========  =================  ==========  =========  ========  ==========  =========  ==========  ======================================

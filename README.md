@@ -203,9 +203,9 @@ beside release 2.2's `--release` run.
   misses setup by 0.206 ns (R15). A density screen at the south mouth is the
   next step for a later layout; it was not tried.
 - The hop latency bound holds for every dwell that follows at most ten skipped
-  plan entries in a row. A longer run of plan errors, or a skipped entry 0
-  fetched at its tick, can delay the next dwell (specification, Hop plan
-  entries). The ticks run reaches ten skipped entries in a row and skipped
+  plan entries in a row. A longer run of plan errors, any skipped entry 0, or
+  an entry whose guarded opening lies before the cycle in which it can first
+  be ready can delay a dwell (specification, Hop plan entries). The ticks run reaches ten skipped entries in a row and skipped
   entries 0 at a tick, but no plan that shows the delay.
 - The memories' Liberty views give `A_DOUT` a capacitance limit of 6.4e-14 in
   a 1 pF unit, which no net meets. Read as farads it is 0.064 pF (64 fF). The
