@@ -101,8 +101,7 @@ reset-timing:
 	done
 	@$(RESET_TIMING) --slow $(RESET_TIMING_DIR)/slow.tsv --fast $(RESET_TIMING_DIR)/fast.tsv
 
-# each case is a pair of reports that the check must refuse for the reason its file names; the last case is
-# the final layout timed with the clear arcs left off, as the flow's other timing does
+# each case is a pair of reports that the check must refuse for the reason its file names
 reset-timing-bad:
 	@mkdir -p $(RESET_TIMING_DIR)/bad
 	@for case in tests/cases/reset_timing/*; do \
@@ -118,6 +117,8 @@ reset-timing-bad:
 	done; \
 	echo "reset_timing_bad: 1 passed, 0 failed"
 
+# the same layout timed with the clear arcs left off, as the flow's other timing and sign-off do, must be
+# refused for having no path through a clear pin
 reset-timing-arcs-off:
 	@if $(MAKE) --no-print-directory reset-timing RESET_TIMING_ARCS=0 RESET_TIMING_DIR=$(RESET_TIMING_DIR)_arcs_off \
 	  > $(RESET_TIMING_DIR)_arcs_off.txt 2>&1; then \
