@@ -24,21 +24,9 @@ read_db $env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 
-# a copy of the extracted wires with the corner's factor in its capacitance unit, in the report's folder
-# since the layout's folder may be shared
-set file [open $env(SPEF)]
-set text [read $file]
-close $file
-if {![regexp {\n\*C_UNIT ([0-9.eE+-]+) ([A-Z]+)} $text -> unit_value unit]} {
-    error "$env(SPEF) has no capacitance unit"
-}
-regsub {\n\*C_UNIT [^\n]*} $text "\n*C_UNIT [expr {$unit_value * $scale}] $unit" text
+source scripts/scaled_spef.tcl
 set copy [file join [file dirname $env(REPORT)] $corner.spef]
-set file [open $copy w]
-puts -nonewline $file $text
-close $file
-unset text
-read_spef $copy
+read_scaled_spef $env(SPEF) $scale $copy
 
 # drivers whose nets the file leaves without wires
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

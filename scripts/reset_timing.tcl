@@ -24,20 +24,10 @@ foreach lib $libs {
 }
 read_db $env(IN_DB)
 
-# a copy of the extracted wires with the given factor in its capacitance unit (1 for a sign-off run's own)
-set file [open $env(SPEF)]
-set text [read $file]
-close $file
-if {![regexp {\n\*C_UNIT ([0-9.eE+-]+) ([A-Z]+)} $text -> unit_value unit]} {
-    error "$env(SPEF) has no capacitance unit"
-}
-regsub {\n\*C_UNIT [^\n]*} $text "\n*C_UNIT [expr {$unit_value * $env(CAP_SCALE)}] $unit" text
+# the extracted wires with the given factor (1 for a sign-off run's own)
+source scripts/scaled_spef.tcl
 set copy [file join [file dirname $env(REPORT)] $corner.spef]
-set file [open $copy w]
-puts -nonewline $file $text
-close $file
-unset text
-read_spef $copy
+read_scaled_spef $env(SPEF) $env(CAP_SCALE) $copy
 file delete $copy
 
 set ::clock_tree_built 1
