@@ -192,7 +192,7 @@ repair_design -cap_margin $env(CAP_MARGIN)
 repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
 
 # a variant that sets POWER_RECOVERY gives back the slack above the setup margin for power, on that share
-# of the paths with slack, and then holds hold again
+# of the paths with slack, and then repairs hold again
 if {$env(POWER_RECOVERY) ne ""} {
     repair_timing -recover_power $env(POWER_RECOVERY) -setup_margin $env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $env(HOLD_MARGIN)
