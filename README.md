@@ -185,7 +185,8 @@ the whole sign-off runs of the five layouts, sign-off's dark-interval power
 runs, and the own checks on the final layouts, among them the equivalence of
 the ECO's, release 1.3's, 2.0's and 2.2's final netlists (3 to 6 minutes
 each), and the 17-minute proof of release 1.2's survivor 26. A clean run of
-commit 8a60225 with an empty HOME passed 48 of 48 in 21.7 minutes.
+commit 7bd4dba with an empty HOME passed 48 of 48 in 22.4 minutes; the only
+later code change is a comment in `flow/cts.tcl`.
 
 ## Open items
 
